@@ -4,6 +4,7 @@
     "rtl/rsc_pkg.sv",
     "rtl/rsc_sync.sv",
     "rtl/rsc_rst_sync.sv",
+    "rtl/rsc_cross_reset.sv",
     "rtl/rsc_clk_mux.sv",
     "rtl/rsc_clk_gate.sv",
     "rtl/rsc_sram_sp.sv",
@@ -21,29 +22,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "dma_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "dma_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "dma_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "dma_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rsc_tb",
-    "files": ["tb/rsc_model.sv", "tb/rsc_tb.sv"],
+    "files": [
+      "tb/rsc_model.sv",
+      "tb/rsc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rsc_model.sv",
-  "macros": ["fakeram7_64x28", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_rx_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -70,7 +70,7 @@ package rsc_pkg;
     logic [51:0]          buf_addr;
     logic [16:0]          dst_offset;
     logic [6:0]           src_start;
-    logic [16:0]          src_end;
+    logic [16:0]          src_end;      // first frame byte not written
     logic [16:0]          buf_size;
     logic [23:0]          flow_id;
   } op_t;

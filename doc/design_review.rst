@@ -1,0 +1,241 @@
+Rottnest-RSC design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each row gives the failing case, its severity, the fix now in the
+specification (or why there is none) and the test or run that covers it.
+Bench runs are named by their plusargs. Rows R19 onwards were found later,
+by a second reading of the plan and while writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Set s holds four flows and way 0 is the victim. New flow F misses and
+       takes way 0 at CHK. Evicted flow V0 arrives two cycles later, finds
+       its old tag in way 0 with the valid bit now set for F, and hits F's
+       state, because a bypass by flow ID does not see the way change.
+     - The bypass works by set and way. Every write-back entry of the same
+       set replaces its way's tag, valid bit and state before the hit
+       decision. Tags are read one edge ahead of the state, so SEL stays one
+       mux deep behind the state macro.
+     - ``test=flows``: five flows round robin in one set with 2- and 3-beat
+       frames; a flow returning right after its timeout close.
+   * - R2
+     - high
+     - Back-to-back 1,514-byte frames use every write slot, so a close's
+       three header writes either push the next frame's first write past
+       cycle 9 or land behind a later buffer's marker and release a
+       completion before its header rewrite.
+     - A close is one compact rewrite entry, expanded into at most three host
+       writes on the host side. A buffer of one segment gets a marker only.
+       The close entry of an operation precedes the frame's writes, and a
+       completion is released only after its marker has left. An elastic
+       stage takes collisions, and the first write is due at cycle 7.
+     - Completion order and the first-write bound checked in every run; a
+       64 KB close followed by a pure ACK in ``test=workload``.
+   * - R3
+     - high
+     - ``wr_ready`` low for 1 us fills the write FIFO. A timeout close then
+       drops its marked entry, every later completion is released one buffer
+       early, and the last never.
+     - Every close and pass reserves its marked entry and its completion at
+       CHK, counting entries in flight. A frame whose reservation fails is
+       dropped whole. A payload write without room is dropped and flags its
+       buffer's completion.
+     - ``test=backpressure``: ``wr_ready`` low for 2 us with timeouts due.
+   * - R4
+     - high
+     - A timeout flush one edge after a lookup of the same flow reads state
+       that the lookup is about to change, and the lookup's write-back
+       reopens the closed buffer.
+     - Flushes keep the two-edge spacing of segment lookups, are cancelled
+       when a first beat follows at once, and CHK tests expiry again on the
+       bypassed valid bit and age.
+     - ``test=flows``: segments timed around a flow's expiry.
+   * - R5
+     - high
+     - ``dma_rst_n`` alone clears a Gray write pointer from 0111 to 0000, and
+       the core synchronizer captures 0100 and pops stale buffer addresses.
+     - Each domain's reset is carried to the other. Crossing pointers clear
+       only while both sides are in crossing reset, and each side leaves only
+       after both pointers are zero. Hold flags stretch short pulses over the
+       exchange.
+     - ``test=reset_min``: each reset alone and all together at the minimum
+       length, swept over the cycles of a transfer between clocks.
+   * - R6
+     - high
+     - An in-sequence segment claims an IP length of 1,500 but ends at byte
+       600, and the packer appends the next frame's bytes to the flow.
+     - A frame is eligible only if ``rx_tkeep`` is contiguous and the frame
+       holds the L3 offset plus the IP length. This is known at the last
+       beat. A failing frame is dropped, its open or append is undone, and no
+       completion covers its bytes.
+     - ``test=errors``: short frame with a long IP length, ``rx_tkeep``
+       holes; ``test=closes``: 60-byte padded frames.
+   * - R7
+     - high
+     - Segments of 1,000 and 1,448 bytes: at close the incremental checksum
+       needs the first total length, which the state no longer holds.
+     - At open the state keeps ``~HC + ~m``. At close the new checksum is
+       ``~(stored + m')``.
+     - ``test=closes``: unequal segment sizes against a full checksum
+       recomputation by the model.
+   * - R8
+     - high
+     - A two-entry host-side skid behind the macros' synchronous read
+       sustains two writes in three dma cycles, 667 M/s against 937.5 M/s.
+     - A three-entry host-side output buffer sustains one write per dma
+       cycle.
+     - ``test=workload`` (``FIGURE rx_gbps``); ``test=backpressure`` with
+       ``wr_ready`` toggling.
+   * - R9
+     - medium
+     - 44 x 1,460 + 1,291 payload bytes make an IPv4 total length of 65,571,
+       which wraps to 35 in the rewritten header.
+     - Append only while the rewritten length stays at most 65,535.
+     - ``test=closes``: flows ending at 65,535 and 65,536, IPv4 and IPv6.
+   * - R10
+     - medium
+     - Two-beat pass frames every two cycles hold a completion entry for
+       about 14 core cycles, so an 8-entry FIFO drops frames after a 3-cycle
+       ``cpl_ready`` stall.
+     - 16-entry completion and free-buffer FIFOs.
+     - ``test=backpressure``: pass frames at the two-cycle rate with short
+       ``cpl_ready`` stalls and no loss.
+   * - R11
+     - medium
+     - An in-sequence segment with a SACK option passes through at once while
+       its flow's open buffer is completed later, so the host sees bytes out
+       of order.
+     - A frame that matches an open flow and is not appended closes the flow
+       first, and that completion goes first.
+     - ``test=pass``: ineligible segment in mid-flow, completion order.
+   * - R12
+     - medium
+     - Root mux, clock gate and five or six LVT buffer levels give 370 to
+       400 ps of ``core_clk`` insertion at SS.
+     - SLVT clock muxes, gates and tree buffers inside the 25% cap, clock
+       wires estimated at M5, root at the core domain's centre.
+     - Insertion and skew per domain from the first clock tree run.
+   * - R13
+     - medium
+     - Two-beat frames of new flows, each evicting a flow, need 1.5 write
+       entries per core cycle at a beat every cycle.
+     - The specification derives the write budget at the 200 Gb/s line rate.
+       Above it, reservation drops frames whole and counts them, never
+       corrupting a buffer.
+     - ``test=smallseg`` at line rate; ``test=backpressure`` for counted
+       drops.
+   * - R14
+     - low
+     - A 96.5 um state block centred in a 150 um core leaves 3.4 um before
+       the crossing column, with no room for the flush unit or the crossing
+       logic.
+     - State block against the west strip, flush unit south-east, tag macros
+       at the channel's ends, the x budget derived in the specification.
+     - Floorplan picture and the floorplan check in CI.
+   * - R15
+     - medium
+     - After coalescing, the TCP checksum is the first segment's, and no unit
+       verifies segment checksums.
+     - No block change: TCP checksum checks are outside the checker by the
+       requirements. The interface specification gives the host's duty.
+     - None in the block; stated in the interface specification.
+   * - R16
+     - low
+     - A CE-marked segment merged behind an ECT(0) first header loses its
+       congestion mark.
+     - The state keeps the first header's ECN bits. A segment with other ECN
+       bits closes the flow and opens a new one.
+     - ``test=pass``: CE-marked segment in mid-flow.
+   * - R17
+     - low
+     - ``rx_tvalid`` low inside a frame makes the check run before the header
+       fields are captured.
+     - Contiguous beats are the steering stage's duty. A frame with a gap is
+       dropped and counted with all its beats.
+     - ``test=errors``: a frame with a gap.
+   * - R18
+     - low
+     - The buffer size is never stated, and the marker rule assumes that the
+       fabric keeps ``wr_`` ahead of ``cpl_``.
+     - A buffer-size register (4 KB to 64 KB, powers of two). The interface
+       specification states the fabric's ordering duty.
+     - ``test=regs`` over the buffer sizes; buffer-full closes at 4 KB in
+       ``test=closes``.
+   * - R19
+     - high
+     - A 9,014-byte TCP frame of a new flow arrives with 4 KB buffers. Only an
+       existing flow is closed at the buffer's end, so the frame opens a
+       buffer and is written whole from offset 0, 4,918 bytes past its end.
+       A pass of a long frame does the same.
+     - A frame whose L3 offset plus IP length exceeds the buffer size is no
+       candidate. A pass writes nothing at or beyond the buffer's end and
+       completes with the buffer size as length and the error flag. No flow
+       is left open on it.
+     - ``test=pass``: jumbo frame into 4 KB buffers.
+   * - R20
+     - high
+     - A miss evicts flow V and V's completion leaves at once. The frame then
+       proves truncated and "its state change is discarded", which restores
+       V's tag and state. V's next segment hits and writes into a buffer that
+       the host already owns, which later gets a second completion.
+     - Closes and evictions issued at CHK are final. A failed frame undoes
+       only its own open or append, and a buffer left unused is kept for the
+       next open or pass.
+     - ``test=errors``: a bad frame that evicted a flow.
+   * - R21
+     - high
+     - ``core_rst_n`` falls just before a ``dma_clk`` edge. The dma-domain
+       synchronizer clears asynchronously and feeds the synchronous resets of
+       the whole domain, so at that edge some ``wr_addr`` bits clear and
+       others, and ``wr_valid``, do not. The fabric accepts a valid write to a
+       wrong address. RTL simulation and timing both miss it.
+     - Each reset synchronizer is followed by two plain flip-flops of its
+       domain, and only the second drives synchronous resets, so assertion
+       arrives on a clock edge as a timed path.
+     - Structure of ``rsc_rst_sync``; timed by sign-off as an ordinary
+       synchronous path; the crossings check of the reset.
+   * - R22
+     - high
+     - 65-byte segments round robin over far more than 256 flows: each misses,
+       opens a buffer (three writes) and evicts a one-segment flow (a
+       marker-only entry), four entries every 3.19 core cycles at line rate,
+       so frames are lost with the host always ready.
+     - A marker-only close rides on the next write entry as its second
+       marker, and goes alone only when no write follows.
+     - ``test=smallseg``.
+   * - R23
+     - high
+     - ``core_rst_n`` ends at beat 20 of a 48-beat frame. With no
+       start-of-frame signal, a parser in its reset state takes beat 20 as a
+       first beat and reads payload as headers, which a remote sender can
+       choose.
+     - The frame tracker keeps watching ``rx_tvalid`` and ``rx_tlast`` during
+       reset and learns the next frame start from an idle cycle or a last
+       beat. A frame starting in the first cycle after reset is still taken.
+     - ``test=resets``: a reset that ends in mid-frame, and a frame in the
+       first cycle after reset.
+   * - R24
+     - medium
+     - Even with second markers, a run of 65- to 96-byte frames that each
+       close a buffer of two or more segments (a rewrite entry) and open a new
+       one (three writes) needs 4 entries every 3.19 cycles at line rate, and
+       their rewrites need three host writes each. The plan's claim that the
+       worst mix fits is wrong for such runs.
+     - None in hardware: the write FIFO has one write port, fixed by the six
+       macros. The specification's Write budget states the mixes that fit,
+       and such runs lose frames whole and count them, never corrupting a
+       buffer.
+     - Reasoning in the specification's Write budget; ``test=backpressure``
+       shows counted drops without corruption.

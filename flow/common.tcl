@@ -1,0 +1,120 @@
+# Rottnest-RSC flow helpers
+
+source flow/config.tcl
+
+set out $::env(FLOW_OUT)
+set_thread_count $flow_threads
+
+proc stage_path {name} {
+  global out
+  return [file join $out $name]
+}
+
+proc read_kit_lefs {} {
+  global tech_lef
+  read_lef $tech_lef
+  foreach lef [cell_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_kit_libs {{corner slow}} {
+  global platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+proc set_dont_use_cells {} {
+  global dont_use_cells
+  set_dont_use $dont_use_cells
+}
+
+# Parasitic estimates: the kit's layer values, clock wires at M5
+proc set_flow_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+}
+
+# Read the SDC with every unmatched name as an error
+proc read_strict_sdc {path} {
+  rename ::sta::sta_warn ::sta::sta_warn_lenient
+  proc ::sta::sta_warn {id msg} {
+    if {[string match "*not found*" $msg] || [string match "*matches nothing*" $msg]} {
+      utl::error STA $id "$msg (in the SDC)"
+    }
+    ::sta::sta_warn_lenient $id $msg
+  }
+  set code [catch {read_sdc -echo $path} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_lenient ::sta::sta_warn
+  if {$code} {
+    error "reading $path failed: $message"
+  }
+}
+
+# Fail on unconstrained endpoints, unclocked registers and loops
+proc check_constraints {} {
+  set problems [sta::check_timing_cmd 0 0 0 1 1 1 0]
+  foreach problem $problems {
+    puts "constraint problem: [lindex $problem 0]"
+    foreach object [lrange $problem 1 20] {
+      puts "  $object"
+    }
+  }
+  if {[llength $problems]} {
+    error "the design has [llength $problems] kinds of constraint problems"
+  }
+  puts "constraints: every endpoint constrained, every register clocked, no loop"
+}
+
+# Fail on any instance whose supply pins are not on VDD and VSS
+proc check_supply {} {
+  set block [ord::get_db_block]
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} continue
+      set net [$iterm getNet]
+      set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        if {$floating < 20} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+        }
+        incr floating
+      }
+    }
+  }
+  if {$floating} {
+    error "$floating supply pins are unconnected"
+  }
+  puts "supply: every supply pin of [llength [$block getInsts]] instances is connected"
+}
+
+proc macro_insts {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc save_stage {name} {
+  write_db [stage_path $name]
+  puts "wrote [stage_path $name]"
+}

@@ -1,0 +1,99 @@
+# Rottnest-RSC flow settings
+
+set design_top rsc
+set flow_threads 4
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set macro_masters {fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64}
+
+# Cell flavours, primary first
+set vt_flavours {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+
+proc flavour_libs {corner flavour} {
+  global lib_dir vt_names
+  set vt [dict get $vt_names $flavour]
+  set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+  return [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib]
+}
+
+proc corner_libs {corner} {
+  global vt_flavours lib_dir macro_masters
+  set libs {}
+  foreach flavour $vt_flavours {
+    lappend libs {*}[flavour_libs $corner $flavour]
+  }
+  foreach master $macro_masters {
+    lappend libs $lib_dir/$master.lib
+  }
+  return $libs
+}
+
+proc cell_lefs {} {
+  global lef_dir vt_flavours macro_masters
+  set lefs {}
+  foreach flavour $vt_flavours {
+    lappend lefs $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    lappend lefs $lef_dir/$master.lef
+  }
+  return $lefs
+}
+
+# Synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+
+# Scan twins by flip-flop master
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set sync_modules {rsc_sync rsc_rst_sync}
+set scan_enable_port scan_en
+
+# Floorplan
+set start_utilization 0.52
+set aspect_ratio 1.3
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+
+# Macro plan, distances in um from the core edges
+set macro_halo 1.8
+set west_strip 18.0
+set central_channel 30.0
+set crossing_inset 12.0
+set state_row_gap 3.6
+set tag_gap 3.0
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set rx_span {0.25 0.75}
+
+# M7 reserved for the NIC top, measured from the west core edge
+set reserve_layer M7
+set reserve_pitch 15.0
+set reserve_width 5.0
+set reserve_offset 5.0
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.62
+set tie_separation 5.0

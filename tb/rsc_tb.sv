@@ -1,0 +1,2294 @@
+// Rottnest-RSC top-level testbench
+
+`timescale 1ns/1ps
+
+module rsc_tb;
+  import rsc_frame_pkg::*;
+  import rsc_model_pkg::*;
+
+  localparam real DMA_PERIOD = 1.0;
+  localparam real CFG_PERIOD = 8.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real DRIVE = 0.15;
+  localparam real RESET_GRACE = 40.0;
+
+  real core_period = 1.0667;
+  string test_name = "workload";
+  int seed = 1;
+
+  // Clocks, resets and test pins
+  logic core_clk = 0;
+  logic dma_clk = 0;
+  logic cfg_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic dma_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  // MAC stream
+  logic rx_tvalid = 0;
+  logic [255:0] rx_tdata = 0;
+  logic [31:0] rx_tkeep = 0;
+  logic rx_tlast = 0;
+  logic [23:0] rx_flow_id = 0;
+  logic [6:0] rx_l3_offset = 0;
+  logic [6:0] rx_l4_offset = 0;
+
+  // Host fabric
+  logic wr_valid;
+  logic wr_ready = 0;
+  logic [63:0] wr_addr;
+  logic [255:0] wr_data;
+  logic [31:0] wr_strb;
+  logic cpl_valid;
+  logic cpl_ready = 0;
+  logic [127:0] cpl_data;
+  logic buf_valid = 0;
+  logic buf_ready;
+  logic [63:0] buf_addr = 0;
+
+  // Register port
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [11:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  rsc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .dma_clk(dma_clk),
+    .dma_rst_n(dma_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx_tvalid(rx_tvalid),
+    .rx_tdata(rx_tdata),
+    .rx_tkeep(rx_tkeep),
+    .rx_tlast(rx_tlast),
+    .rx_flow_id(rx_flow_id),
+    .rx_l3_offset(rx_l3_offset),
+    .rx_l4_offset(rx_l4_offset),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data),
+    .wr_strb(wr_strb),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .buf_valid(buf_valid),
+    .buf_ready(buf_ready),
+    .buf_addr(buf_addr),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Clock generation, edges placed on an absolute grid so that no drift builds up
+  initial begin
+    real half;
+    longint n = 0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0667;
+    half = core_period / 2.0;
+    #(0.2);
+    forever begin
+      core_clk = ~core_clk;
+      n++;
+      #(0.2 + n * half - $realtime);
+    end
+  end
+
+  // Odd phase against the core clock
+  initial begin
+    longint n = 0;
+    #(0.371);
+    forever begin
+      dma_clk = ~dma_clk;
+      n++;
+      #(0.371 + n * DMA_PERIOD / 2.0 - $realtime);
+    end
+  end
+
+  initial begin
+    #(0.93);
+    forever begin
+      cfg_clk = ~cfg_clk;
+      #(CFG_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(2.1);
+    forever begin
+      scan_clk = ~scan_clk;
+      #(SCAN_PERIOD / 2.0);
+    end
+  end
+
+  // Shared state
+  rsc_model m;
+  rsc_rand rng;
+  int errors = 0;
+  longint core_cycles = 0;
+  bit mon_en = 0;
+  int ctrl_shadow = 3;
+  int buf_size_shadow = 16;
+  int timeout_shadow = 16'h80;
+  bit counters_exact = 1;
+  bit safety_mode = 0;
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 30)
+      $display("%0.3f ns: ERROR: %s", $realtime, msg);
+    if (errors == 30)
+      $display("%0.3f ns: further errors are counted only", $realtime);
+  endfunction
+
+  function automatic void note(string msg);
+    $display("%0.3f ns: %s", $realtime, msg);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Host memory and buffers
+
+  class host_buf;
+    int index;
+    longint unsigned base;
+    bit completed;
+    bit lost;
+    real t_xfer;
+    real t_last_write = -1.0;
+    int writes;
+    byte unsigned d[];
+    bit w[];
+
+    function void ensure(int n);
+      if (n > d.size()) begin
+        int size = d.size() * 2;
+        if (size < n)
+          size = n;
+        if (size < 256)
+          size = 256;
+        d = new[size](d);
+        w = new[size](w);
+      end
+    endfunction
+
+    function bit written(int pos);
+      return pos < w.size() && w[pos];
+    endfunction
+  endclass
+
+  host_buf hb[int];
+  int base_index[longint unsigned];
+  int sup_count = 0;
+  int sup_offer = 0;
+  bit sup_en = 0;
+  bit sup_taken = 0;
+  real last_buf_xfer = -1.0;
+  int ep_base[int];
+  int ep_min[int];
+  int cpl_total = 0;
+  int cpl_cause_count[8];
+  longint cpl_seg_sum = 0;
+  int last_close_no[int unsigned];
+  real last_timeout_cpl[int unsigned];
+  int wr_total = 0;
+
+  function automatic longint unsigned buf_base(int i);
+    return (64'hF0E1_D2C3_0000_0000 ^ (64'(i) << 40)) + 64'(i) * 64'h1_0000;
+  endfunction
+
+  // Epoch of a buffer index, -1 when it belongs to no known epoch
+  function automatic int epoch_of(int idx);
+    for (int e = m.epoch; e >= 0; e--) begin
+      if (ep_base.exists(e) && ep_base[e] >= 0 && idx >= ep_base[e])
+        return e;
+    end
+    return -1;
+  endfunction
+
+  function automatic int index_of(rsc_record r);
+    if (!ep_base.exists(r.epoch) || ep_base[r.epoch] < 0)
+      return -1;
+    return ep_base[r.epoch] + r.slot;
+  endfunction
+
+  function automatic rsc_record record_of(int idx);
+    int e = epoch_of(idx);
+    longint k;
+    if (e < 0)
+      return null;
+    k = m.key_of(e, idx - ep_base[e]);
+    if (m.recs.exists(k))
+      return m.recs[k];
+    return null;
+  endfunction
+
+  // Free-buffer supply, one offer held until taken
+  initial begin
+    forever begin
+      @(posedge dma_clk);
+      #(DRIVE);
+      if (sup_taken) begin
+        sup_offer++;
+        sup_taken = 0;
+      end
+      buf_valid = sup_en;
+      buf_addr = buf_base(sup_offer) | 64'((sup_offer * 32'h5A5) & 32'hFFF);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // First-write timing
+
+  class fw_check;
+    real t0;
+    real deadline;
+    int idx;
+    int min_idx;
+    int uid;
+    bit done;
+  endclass
+
+  fw_check fw_q[$];
+  int fw_passed = 0;
+  bit fw_enable = 1;
+  real last_wr_valid_seen = -1000.0;
+  real last_beat_time = -1000.0;
+
+  // ---------------------------------------------------------------------------
+  // Host-side monitor
+
+  logic [63:0] prev_wr_addr;
+  logic [255:0] prev_wr_data;
+  logic [31:0] prev_wr_strb;
+  bit prev_wr_waiting = 0;
+  logic [127:0] prev_cpl_data;
+  bit prev_cpl_waiting = 0;
+  real cpl_present = 0.0;
+  real reset_seen = -1000.0;
+  int dma_low_edges = 0;
+  int cfg_low_edges = 0;
+
+  typedef struct {
+    int idx;
+    logic [127:0] data;
+  } held_cpl_t;
+  held_cpl_t held_cpl[$];
+  bit hold_cpl = 0;
+
+  rsc_frame safety_sent[int unsigned][$];
+  int delivered_uid[int];
+
+  always @(posedge dma_clk) begin
+    if (mon_en)
+      dma_edge();
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n)
+      cfg_low_edges++;
+    else
+      cfg_low_edges = 0;
+    if (mon_en && cfg_low_edges >= 3 && reg_ack === 1'b1)
+      fail("reg_ack high while cfg_rst_n is low");
+  end
+
+  task automatic dma_edge();
+    real now = $realtime;
+    bit wv = wr_valid;
+    bit wrd = wr_ready;
+    logic [63:0] wa = wr_addr;
+    logic [255:0] wd = wr_data;
+    logic [31:0] ws = wr_strb;
+    bit cv = cpl_valid;
+    bit crd = cpl_ready;
+    logic [127:0] cd = cpl_data;
+    bit bv = buf_valid;
+    bit br = buf_ready;
+    bit recent_reset = now - reset_seen < RESET_GRACE;
+
+    if (!dma_rst_n)
+      dma_low_edges++;
+    else
+      dma_low_edges = 0;
+    if (dma_low_edges >= 4 && (wv || cv || br))
+      fail($sformatf("host outputs not quiet in dma reset: wr_valid %0d cpl_valid %0d buf_ready %0d",
+                     wv, cv, br));
+
+    // Stability of presented transfers
+    if (prev_wr_waiting && !recent_reset &&
+        (!wv || wa !== prev_wr_addr || wd !== prev_wr_data || ws !== prev_wr_strb))
+      fail($sformatf("wr_ presentation changed before acceptance (address %016h)", prev_wr_addr));
+    prev_wr_waiting = wv && !wrd;
+    prev_wr_addr = wa;
+    prev_wr_data = wd;
+    prev_wr_strb = ws;
+    if (prev_cpl_waiting && !recent_reset && (!cv || cd !== prev_cpl_data))
+      fail("cpl_ presentation changed before acceptance");
+    if (cv && !prev_cpl_waiting)
+      cpl_present = now;
+    prev_cpl_waiting = cv && !crd;
+    prev_cpl_data = cd;
+
+    // Buffer transfer
+    if (bv && br) begin
+      host_buf b = new();
+      b.index = sup_offer;
+      b.base = buf_base(sup_offer);
+      b.t_xfer = now;
+      hb[sup_offer] = b;
+      base_index[b.base] = sup_offer;
+      sup_count++;
+      sup_taken = 1;
+      last_buf_xfer = now;
+    end
+
+    if (wv)
+      last_wr_valid_seen = now;
+    if (wv && wrd)
+      host_write(wa, wd, ws, now);
+    if (cv && crd)
+      completion(cd, cpl_present, now);
+
+    foreach (fw_q[k]) begin
+      if (!fw_q[k].done && now > fw_q[k].deadline) begin
+        fw_q[k].done = 1;
+        fail($sformatf("first host write of frame %0d missing %0.3f ns after its first beat (limit %0.3f ns)",
+                       fw_q[k].uid, now - fw_q[k].t0, fw_q[k].deadline - fw_q[k].t0));
+      end
+    end
+    while (fw_q.size() > 0 && fw_q[0].done)
+      void'(fw_q.pop_front());
+  endtask
+
+  task automatic host_write(logic [63:0] wa, logic [255:0] wd, logic [31:0] ws, real now);
+    longint unsigned base = wa & ~64'hFFFF;
+    int idx;
+    int off;
+    host_buf b;
+    rsc_record r;
+    wr_total++;
+    if (wa[4:0] != 0)
+      fail($sformatf("host write address %016h is not 32-byte aligned", wa));
+    if (!base_index.exists(base)) begin
+      fail($sformatf("host write to %016h, which is no supplied buffer", wa));
+      return;
+    end
+    idx = base_index[base];
+    b = hb[idx];
+    off = int'(wa - base);
+    if (b.completed) begin
+      fail($sformatf("host write to %016h in buffer %0d after its completion", wa, idx));
+      return;
+    end
+    if (b.lost) begin
+      fail($sformatf("host write to %016h in buffer %0d, lost at a reset", wa, idx));
+      return;
+    end
+
+    // Learn where the buffer order of a new epoch starts
+    if (ep_base.exists(m.epoch) && ep_base[m.epoch] < 0 && idx >= ep_min[m.epoch]) begin
+      ep_base[m.epoch] = idx;
+      for (int k = ep_min[m.epoch]; k < idx; k++) begin
+        if (hb.exists(k))
+          hb[k].lost = 1;
+      end
+      note($sformatf("epoch %0d starts at buffer %0d", m.epoch, idx));
+    end
+
+    r = record_of(idx);
+    b.ensure(off + 32);
+    for (int i = 0; i < 32; i++) begin
+      if (ws[i]) begin
+        if (off + i >= m.buf_size()) begin
+          fail($sformatf("host write byte %0d of buffer %0d beyond the %0d-byte buffer", off + i, idx,
+                         m.buf_size()));
+        end else begin
+          if (b.w[off + i]) begin
+            bit allowed = (r == null) ? (off + i < 96) : (r.rewrite_exempt || r.rewrite_byte(off + i));
+            if (!allowed)
+              fail($sformatf("byte %0d of buffer %0d written twice while open", off + i, idx));
+          end
+          b.d[off + i] = wd[8 * i +: 8];
+          b.w[off + i] = 1;
+        end
+      end
+    end
+    b.writes++;
+    b.t_last_write = now;
+
+    foreach (fw_q[k]) begin
+      if (!fw_q[k].done && now > fw_q[k].t0 &&
+          (fw_q[k].idx == idx || (fw_q[k].idx < 0 && idx >= fw_q[k].min_idx))) begin
+        fw_q[k].done = 1;
+        fw_passed++;
+      end
+    end
+  endtask
+
+  function automatic string cpl_text(logic [127:0] cd);
+    return $sformatf("address %016h length %0d segments %0d flow %06h cause %0d error %0d header %0d",
+                     {cd[51:0], 12'h000}, cd[68:52], cd[84:69], cd[108:85], cd[111:109], cd[112],
+                     cd[119:113]);
+  endfunction
+
+  task automatic completion(logic [127:0] cd, real present, real now);
+    longint unsigned addr = {cd[51:0], 12'h000};
+    longint unsigned base = addr & ~64'hFFFF;
+    int idx;
+    host_buf b;
+    cpl_total++;
+    cpl_cause_count[cd[111:109]]++;
+    if (cd[111:109] != CAUSE_SINGLE)
+      cpl_seg_sum += cd[84:69];
+    if (addr != base || !base_index.exists(base)) begin
+      fail($sformatf("completion for no supplied buffer: %s", cpl_text(cd)));
+      return;
+    end
+    idx = base_index[base];
+    b = hb[idx];
+    if (b.completed) begin
+      fail($sformatf("second completion of buffer %0d: %s", idx, cpl_text(cd)));
+      return;
+    end
+    if (b.lost) begin
+      fail($sformatf("completion of buffer %0d, lost at a reset: %s", idx, cpl_text(cd)));
+      return;
+    end
+    if (b.t_last_write >= present)
+      fail($sformatf("completion of buffer %0d presented at %0.3f ns, not after its last write at %0.3f ns",
+                     idx, present, b.t_last_write));
+    b.completed = 1;
+    if (hold_cpl) begin
+      held_cpl_t h;
+      h.idx = idx;
+      h.data = cd;
+      held_cpl.push_back(h);
+      return;
+    end
+    check_completion(idx, cd);
+  endtask
+
+  // Compare one completion and its buffer with the model
+  function automatic void check_completion(int idx, logic [127:0] cd);
+    host_buf b = hb[idx];
+    rsc_record r = record_of(idx);
+    int len = cd[68:52];
+    int segs = cd[84:69];
+    int unsigned flow = cd[108:85];
+    int cause = cd[111:109];
+    bit err = cd[112];
+    int hdr = cd[119:113];
+    string what = "";
+    if (cause == CAUSE_TIMEOUT)
+      last_timeout_cpl[flow] = $realtime;
+    if (cd[127:120] != 0)
+      fail($sformatf("completion bits 127:120 not zero: %s", cpl_text(cd)));
+    if (r == null) begin
+      if (safety_mode) begin
+        string p = reconstruct(idx, cd);
+        if (p != "")
+          fail($sformatf("completion of buffer %0d matches no sent frames (%s): %s", idx, p, cpl_text(cd)));
+      end else begin
+        fail($sformatf("completion of buffer %0d that the model never used: %s", idx, cpl_text(cd)));
+      end
+      b.d.delete();
+      b.w.delete();
+      return;
+    end
+    if (!r.closed) begin
+      if (cause == CAUSE_TIMEOUT) begin
+        if (!m.expire(r))
+          fail($sformatf("timeout completion of a buffer that no open flow holds: %s", r.describe()));
+      end else begin
+        fail($sformatf("completion of a buffer still open in the model (%s): %s", r.describe(), cpl_text(cd)));
+        r.done = 1;
+        return;
+      end
+    end
+    if (r.done) begin
+      fail($sformatf("record completed twice: %s", r.describe()));
+      return;
+    end
+    r.done = 1;
+    if (len != r.len)
+      what = {what, $sformatf(" length %0d/%0d", len, r.len)};
+    if (segs != r.segs)
+      what = {what, $sformatf(" segments %0d/%0d", segs, r.segs)};
+    if (flow != r.flow_id)
+      what = {what, $sformatf(" flow %06h/%06h", flow, r.flow_id)};
+    if (cause != r.cause)
+      what = {what, $sformatf(" cause %0d/%0d", cause, r.cause)};
+    if (err != r.err)
+      what = {what, $sformatf(" error %0d/%0d", err, r.err)};
+    if (hdr != r.hdr_len)
+      what = {what, $sformatf(" header %0d/%0d", hdr, r.hdr_len)};
+    begin
+      int unwritten = 0;
+      int differ = 0;
+      int first_unwritten = -1;
+      int first_differ = -1;
+      for (int i = 0; i < r.len && i < r.bytes.size(); i++) begin
+        if (!b.written(i)) begin
+          unwritten++;
+          if (first_unwritten < 0)
+            first_unwritten = i;
+        end else if (b.d[i] != r.bytes[i]) begin
+          differ++;
+          if (first_differ < 0)
+            first_differ = i;
+        end
+      end
+      if (unwritten > 0)
+        what = {what, $sformatf(" %0d bytes never written, first at %0d", unwritten, first_unwritten)};
+      if (differ > 0)
+        what = {what, $sformatf(" %0d bytes differ, first at %0d (%02h/%02h)", differ, first_differ,
+                                b.d[first_differ], r.bytes[first_differ])};
+    end
+    if (last_close_no.exists(r.flow_id) && last_close_no[r.flow_id] >= r.close_no)
+      what = {what, $sformatf(" out of per-flow order (close %0d after %0d)", r.close_no,
+                              last_close_no[r.flow_id])};
+    last_close_no[r.flow_id] = r.close_no;
+    if (what != "") begin
+      fail($sformatf("completion mismatch (seen/expected)%s; expected %s; seen %s", what, r.describe(),
+                     cpl_text(cd)));
+    end else begin
+      foreach (r.uids[k])
+        delivered_uid[r.uids[k]] = 1;
+    end
+    b.d.delete();
+    b.w.delete();
+  endfunction
+
+  // Safety check: the buffer must be built from frames of its flow that were sent
+  function automatic string reconstruct(int idx, logic [127:0] cd);
+    host_buf b = hb[idx];
+    int len = cd[68:52];
+    int segs = cd[84:69];
+    int unsigned flow = cd[108:85];
+    int cause = cd[111:109];
+    bit err = cd[112];
+    int hdr = cd[119:113];
+    int bs = m.buf_size();
+    if (!safety_sent.exists(flow))
+      return "flow never sent";
+    if (cause == CAUSE_SINGLE) begin
+      foreach (safety_sent[flow][k]) begin
+        rsc_frame f = safety_sent[flow][k];
+        int flen = f.data.size();
+        bit ok;
+        if (f.delivered || hdr != 0 || segs != 1)
+          continue;
+        if (len != (flen > bs ? bs : flen) || err != (flen > bs))
+          continue;
+        ok = 1;
+        for (int i = 0; i < len && ok; i++)
+          ok = b.written(i) && b.d[i] == f.data[i];
+        if (ok) begin
+          f.delivered = 1;
+          return "";
+        end
+      end
+      return "no pass frame";
+    end
+    foreach (safety_sent[flow][k]) begin
+      rsc_frame g = safety_sent[flow][k];
+      rsc_info_t gi = parse(g, m.coalesce, bs);
+      rsc_record r;
+      int chain[$];
+      int at;
+      bit ok;
+      if (g.delivered || !gi.cand || gi.bad || gi.hdr_len != hdr)
+        continue;
+      at = g.l3 + gi.iph + 4;
+      if (!(b.written(at) && b.written(at + 3) &&
+            {b.d[at], b.d[at + 1], b.d[at + 2], b.d[at + 3]} == gi.seq))
+        continue;
+      r = rec_open(g, gi);
+      chain.push_back(k);
+      for (int j = k + 1; j < safety_sent[flow].size() && chain.size() < segs; j++) begin
+        rsc_frame h = safety_sent[flow][j];
+        rsc_info_t hi = parse(h, m.coalesce, bs);
+        if (h.delivered || hi.bad || !hi.cand || hi.seq != r.exp_seq)
+          continue;
+        if (rec_refusal(r, hi, bs) >= 0)
+          break;
+        rec_append(r, h, hi);
+        chain.push_back(j);
+      end
+      if (chain.size() != segs || r.len != len || cause > CAUSE_EVICTION)
+        continue;
+      void'(rec_close(r, cause));
+      ok = 1;
+      for (int i = 0; i < len && ok; i++) begin
+        if (b.written(i))
+          ok = b.d[i] == r.bytes[i];
+        else
+          ok = err && !r.rewrite_byte(i);
+      end
+      if (!ok)
+        continue;
+      foreach (chain[c])
+        safety_sent[flow][chain[c]].delivered = 1;
+      return "";
+    end
+    return "no segment chain";
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // MAC stream driver
+
+  rsc_frame tx_q[$];
+  rsc_frame tx_cur;
+  int tx_beat = 0;
+  int tx_idle_run = 1000;
+  int tx_gap_done = 0;
+  bit rx_window = 0;
+  bit tx_started_window = 0;
+  int window_idle = 0;
+  bit workload_window = 0;
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE);
+      drive_cycle();
+    end
+  end
+
+  task automatic drive_idle();
+    rx_tvalid = 0;
+    rx_tlast = 0;
+    rx_tkeep = 32'(rng.next());
+    rx_tdata = {8{rng.next()}};
+    rx_flow_id = 24'(rng.next());
+    tx_idle_run++;
+    if (workload_window)
+      window_idle++;
+  endtask
+
+  task automatic drive_cycle();
+    if (tx_cur == null) begin
+      if (tx_q.size() == 0 || tx_idle_run < tx_q[0].idle_before) begin
+        drive_idle();
+        return;
+      end
+      tx_cur = tx_q.pop_front();
+      tx_beat = 0;
+      tx_gap_done = 0;
+      start_frame(tx_cur, tx_idle_run);
+    end
+    if (tx_cur.gap_after >= 0 && tx_beat == tx_cur.gap_after + 1 && tx_gap_done < tx_cur.gap_len) begin
+      tx_gap_done++;
+      drive_idle();
+      return;
+    end
+    drive_beat(tx_cur, tx_beat);
+    tx_idle_run = 0;
+    last_beat_time = $realtime;
+    tx_beat++;
+    if (tx_beat == tx_cur.beats())
+      tx_cur = null;
+  endtask
+
+  task automatic drive_beat(rsc_frame f, int beat);
+    int n = f.data.size();
+    int last = f.beats() - 1;
+    logic [31:0] keep = 32'hFFFF_FFFF;
+    if (beat == last && n % 32 != 0)
+      keep = (32'h1 << (n % 32)) - 1;
+    if (beat == f.hole_beat)
+      keep[f.hole_lane] = 1'b0;
+    for (int i = 0; i < 32; i++)
+      rx_tdata[8 * i +: 8] = (32 * beat + i < n) ? f.data[32 * beat + i] : 8'h00;
+    rx_tkeep = keep;
+    rx_tlast = beat == last;
+    rx_tvalid = 1;
+    if (beat == 0) begin
+      rx_flow_id = f.flow_id;
+      rx_l3_offset = f.l3;
+      rx_l4_offset = f.l4;
+    end else begin
+      rx_flow_id = 24'(rng.next());
+      rx_l3_offset = 7'(rng.next());
+      rx_l4_offset = 7'(rng.next());
+    end
+  endtask
+
+  // The model sees each frame when its first beat goes out, which is stream order
+  task automatic start_frame(rsc_frame f, int idle_run);
+    f.t_capture = $realtime - DRIVE + core_period;
+    if (rx_window && !f.probe)
+      f.model_skip = 1;
+    if (safety_mode) begin
+      safety_sent[f.flow_id].push_back(f);
+      f.model_skip = 1;
+    end
+    if (!f.model_skip && !f.defer && !f.probe)
+      model_frame(f, idle_run, 1);
+  endtask
+
+  function automatic void model_frame(rsc_frame f, int idle_run, bit allow_fw);
+    bit quiet;
+    m.process(f);
+    while (m.problems.size() > 0)
+      fail($sformatf("model: %s", m.problems.pop_front()));
+
+    // Restrict the first-write bound to frames that arrive into an idle block
+    quiet = allow_fw && fw_enable && wr_ready && idle_run >= 40 && !rx_window &&
+            f.t_capture - last_wr_valid_seen > 24.0 &&
+            ((ctrl_shadow & 2) == 0 || timeout_shadow == 0 || m.open_flows() <= 1) &&
+            (m.last_action == A_APPEND || m.last_action == A_OPEN || m.last_action == A_PASS) &&
+            !m.last_rewrite_close && m.last_rec != null;
+    if (quiet) begin
+      fw_check c = new();
+      c.t0 = f.t_capture;
+      c.deadline = f.t_capture + 9.0 * core_period + 8.0 * DMA_PERIOD + 0.002;
+      c.idx = index_of(m.last_rec);
+      c.min_idx = ep_min.exists(m.epoch) ? ep_min[m.epoch] : 0;
+      c.uid = f.uid;
+      fw_q.push_back(c);
+    end
+  endfunction
+
+  task automatic send(rsc_frame f, int idle = 0);
+    f.idle_before = idle;
+    tx_q.push_back(f);
+  endtask
+
+  task automatic wait_tx();
+    while (tx_q.size() > 0 || tx_cur != null)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(real ns);
+    #(ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port
+
+  task automatic reg_access(input bit we, input int addr, input int unsigned wdata,
+                            output int unsigned rdata, input int limit = 12);
+    int n = 0;
+    @(posedge cfg_clk);
+    #(1.0);
+    reg_req = 1;
+    reg_we = we;
+    reg_addr = 12'(addr);
+    reg_wdata = wdata;
+    forever begin
+      @(posedge cfg_clk);
+      n++;
+      if (reg_ack === 1'b1)
+        break;
+      if (n > 200) begin
+        fail($sformatf("register access to %03h never acknowledged", addr));
+        break;
+      end
+    end
+    rdata = reg_rdata;
+    if (limit >= 0 && n - 1 > limit)
+      fail($sformatf("register %0s of %03h took %0d cycles, limit %0d", we ? "write" : "read", addr, n - 1,
+                     limit));
+    #(1.0);
+    reg_req = 0;
+  endtask
+
+  function automatic int read_limit(int addr);
+    return (addr >= 12'h100 && addr <= 12'h124) ? 12 : 3;
+  endfunction
+
+  task automatic reg_read(input int addr, output int unsigned value);
+    reg_access(0, addr, 0, value, read_limit(addr));
+  endtask
+
+  task automatic reg_expect(int addr, int unsigned expect_value, string what);
+    int unsigned v;
+    reg_read(addr, v);
+    if (v != expect_value)
+      fail($sformatf("register %03h (%s) reads %08h, expected %08h", addr, what, v, expect_value));
+  endtask
+
+  // Settings change only while no flow is open, so the model follows at the acknowledge
+  task automatic reg_write(int addr, int unsigned value);
+    int unsigned v;
+    reg_access(1, addr, value, v, 12);
+    case (addr)
+      12'h004: begin
+        ctrl_shadow = value & 3;
+        m.coalesce = value[0];
+      end
+      12'h008: begin
+        buf_size_shadow = value & 31;
+        m.log2 = value & 31;
+      end
+      12'h00C:
+        timeout_shadow = value & 16'hFFFF;
+      default: ;
+    endcase
+  endtask
+
+  task automatic read_counters(output longint unsigned c[COUNTERS]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      int unsigned v;
+      reg_read(12'h100 + 4 * k, v);
+      c[k] = v;
+    end
+  endtask
+
+  string counter_name[COUNTERS] = '{"RX_FRAMES", "APPENDED", "OPENED", "COMPLETIONS", "PASSED",
+                                     "DROP_BAD", "DROP_NOBUF", "DROP_NOROOM", "TIMEOUTS", "EVICTIONS"};
+
+  task automatic check_counters_exact(string where);
+    longint unsigned c[COUNTERS];
+    read_counters(c);
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (c[k] != (m.cnt[k] & 64'hFFFF_FFFF))
+        fail($sformatf("%s: counter %s reads %0d, model %0d", where, counter_name[k], c[k], m.cnt[k]));
+    end
+    note($sformatf("%s: counters rx %0d appended %0d opened %0d completions %0d passed %0d bad %0d nobuf %0d noroom %0d timeouts %0d evictions %0d",
+                   where, c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7], c[8], c[9]));
+  endtask
+
+  task automatic check_counters_sum(string where, longint unsigned c[COUNTERS]);
+    longint unsigned decided = c[C_APPENDED] + c[C_OPENED] + c[C_PASSED] + c[C_DROP_BAD] +
+                               c[C_DROP_NOBUF] + c[C_DROP_NOROOM];
+    if (decided != c[C_RX])
+      fail($sformatf("%s: RX_FRAMES %0d but the decisions add up to %0d", where, c[C_RX], decided));
+    note($sformatf("%s: counters rx %0d appended %0d opened %0d completions %0d passed %0d bad %0d nobuf %0d noroom %0d timeouts %0d evictions %0d",
+                   where, c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7], c[8], c[9]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Quiescence
+
+  function automatic int pending_required();
+    int n = 0;
+    foreach (m.recs[k]) begin
+      if (m.recs[k].closed && !m.recs[k].done && !m.recs[k].optional)
+        n++;
+    end
+    return n;
+  endfunction
+
+  task automatic drain(string where, real limit_ns = 4000.0);
+    real t_end = $realtime + limit_ns;
+    wait_tx();
+    while (pending_required() > 0 && $realtime < t_end)
+      #(20.0);
+    #(60.0);
+    if (pending_required() > 0) begin
+      int shown = 0;
+      fail($sformatf("%s: %0d expected completions missing", where, pending_required()));
+      foreach (m.recs[k]) begin
+        if (m.recs[k].closed && !m.recs[k].done && !m.recs[k].optional && shown < 5) begin
+          note($sformatf("  missing: %s", m.recs[k].describe()));
+          shown++;
+          m.recs[k].optional = 1;
+        end
+      end
+    end
+  endtask
+
+  // Close every open flow by timeout and wait for all completions
+  task automatic flush_flows(string where);
+    int saved_ctrl = ctrl_shadow;
+    real t_end;
+    wait_tx();
+    #(100.0);
+    reg_write(12'h00C, 1);
+    reg_write(12'h004, ctrl_shadow | 2);
+    t_end = $realtime + 8000.0;
+    while ((m.open_flows() > 0 || pending_required() > 0) && $realtime < t_end)
+      #(50.0);
+    if (m.open_flows() > 0)
+      fail($sformatf("%s: %0d flows still open after the timeout flush", where, m.open_flows()));
+    drain(where);
+    reg_write(12'h004, saved_ctrl);
+    reg_write(12'h00C, 16'h80);
+    note($sformatf("%s: all flows closed, %0d completions so far", where, cpl_total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  real core_release = 0.0;
+  real dma_release = 0.0;
+  real cfg_release = 0.0;
+
+  // Account for a core or host-fabric reset at its assertion
+  function automatic void crossing_reset(bit core);
+    int e;
+    m.new_epoch(core);
+    e = m.epoch;
+    ep_base[e] = -1;
+    ep_min[e] = sup_count;
+    counters_exact = core ? 1 : 0;
+    reset_seen = $realtime;
+    tx_q.delete();
+    rx_window = 1;
+    foreach (fw_q[k])
+      fw_q[k].done = 1;
+  endfunction
+
+  task automatic mark_lost(int below);
+    #(RESET_GRACE);
+    foreach (hb[k]) begin
+      if (k < below && !hb[k].completed)
+        hb[k].lost = 1;
+    end
+  endtask
+
+  function automatic void cfg_defaults();
+    ctrl_shadow = 3;
+    buf_size_shadow = 16;
+    timeout_shadow = 16'h80;
+    m.coalesce = 1;
+    m.log2 = 16;
+  endfunction
+
+  // Pulse any set of resets, each low for its own length in ns
+  task automatic pulse_resets(bit core, bit dma, bit cfg, real core_ns, real dma_ns, real cfg_ns);
+    real t0 = $realtime;
+    if (core || dma) begin
+      crossing_reset(core);
+      fork
+        mark_lost(ep_min[m.epoch]);
+      join_none
+    end
+    if (cfg)
+      cfg_defaults();
+    if (core)
+      core_rst_n = 0;
+    if (dma)
+      dma_rst_n = 0;
+    if (cfg)
+      cfg_rst_n = 0;
+    fork
+      if (core) begin
+        #(core_ns);
+        core_rst_n = 1;
+        core_release = $realtime;
+      end
+      if (dma) begin
+        #(dma_ns);
+        dma_rst_n = 1;
+        dma_release = $realtime;
+      end
+      if (cfg) begin
+        #(cfg_ns);
+        cfg_rst_n = 1;
+        cfg_release = $realtime;
+      end
+    join
+  endtask
+
+  // Time after release until the domain takes transfers again
+  function automatic real ready_bound(bit core, bit dma, bit cfg);
+    real t = 0.0;
+    if (core && core_release + 12.0 * CFG_PERIOD > t)
+      t = core_release + 12.0 * CFG_PERIOD;
+    if (dma && dma_release + 8.0 * DMA_PERIOD + 8.0 * core_period > t)
+      t = dma_release + 8.0 * DMA_PERIOD + 8.0 * core_period;
+    if (cfg && cfg_release + 4.0 * CFG_PERIOD > t)
+      t = cfg_release + 4.0 * CFG_PERIOD;
+    return t;
+  endfunction
+
+  // Check that the host side takes a free buffer again within the bound
+  task automatic expect_buffer_transfer(real bound, string where);
+    real t_before = last_buf_xfer;
+    while ($realtime < bound + 3.0 && last_buf_xfer == t_before)
+      @(posedge dma_clk);
+    if (last_buf_xfer == t_before)
+      fail($sformatf("%s: no free buffer taken by %0.3f ns", where, bound));
+  endtask
+
+  task automatic end_window(real bound);
+    while ($realtime < bound + 2.0 * CFG_PERIOD)
+      @(posedge core_clk);
+    rx_window = 0;
+  endtask
+
+  // Frames that probe which cycle the core takes again; completions are held until
+  // the accepted ones are known, then the model sees those in order
+  task automatic probe_frames(real release_t, real bound, int count, int unsigned id_base, string where);
+    rsc_frame probes[$];
+    int first = -1;
+    bit seen[int];
+    hold_cpl = 1;
+    rx_window = 0;
+    for (int k = 0; k < count; k++) begin
+      rsc_frame f = raw_frame(id_base + k, 64);
+      f.probe = 1;
+      probes.push_back(f);
+      send(f, 1);
+    end
+    wait_tx();
+    #(600.0);
+    foreach (held_cpl[h]) begin
+      int unsigned flow = held_cpl[h].data[108:85];
+      int pos = int'(flow - id_base);
+      if (pos >= 0 && pos < count)
+        seen[pos] = 1;
+    end
+    for (int k = 0; k < count; k++) begin
+      if (seen.exists(k) && first < 0)
+        first = k;
+      if (first >= 0 && k > first && !seen.exists(k))
+        fail($sformatf("%s: probe frame %0d after the first accepted one %0d was lost", where, k, first));
+    end
+    if (first < 0)
+      fail($sformatf("%s: no frame accepted after the reset", where));
+    else if (probes[first].t_capture > bound + 4.0 * core_period)
+      fail($sformatf("%s: first frame accepted at %0.3f ns, %0.3f ns after release (bound %0.3f ns)", where,
+                     probes[first].t_capture, probes[first].t_capture - release_t, bound - release_t));
+    else
+      note($sformatf("%s: first accepted frame captured %0.3f ns after release", where,
+                     probes[first].t_capture - release_t));
+    if (first >= 0) begin
+      for (int k = first; k < count; k++)
+        model_frame(probes[k], 0, 0);
+    end
+    hold_cpl = 0;
+    while (held_cpl.size() > 0) begin
+      held_cpl_t h = held_cpl.pop_front();
+      check_completion(h.idx, h.data);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start and end of every run
+
+  task automatic start_bench(bit random_start);
+    real t_core = 20.0;
+    real t_dma = 20.0;
+    real t_cfg = 40.0;
+    int unsigned v;
+    core_rst_n = 0;
+    dma_rst_n = 0;
+    cfg_rst_n = 0;
+    ep_base[0] = 0;
+    ep_min[0] = 0;
+    wr_ready = 1;
+    cpl_ready = 1;
+    if (random_start) begin
+      t_core = 4.0 * core_period + rng.range(0, 5000) / 1000.0;
+      t_dma = 4.0 * DMA_PERIOD + rng.range(0, 5000) / 1000.0;
+      t_cfg = 4.0 * CFG_PERIOD + rng.range(0, 9000) / 1000.0;
+      note($sformatf("minimum resets from a random start: core %0.3f dma %0.3f cfg %0.3f ns", t_core, t_dma,
+                     t_cfg));
+    end
+    #(2.0);
+    fork
+      begin
+        #(t_core);
+        core_rst_n = 1;
+        core_release = $realtime;
+      end
+      begin
+        #(t_dma);
+        dma_rst_n = 1;
+        dma_release = $realtime;
+      end
+      begin
+        #(t_cfg);
+        cfg_rst_n = 1;
+        cfg_release = $realtime;
+      end
+      begin
+        #(1.5);
+        mon_en = 1;
+        sup_en = 1;
+      end
+    join
+    for (int k = 0; k < 40; k++) begin
+      reg_read(12'h010, v);
+      if (v[0])
+        break;
+    end
+    if (!v[0])
+      fail("STATUS.CORE_READY never set after the start");
+    note($sformatf("core ready, %0d free buffers taken", sup_count));
+  endtask
+
+  task automatic finish_bench();
+    if (fw_passed == 0)
+      fail("the first-write bound was never checked");
+    note($sformatf("first-write bound met by %0d frames; %0d host writes, %0d completions", fw_passed,
+                   wr_total, cpl_total));
+    #(20.0);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test content
+
+  function automatic int unsigned fid(int unsigned tag_value, int set_index);
+    return (tag_value << 6) | (set_index & 63);
+  endfunction
+
+  // Send one frame into an idle block, so that the first-write bound applies
+  task automatic send_isolated(rsc_frame f);
+    wait_tx();
+    #(60.0);
+    send(f, 50);
+    wait_tx();
+    #(40.0);
+  endtask
+
+  // Flow whose way is the next pseudo-LRU victim of its set
+  function automatic int victim_of(rsc_flow flows[$], int set_index);
+    int w = m.victim(set_index);
+    foreach (flows[k]) begin
+      if ((flows[k].id >> 6) == m.tag[set_index][w])
+        return k;
+    end
+    fail($sformatf("no bench flow holds way %0d of set %0d", w, set_index));
+    return 0;
+  endfunction
+
+  // Corrupt a frame so that its IP length exceeds the received length
+  function automatic rsc_frame truncated(rsc_frame f, int keep_len);
+    rsc_frame t = new();
+    t.data = new[keep_len];
+    for (int i = 0; i < keep_len; i++)
+      t.data[i] = f.data[i];
+    t.flow_id = f.flow_id;
+    t.l3 = f.l3;
+    t.l4 = f.l4;
+    t.uid = frame_uid++;
+    return t;
+  endfunction
+
+  function automatic rsc_frame copy_frame(rsc_frame f);
+    rsc_frame t = truncated(f, f.data.size());
+    return t;
+  endfunction
+
+  task automatic test_workload();
+    rsc_flow el[4];
+    rsc_flow mice[20];
+    rsc_frame wf[$];
+    int beats = 0;
+    int k = 0;
+    int delivered = 0;
+    real t_first;
+    real t_last;
+    real window;
+    real gbps;
+    start_bench(0);
+    reg_write(12'h004, 1);
+    el[0] = new_flow(fid(12'h101, 1), 0, 0, 1);
+    el[1] = new_flow(fid(12'h102, 9), 0, 0, 0);
+    el[2] = new_flow(fid(12'h103, 17), 1, 0, 1);
+    el[3] = new_flow(fid(12'h104, 25), 1, 0, 0);
+    foreach (mice[j])
+      mice[j] = new_flow(fid(12'h200 + j, (j * 3 + 2) % 64), j % 3 == 0, j % 3, j % 2);
+    note("phase: isolated first segment");
+    send_isolated(mice[0].seg_len(1514));
+
+    // Bulk mix: elephants on even slots, mice with pure ACKs and reordering on odd ones
+    while (beats < 19200) begin
+      if (k % 2 == 0) begin
+        wf.push_back(el[(k / 2) % 4].seg_len(1514));
+      end else begin
+        int step = k / 2;
+        rsc_flow mo = mice[step % 20];
+        if (step % 23 == 22) begin
+          wf.push_back(mo.pure_ack());
+        end else if (step % 31 == 30) begin
+          rsc_frame a = mo.seg_len(1514);
+          rsc_frame b = mo.seg_len(1514);
+          wf.push_back(b);
+          wf.push_back(a);
+          beats += a.beats();
+        end else begin
+          wf.push_back(mo.seg_len(1514));
+        end
+      end
+      beats += wf[$].beats();
+      k++;
+    end
+    note($sformatf("phase: sustained window of %0d frames, %0d beats, rx_tvalid high throughout", wf.size(),
+                   beats));
+    foreach (wf[j])
+      send(wf[j], 0);
+    wait_tx();
+    t_first = wf[0].t_capture;
+    t_last = wf[$].t_capture + (wf[$].beats() - 1) * core_period;
+    window = t_last - t_first + core_period;
+    if ($rtoi(window / core_period + 0.5) != beats)
+      fail($sformatf("workload window has idle cycles: %0d beats in %0.1f cycles", beats, window / core_period));
+    note("phase: timeout flush of the workload flows");
+    flush_flows("workload");
+    foreach (wf[j]) begin
+      if (delivered_uid.exists(wf[j].uid))
+        delivered += wf[j].beats();
+    end
+    gbps = 256.0 * delivered / window;
+    note($sformatf("delivered %0d of %0d beats in %0.1f ns; coalesced closes: %0d single, %0d multi", delivered,
+                   beats, window, m.single_closes, m.multi_closes));
+    $display("FIGURE rx_gbps %0.2f", gbps);
+    if (gbps < 239.5)
+      fail($sformatf("workload rate %0.2f Gb/s is below 239.5", gbps));
+    check_counters_exact("workload");
+    $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
+  task automatic test_smallseg();
+    rsc_flow flows[$];
+    int count = 2400;
+    longint prev_start = 0;
+    start_bench(0);
+    reg_write(12'h004, 1);
+    for (int f = 0; f < 384; f++) begin
+      rsc_flow x = new_flow(fid(12'h300 + f / 64, f % 64), 0, 0, 0);
+      flows.push_back(x);
+    end
+    note("phase: isolated first segment");
+    send_isolated(flows[0].seg(11));
+    note($sformatf("phase: %0d segments of 65 bytes over 384 flows at the 200 Gb/s frame rate", count));
+    for (int k = 1; k <= count; k++) begin
+      longint start = longint'($ceil(k * 3.1875));
+      rsc_frame f = flows[k % 384].seg(11);
+      send(f, k == 1 ? 0 : int'(start - prev_start - 3));
+      prev_start = start;
+    end
+    wait_tx();
+    drain("smallseg");
+    note("phase: timeout flush");
+    flush_flows("smallseg");
+    note($sformatf("coalesced closes: %0d single, %0d multi", m.single_closes, m.multi_closes));
+    check_counters_exact("smallseg");
+    if (m.cnt[C_DROP_NOROOM] != 0 || m.cnt[C_EVICTIONS] == 0)
+      fail("smallseg expects evictions and no loss");
+  endtask
+
+  task automatic test_flows();
+    rsc_flow a;
+    rsc_flow two[3];
+    rsc_flow rr[5];
+    rsc_flow ev[$];
+    rsc_flow f;
+    rsc_flow w;
+    rsc_flow t;
+    rsc_frame skip;
+    int v;
+    start_bench(0);
+    reg_write(12'h004, 1);
+
+    note("phase: isolated open and append");
+    a = new_flow(fid(12'h010, 1), 0, 0, 1);
+    send_isolated(a.seg(100));
+    send_isolated(a.seg(200));
+
+    note("phase: back-to-back two-beat segments");
+    two[0] = new_flow(fid(12'h011, 2), 0, 0, 0);
+    two[1] = new_flow(fid(12'h012, 3), 0, 1, 0);
+    two[2] = new_flow(fid(12'h013, 4), 0, 2, 0);
+    for (int k = 0; k < 24; k++)
+      send(two[0].seg(10), 0);
+    for (int k = 0; k < 30; k++)
+      send(two[k % 3].seg(10 - 4 * (k % 3)), 0);
+
+    note("phase: five flows round robin in one set");
+    foreach (rr[i])
+      rr[i] = new_flow(fid(12'h020 + i, 7), 0, 0, i % 2);
+    for (int r = 0; r < 12; r++) begin
+      foreach (rr[i])
+        send(rr[i].seg(i % 2 ? 20 : 10), 0);
+    end
+    wait_tx();
+
+    note("phase: evicted flow returns two cycles later");
+    for (int i = 0; i < 5; i++) begin
+      rsc_flow x = new_flow(fid(12'h028 + i, 9), 0, 0, 0);
+      ev.push_back(x);
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(ev[i].seg(10), 0);
+      send(ev[i].seg(10), 0);
+    end
+    wait_tx();
+    v = victim_of(ev, 9);
+    send(ev[4].seg(10), 0);
+    send(ev[v].seg(10), 0);
+    foreach (ev[i])
+      send(ev[i].seg(10), 0);
+    wait_tx();
+
+    note("phase: close and segment of one flow in adjacent lookups");
+    f = new_flow(fid(12'h030, 11), 0, 0, 0);
+    for (int k = 0; k < 3; k++)
+      send(f.seg(10), 0);
+    skip = f.seg(10);
+    send(f.seg(10), 0);
+    send(f.seg(10), 0);
+    send(f.seg(10, 8'h11), 0);
+    send(f.seg(10), 0);
+    send(f.seg(10), 0);
+    send(f.seg(10, 8'h18), 0);
+    send(f.seg(10), 0);
+
+    note("phase: sequence and TSval wrap");
+    w = new_flow(fid(12'h031, 12), 1, 1, 1);
+    w.seq = 32'hFFFF_F800;
+    w.tsval = 32'hFFFF_FFFE;
+    for (int k = 0; k < 5; k++)
+      send(w.seg(1000), 0);
+    drain("flows");
+    flush_flows("flows");
+    check_counters_exact("flows");
+
+    note("phase: timeout close, return of the flow, and a lookup racing the flush");
+    reg_write(12'h00C, 1);
+    reg_write(12'h004, 3);
+    t = new_flow(fid(12'h040, 20), 0, 0, 1);
+    begin
+      real tc;
+      real offset = 40.0;
+      real step = 16.0;
+      int seg_first = 0;
+      int flush_first = 0;
+      rsc_frame s;
+      rsc_record old;
+      send(t.seg(100), 40);
+      last_timeout_cpl[t.id] = 0.0;
+      wait_tx();
+      while (last_timeout_cpl[t.id] == 0.0 && $realtime < 20000.0)
+        #(1.0);
+      if (last_timeout_cpl[t.id] == 0.0)
+        fail("flow never timed out");
+      for (int trial = 0; trial < 8; trial++) begin
+        tc = last_timeout_cpl[t.id];
+        send(t.seg(100), 0);
+        wait_tx();
+        old = m.last_rec;
+        s = t.seg(50);
+        s.defer = 1;
+        while ($realtime < tc + (512.0 - offset) * core_period - 4.0 * core_period)
+          @(posedge core_clk);
+        send(s, 0);
+        wait_tx();
+        #(200.0 * core_period);
+        if (old != null && old.closed) begin
+          flush_first++;
+          offset += step;
+        end else begin
+          seg_first++;
+          offset -= step;
+        end
+        if (step > 1.0)
+          step = step / 2.0;
+        model_frame(s, 0, 0);
+        while (last_timeout_cpl[t.id] < s.t_capture + 300.0 * core_period && $realtime < tc + 20000.0)
+          #(1.0);
+      end
+      note($sformatf("timeout race: segment first in %0d trials, flush first in %0d", seg_first, flush_first));
+      if (seg_first == 0 || flush_first == 0)
+        note("timeout race did not produce both orders");
+    end
+    drain("timeouts");
+    flush_flows("end");
+    check_counters_exact("flows end");
+  endtask
+
+  task automatic test_closes();
+    rsc_flow big[4];
+    rsc_flow lay[12];
+    rsc_flow pad[3];
+    rsc_flow ev[$];
+    rsc_flow full[4];
+    int sizes[11] = '{1, 7, 31, 32, 33, 100, 1000, 1448, 5, 64, 17};
+    int v;
+    start_bench(0);
+    reg_write(12'h004, 1);
+
+    note("phase: isolated open");
+    pad[0] = new_flow(fid(12'h070, 50), 0, 0, 0);
+    send_isolated(pad[0].seg(1));
+
+    note("phase: padded 60-byte segments");
+    pad[1] = new_flow(fid(12'h071, 51), 0, 1, 0);
+    pad[2] = new_flow(fid(12'h072, 52), 0, 0, 1);
+    for (int k = 0; k < 6; k++) begin
+      send(pad[0].seg(1 + k % 6), 0);
+      send(pad[1].seg(1 + k % 2), 0);
+      send(pad[2].seg(1), 0);
+    end
+
+    note("phase: layouts with unequal segments and each close cause");
+    for (int i = 0; i < 12; i++)
+      lay[i] = new_flow(fid(12'h060 + i, 40 + i), i / 6, (i / 2) % 3, i % 2);
+    for (int j = 0; j < 4; j++) begin
+      foreach (lay[i])
+        send(lay[i].seg(sizes[(i + 3 * j) % 11]), 0);
+    end
+    foreach (lay[i]) begin
+      case (i % 6)
+        0: begin
+          lay[i].seq += 100;
+          send(lay[i].seg(50), 0);
+        end
+        1:
+          send(lay[i].seg(30, 8'h11), 0);
+        2: begin
+          lay[i].ecn = 3;
+          send(lay[i].seg(40), 0);
+          lay[i].ecn = 2;
+        end
+        3: begin
+          lay[i].vlan = (lay[i].vlan + 1) % 3;
+          send(lay[i].seg(40), 0);
+        end
+        4: begin
+          if (lay[i].ts) begin
+            lay[i].tsval -= 100;
+            send(lay[i].seg(40), 0);
+          end else begin
+            lay[i].ts = 1;
+            send(lay[i].seg(40), 0);
+          end
+        end
+        default:
+          send(lay[i].pure_ack(), 0);
+      endcase
+    end
+    for (int j = 0; j < 2; j++) begin
+      foreach (lay[i])
+        send(lay[i].seg(sizes[(i + j) % 11] + 3), 0);
+    end
+
+    note("phase: evictions of coalesced buffers");
+    for (int i = 0; i < 6; i++) begin
+      rsc_flow x = new_flow(fid(12'h080 + i, 55), i % 2, i % 3, i / 3);
+      ev.push_back(x);
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(ev[i].seg(300), 0);
+      send(ev[i].seg(301), 0);
+    end
+    wait_tx();
+    send(ev[4].seg(200), 0);
+    send(ev[5].seg(200), 0);
+    foreach (ev[i])
+      send(ev[i].seg(100), 0);
+
+    note("phase: 64 KB limits (IP length 65,535 and 65,536, buffer end)");
+    big[0] = new_flow(fid(12'h050, 30), 0, 0, 1);
+    big[1] = new_flow(fid(12'h051, 31), 0, 0, 1);
+    big[2] = new_flow(fid(12'h052, 32), 1, 0, 1);
+    big[3] = new_flow(fid(12'h053, 33), 1, 0, 1);
+    for (int k = 0; k < 8; k++) begin
+      foreach (big[i])
+        send(big[i].seg(8000), 0);
+    end
+    send(big[0].seg(1470), 0);
+    send(big[1].seg(1400), 0);
+    send(big[2].seg(1450), 0);
+    send(big[3].seg(1400), 0);
+    send(big[0].seg(13), 0);
+    send(big[1].seg(84), 0);
+    send(big[2].seg(53), 0);
+    send(big[3].seg(104), 0);
+    foreach (big[i])
+      send(big[i].seg(20), 0);
+    drain("closes");
+    flush_flows("closes");
+    check_counters_exact("closes");
+
+    note("phase: buffer-full closes at 4 KB");
+    reg_write(12'h008, 12);
+    full[0] = new_flow(fid(12'h090, 60), 0, 0, 0);
+    full[1] = new_flow(fid(12'h091, 61), 0, 1, 1);
+    full[2] = new_flow(fid(12'h092, 62), 1, 2, 0);
+    full[3] = new_flow(fid(12'h093, 63), 1, 0, 1);
+    foreach (full[i]) begin
+      send(full[i].seg(1400), 0);
+      send(full[i].seg(1400), 0);
+      send(full[i].seg(4096 - full[i].header() - 2800), 0);
+      send(full[i].seg(100 + i), 0);
+      send(full[i].seg(3000), 0);
+      send(full[i].seg(1200), 0);
+    end
+    flush_flows("4 KB");
+    reg_write(12'h008, 16);
+    check_counters_exact("closes end");
+  endtask
+
+  task automatic test_pass();
+    rsc_flow p;
+    rsc_flow q;
+    rsc_flow kf;
+    rsc_flow j;
+    rsc_frame x;
+    tcp_spec_t s;
+    int flag_set[9] = '{8'h02, 8'h12, 8'h11, 8'h14, 8'h30, 8'h50, 8'h90, 8'h00, 8'h08};
+    start_bench(0);
+    reg_write(12'h004, 1);
+
+    note("phase: isolated pass-through");
+    send_isolated(raw_frame(fid(12'h100, 0), 100));
+
+    note("phase: frames outside the coalescing rules");
+    send(raw_frame(fid(12'h101, 1), 200), 0);
+    x = tcp_frame(tcp_spec(fid(12'h102, 2), 0, 0, 1, 1000, 100));
+    x.data[x.l3 + 9] = 17;
+    refresh_ip4_checksum(x);
+    send(x, 0);
+    send(tcp_frame(tcp_spec(fid(12'h103, 3), 0, 0, 0, 1000, 0)), 0);
+    foreach (flag_set[i]) begin
+      s = tcp_spec(fid(12'h104 + i, 4 + i), i % 2, i % 3, i % 2, 2000, 40);
+      s.flags = flag_set[i];
+      send(tcp_frame(s), 0);
+    end
+    x = tcp_frame(tcp_spec(fid(12'h110, 16), 0, 0, 0, 3000, 60));
+    x.data[x.l3] = 8'h46;
+    x.l4 = x.l3 + 24;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h111, 17), 0, 1, 0, 3000, 60));
+    x.data[x.l3 + 6] = 8'h20;
+    refresh_ip4_checksum(x);
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h112, 18), 0, 0, 1, 3000, 60));
+    x.data[x.l3 + 7] = 8'h08;
+    refresh_ip4_checksum(x);
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h113, 19), 1, 0, 0, 3000, 60));
+    x.data[x.l3 + 6] = 0;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h114, 20), 0, 2, 1, 3000, 60));
+    x.l4 = x.l4 + 1;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h115, 21), 0, 2, 0, 3000, 60));
+    x.l3 = 26;
+    x.l4 = 46;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h116, 22), 0, 0, 0, 3000, 60));
+    x.data[x.l3] = 8'h65;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h117, 23), 1, 1, 1, 3000, 60));
+    x.data[x.l4 + 12] = 8'h60;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h118, 24), 0, 0, 1, 3000, 60));
+    x.data[x.l4 + 22] = 8'h05;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h119, 25), 0, 1, 1, 3000, 60));
+    x.data[x.l4 + 12] = 8'h70;
+    send(x, 0);
+    x = tcp_frame(tcp_spec(fid(12'h11A, 26), 1, 0, 1, 3000, 60));
+    x.data[x.l3 - 1] = 8'h00;
+    send(x, 0);
+    for (int i = 0; i < 8; i++)
+      send(raw_frame(fid(12'h120 + i, 27 + i), 33 + 67 * i), i % 2);
+
+    note("phase: ineligible segment in mid-flow");
+    p = new_flow(fid(12'h130, 40), 0, 0, 1);
+    for (int k = 0; k < 3; k++)
+      send(p.seg(500), 0);
+    send(p.seg(300, 8'h19), 0);
+    for (int k = 0; k < 3; k++)
+      send(p.seg(400), 0);
+
+    note("phase: CE-marked segment in mid-flow");
+    q = new_flow(fid(12'h131, 41), 1, 0, 0);
+    for (int k = 0; k < 3; k++)
+      send(q.seg(700), 0);
+    q.ecn = 3;
+    send(q.seg(700), 0);
+    q.ecn = 2;
+    for (int k = 0; k < 3; k++)
+      send(q.seg(700), 0);
+    drain("pass");
+
+    note("phase: coalescing switched off with a flow open");
+    kf = new_flow(fid(12'h132, 42), 0, 1, 1);
+    send(kf.seg(100), 0);
+    send(kf.seg(100), 0);
+    wait_tx();
+    #(100.0);
+    reg_write(12'h004, 0);
+    send(kf.seg(100), 0);
+    send(tcp_frame(tcp_spec(fid(12'h133, 43), 0, 0, 1, 5000, 100)), 0);
+    send(tcp_frame(tcp_spec(fid(12'h133, 43), 0, 0, 1, 5100, 100)), 0);
+    wait_tx();
+    #(100.0);
+    reg_write(12'h004, 1);
+    flush_flows("pass");
+
+    note("phase: jumbo frames against a 4 KB buffer");
+    reg_write(12'h008, 12);
+    j = new_flow(fid(12'h134, 44), 0, 0, 1);
+    send(j.seg(1000), 0);
+    send(j.seg(1000), 0);
+    send(j.seg(9000 - j.header()), 0);
+    send(raw_frame(fid(12'h135, 45), 4096), 0);
+    send(raw_frame(fid(12'h136, 46), 4097), 0);
+    send(raw_frame(fid(12'h137, 47), 9018), 0);
+    send(j.seg(1000), 0);
+    flush_flows("jumbo");
+    reg_write(12'h008, 16);
+    check_counters_exact("pass end");
+  endtask
+
+  task automatic test_errors();
+    rsc_flow g;
+    rsc_flow h;
+    rsc_flow i_flow;
+    rsc_flow k_flow;
+    rsc_flow y[$];
+    rsc_frame x;
+    rsc_frame good;
+    tcp_spec_t s;
+    int v;
+    start_bench(0);
+    reg_write(12'h004, 1);
+
+    note("phase: isolated open");
+    g = new_flow(fid(12'h140, 1), 0, 0, 1);
+    send_isolated(g.seg(300));
+    send(g.seg(300), 0);
+
+    note("phase: runts");
+    send(raw_frame(fid(12'h141, 2), 20), 1);
+    send(raw_frame(fid(12'h142, 3), 32), 1);
+    send(truncated(tcp_frame(tcp_spec(fid(12'h143, 4), 0, 0, 0, 100, 50)), 30), 0);
+    send(raw_frame(fid(12'h144, 5), 33), 0);
+
+    note("phase: truncated frames");
+    x = tcp_frame(tcp_spec(fid(12'h145, 6), 0, 0, 0, 100, 10));
+    x.data[x.l3 + 3] = x.data[x.l3 + 3] + 8'd20;
+    refresh_ip4_checksum(x);
+    send(x, 0);
+    send(truncated(tcp_frame(tcp_spec(fid(12'h146, 7), 1, 0, 1, 100, 200)), 90), 0);
+    s = g.spec(200, 8'h10);
+    send(truncated(tcp_frame(s), 150), 0);
+    send(g.seg(200), 0);
+    s = g.spec(200, 8'h10);
+    s.seq += 7;
+    send(truncated(tcp_frame(s), 140), 0);
+    send(g.seg(200), 0);
+    send(g.seg(200), 0);
+    h = new_flow(fid(12'h147, 8), 1, 1, 0);
+    send(h.seg(400), 0);
+    send(h.seg(400), 0);
+    send(truncated(h.seg(300, 8'h12), 200), 0);
+    send(raw_frame(fid(12'h148, 9), 150), 0);
+    send(h.seg(400), 0);
+
+    note("phase: rx_tkeep holes");
+    x = raw_frame(fid(12'h149, 10), 180);
+    x.hole_beat = 1;
+    x.hole_lane = 7;
+    send(x, 0);
+    i_flow = new_flow(fid(12'h14A, 11), 0, 2, 0);
+    send(i_flow.seg(500), 0);
+    s = i_flow.spec(150, 8'h10);
+    x = tcp_frame(s);
+    x.hole_beat = x.beats() - 1;
+    x.hole_lane = 2;
+    send(x, 0);
+    send(i_flow.seg(150), 0);
+    x = tcp_frame(tcp_spec(fid(12'h14B, 12), 0, 0, 1, 100, 200));
+    x.hole_beat = 0;
+    x.hole_lane = 31;
+    send(x, 0);
+
+    note("phase: rx_tvalid gaps inside frames");
+    k_flow = new_flow(fid(12'h14C, 13), 1, 0, 1);
+    send(k_flow.seg(600), 0);
+    s = k_flow.spec(200, 8'h10);
+    x = tcp_frame(s);
+    x.gap_after = 4;
+    x.gap_len = 2;
+    send(x, 0);
+    send(k_flow.seg(200), 0);
+    x = raw_frame(fid(12'h14D, 14), 90);
+    x.gap_after = 0;
+    send(x, 0);
+    send(k_flow.seg(200), 1);
+
+    note("phase: bad frame that evicts a flow");
+    for (int i = 0; i < 5; i++) begin
+      rsc_flow n = new_flow(fid(12'h150 + i, 62), i % 2, 0, 1);
+      y.push_back(n);
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(y[i].seg(100), 0);
+      send(y[i].seg(100), 0);
+    end
+    wait_tx();
+    v = victim_of(y, 62);
+    send(truncated(y[4].seg(300), 200), 0);
+    send(y[v].seg(100), 0);
+    send(y[v].seg(100), 0);
+    drain("errors");
+    flush_flows("errors");
+    check_counters_exact("errors end");
+  endtask
+
+  // Toggle cpl_ready while 2-beat pass frames arrive back to back
+  task automatic cpl_stalls(int cycles);
+    for (int k = 0; k < cycles; k++) begin
+      @(posedge dma_clk);
+      #(DRIVE);
+      cpl_ready = (k % 56) >= 14;
+    end
+    @(posedge dma_clk);
+    #(DRIVE);
+    cpl_ready = 1;
+  endtask
+
+  task automatic test_backpressure();
+    rsc_flow z;
+    rsc_flow sf[$];
+    longint unsigned c0[COUNTERS];
+    longint unsigned c1[COUNTERS];
+    int cpl0;
+    int cause0[8];
+    longint seg0;
+    int sent0;
+    int phase_frames = 0;
+    start_bench(0);
+    reg_write(12'h004, 1);
+
+    note("phase: isolated pass-through");
+    send_isolated(raw_frame(fid(12'h160, 0), 64));
+
+    note("phase: short cpl_ready stalls under pass-through at the two-cycle rate");
+    for (int k = 0; k < 300; k++)
+      send(raw_frame(fid(12'h161 + k, k), 64), 0);
+    fork
+      cpl_stalls(700);
+    join_none
+    wait_tx();
+    drain("completion stalls");
+
+    note("phase: no free buffer");
+    z = new_flow(fid(12'h2A0, 3), 0, 0, 1);
+    send(z.seg(200), 0);
+    send(z.seg(200), 0);
+    wait_tx();
+    #(100.0);
+    sup_en = 0;
+    #(300.0);
+    m.limited = 1;
+    m.available = sup_count - m.next_slot;
+    note($sformatf("supply stopped with %0d free buffers in the block", m.available));
+    for (int k = 0; k < 30; k++) begin
+      send(raw_frame(fid(12'h2B0 + k, 10 + k), 100), 0);
+      if (k % 3 == 0)
+        send(z.seg(100), 0);
+      if (k == 25) begin
+        z.seq += 5;
+        send(z.seg(100), 0);
+        z.seq -= 105;
+        send(z.seg(100), 0);
+      end
+    end
+    wait_tx();
+    #(300.0);
+    if (m.cnt[C_DROP_NOBUF] == 0)
+      fail("no frame was dropped for want of a buffer");
+    sup_en = 1;
+    #(300.0);
+    m.limited = 0;
+    for (int k = 0; k < 5; k++) begin
+      send(raw_frame(fid(12'h2D0 + k, 40 + k), 100), 0);
+      send(z.seg(100), 0);
+    end
+    drain("no buffer");
+    flush_flows("no buffer");
+    check_counters_exact("before the write stall");
+
+    note("phase: wr_ready low for 2 us with timeouts due (safety checks only)");
+    read_counters(c0);
+    cpl0 = cpl_total;
+    cause0 = cpl_cause_count;
+    seg0 = cpl_seg_sum;
+    reg_write(12'h00C, 1);
+    reg_write(12'h004, 3);
+    fw_enable = 0;
+    safety_mode = 1;
+    for (int i = 0; i < 24; i++) begin
+      rsc_flow n = new_flow(fid(12'h2E0 + i, (i * 5) % 64), i % 2, i % 3, i % 4 != 0);
+      sf.push_back(n);
+    end
+    for (int k = 0; k < 110; k++) begin
+      if (k % 9 == 8)
+        send(sf[k % 24].pure_ack(), 0);
+      else if (k % 4 == 1)
+        send(sf[k % 24].seg(200 + 13 * k), 0);
+      else
+        send(sf[k % 24].seg_len(1514), 0);
+      phase_frames++;
+      if (k == 20)
+        send(raw_frame(fid(12'h2FF, 63), 300), 0);
+    end
+    phase_frames++;
+    fork
+      begin
+        #(500.0);
+        @(posedge dma_clk);
+        #(DRIVE);
+        wr_ready = 0;
+        #(2000.0);
+        @(posedge dma_clk);
+        #(DRIVE);
+        wr_ready = 1;
+      end
+    join_none
+    wait_tx();
+    #(3000.0);
+    while (wr_ready == 0)
+      #(100.0);
+    #(6000.0);
+    read_counters(c1);
+    for (int k = 0; k < COUNTERS; k++)
+      c1[k] = (c1[k] - c0[k]) & 64'hFFFF_FFFF;
+    check_counters_sum("write stall", c1);
+    if (c1[C_RX] != phase_frames)
+      fail($sformatf("write stall: RX_FRAMES grew by %0d for %0d frames", c1[C_RX], phase_frames));
+    if (c1[C_COMPLETIONS] != cpl_total - cpl0)
+      fail($sformatf("write stall: COMPLETIONS grew by %0d, %0d completions seen", c1[C_COMPLETIONS],
+                     cpl_total - cpl0));
+    if (c1[C_OPENED] + c1[C_PASSED] != cpl_total - cpl0)
+      fail($sformatf("write stall: %0d buffers opened or passed, %0d completed", c1[C_OPENED] + c1[C_PASSED],
+                     cpl_total - cpl0));
+    if (c1[C_APPENDED] + c1[C_OPENED] != cpl_seg_sum - seg0)
+      fail($sformatf("write stall: %0d segments taken, %0d in completions", c1[C_APPENDED] + c1[C_OPENED],
+                     cpl_seg_sum - seg0));
+    if (c1[C_PASSED] != cpl_cause_count[CAUSE_SINGLE] - cause0[CAUSE_SINGLE] ||
+        c1[C_TIMEOUTS] != cpl_cause_count[CAUSE_TIMEOUT] - cause0[CAUSE_TIMEOUT] ||
+        c1[C_EVICTIONS] != cpl_cause_count[CAUSE_EVICTION] - cause0[CAUSE_EVICTION])
+      fail("write stall: pass, timeout or eviction counters disagree with the completions");
+    if (c1[C_DROP_BAD] != 0 || c1[C_DROP_NOBUF] != 0)
+      fail("write stall: unexpected integrity or buffer drops");
+    note($sformatf("write stall: %0d frames, %0d dropped for room, %0d completions", phase_frames,
+                   c1[C_DROP_NOROOM], cpl_total - cpl0));
+  endtask
+
+  // Background traffic of a few flows and pass-through frames
+  task automatic background(int unsigned tag_base, int frames);
+    rsc_flow fl[4];
+    for (int i = 0; i < 4; i++)
+      fl[i] = new_flow(fid(tag_base + i, (tag_base + 5 * i) % 64), i % 2, i % 3, i != 2);
+    for (int k = 0; k < frames; k++) begin
+      if (k % 5 == 4)
+        send(raw_frame(fid(tag_base + 8 + k, (tag_base + k) % 64), k % 2 ? 64 : 150), 0);
+      else
+        send(fl[k % 4].seg(k % 3 == 0 ? 40 : 120), k % 7 == 0);
+    end
+  endtask
+
+  // Deterministic traffic after a reset, closed by pure ACKs so that no timeout is needed
+  task automatic check_traffic(int unsigned tag_base, string where);
+    rsc_flow fl[3];
+    for (int i = 0; i < 3; i++)
+      fl[i] = new_flow(fid(tag_base + i, (tag_base * 3 + 7 * i) % 64), i == 1, i, i != 0);
+    for (int k = 0; k < 3; k++) begin
+      foreach (fl[i])
+        send(fl[i].seg(90 + 17 * k + i), 0);
+    end
+    send(raw_frame(fid(tag_base + 4, (tag_base + 1) % 64), 77), 0);
+    foreach (fl[i])
+      send(fl[i].pure_ack(), 0);
+    drain(where);
+  endtask
+
+  task automatic test_resets();
+    rsc_flow r[4];
+    real bound;
+    int unsigned v;
+    rsc_frame jumbo;
+    start_bench(0);
+    reg_write(12'h004, 1);
+
+    note("phase: isolated open");
+    for (int i = 0; i < 4; i++)
+      r[i] = new_flow(fid(12'h170 + i, 2 * i + 1), i % 2, i % 3, 1);
+    send_isolated(r[0].seg(200));
+    for (int k = 0; k < 8; k++)
+      send(r[k % 4].seg(300), 0);
+    wait_tx();
+
+    note("phase: cfg reset in mid-traffic with a register read waiting");
+    for (int k = 0; k < 40; k++)
+      send(r[k % 4].seg(200 + k), k % 3);
+    #(60.0);
+    fork
+      pulse_resets(0, 0, 1, 0.0, 0.0, 5.0 * CFG_PERIOD + 1.3);
+      begin
+        #(10.0);
+        reg_access(0, 12'h000, 0, v, -1);
+        if (v != 32'h5253_4301)
+          fail($sformatf("ID read across a cfg reset returned %08h", v));
+        if ($realtime < cfg_release)
+          fail("register access acknowledged during the cfg reset");
+      end
+    join
+    reg_expect(12'h004, 3, "CTRL after cfg reset");
+    reg_expect(12'h008, 16, "BUF_SIZE after cfg reset");
+    reg_expect(12'h00C, 16'h80, "TIMEOUT after cfg reset");
+    reg_write(12'h004, 1);
+    drain("cfg reset");
+
+    note("phase: core reset in mid-traffic, accesses right after it");
+    background(12'h180, 50);
+    #(150.0);
+    fork
+      pulse_resets(1, 0, 0, 8.0 * core_period + 0.3, 0.0, 0.0);
+      begin
+        #(4.0);
+        reg_access(0, 12'h100, 0, v, 12);
+        if (v != 0)
+          fail($sformatf("RX_FRAMES read during core reset returned %0d", v));
+        reg_access(1, 12'h00C, 16'h55, v, 12);
+      end
+    join
+    bound = ready_bound(1, 0, 0);
+    fork
+      begin
+        @(posedge cfg_clk);
+        #(1.0);
+        reg_access(0, 12'h000, 0, v, 3);
+        if (v != 32'h5253_4301)
+          fail($sformatf("ID read after core reset returned %08h", v));
+        reg_expect(12'h00C, 16'h55, "TIMEOUT written during core reset");
+        reg_write(12'h00C, 16'h80);
+      end
+      expect_buffer_transfer(bound, "core reset");
+      probe_frames(core_release, bound, 50, fid(12'h1A0, 0), "core reset");
+    join
+    check_traffic(12'h1C0, "after core reset");
+
+    note("phase: dma reset in mid-traffic");
+    background(12'h190, 50);
+    #(150.0);
+    fork
+      pulse_resets(0, 1, 0, 0.0, 8.0 * DMA_PERIOD + 0.4, 0.0);
+      begin
+        #(3.0);
+        reg_access(0, 12'h000, 0, v, 3);
+        if (v != 32'h5253_4301)
+          fail($sformatf("ID read during dma reset returned %08h", v));
+      end
+    join
+    bound = ready_bound(0, 1, 0);
+    fork
+      expect_buffer_transfer(bound, "dma reset");
+      probe_frames(dma_release, bound, 20, fid(12'h1B0, 0), "dma reset");
+    join
+    check_traffic(12'h1D0, "after dma reset");
+
+    note("phase: core reset released in the middle of a frame");
+    background(12'h1E0, 10);
+    wait_tx();
+    #(100.0);
+    jumbo = raw_frame(fid(12'h1F0, 3), 9000);
+    fork
+      pulse_resets(1, 0, 0, 60.0, 0.0, 0.0);
+      begin
+        #(35.0);
+        jumbo.model_skip = 1;
+        rx_window = 0;
+        send(jumbo, 0);
+        send(raw_frame(fid(12'h1F1, 4), 64), 0);
+        send(raw_frame(fid(12'h1F2, 5), 100), 0);
+      end
+    join
+    if (jumbo.t_capture > core_release - 5.0)
+      fail("jumbo frame did not start before the reset release");
+    wait_tx();
+    if (last_beat_time < ready_bound(1, 0, 0))
+      fail("jumbo frame ended before the core could be ready");
+    check_traffic(12'h1F8, "after the cut frame");
+    flush_flows("resets");
+    check_counters_exact("resets end");
+  endtask
+
+  // Wait for a transfer of the given kind at the host ports
+  task automatic wait_transfer(int kind);
+    int w0 = wr_total;
+    int c0 = cpl_total;
+    int b0 = sup_count;
+    real t_end = $realtime + 2000.0;
+    while ($realtime < t_end) begin
+      @(posedge dma_clk);
+      if ((kind == 0 && wr_total != w0) || (kind == 1 && cpl_total != c0) || (kind == 2 && sup_count != b0))
+        return;
+    end
+    fail($sformatf("no transfer of kind %0d to trigger the reset on", kind));
+  endtask
+
+  task automatic test_reset_min();
+    string kinds[4] = '{"core", "dma", "cfg", "all"};
+    string triggers[3] = '{"host write", "completion", "free buffer"};
+    start_bench(1);
+    reg_write(12'h004, 1);
+    note("phase: isolated open");
+    send_isolated(raw_frame(fid(12'h200, 0), 100));
+    for (int k = 0; k < 14; k++) begin
+      int kind = (k + seed) % 4;
+      int trig = (k / 4 + seed) % 3;
+      real delay = ((k * 5 + seed * 3) % 12) * DMA_PERIOD + rng.range(0, 999) / 1000.0;
+      bit core = kind == 0 || kind == 3;
+      bit dma = kind == 1 || kind == 3;
+      bit cfg = kind == 2 || kind == 3;
+      note($sformatf("phase: trial %0d, %s reset at minimum length, %0.3f ns after a %s", k, kinds[kind], delay,
+                     triggers[trig]));
+      background(12'h210 + 16 * k, 30);
+      #(80.0);
+      wait_transfer(trig);
+      #(delay);
+      pulse_resets(core, dma, cfg, 4.0 * core_period + 0.01, 4.0 * DMA_PERIOD + 0.01, 4.0 * CFG_PERIOD + 0.01);
+      if (core || dma) begin
+        real bound = ready_bound(core, dma, cfg);
+        fork
+          expect_buffer_transfer(bound, kinds[kind]);
+          end_window(bound);
+        join
+      end
+      if (cfg) begin
+        reg_write(12'h004, 1);
+      end
+      check_traffic(12'h400 + 16 * k, $sformatf("trial %0d", k));
+    end
+    flush_flows("reset_min");
+    if (counters_exact) begin
+      check_counters_exact("reset_min end");
+    end else begin
+      longint unsigned c[COUNTERS];
+      read_counters(c);
+      check_counters_sum("reset_min end", c);
+    end
+  endtask
+
+  // Two reads with reg_req held high between them
+  task automatic back_to_back_reads();
+    int n = 0;
+    int unsigned first;
+    @(posedge cfg_clk);
+    #(1.0);
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = 12'h000;
+    while (n < 40) begin
+      @(posedge cfg_clk);
+      n++;
+      if (reg_ack === 1'b1)
+        break;
+    end
+    first = reg_rdata;
+    #(1.0);
+    reg_addr = 12'h008;
+    n = 0;
+    while (n < 40) begin
+      @(posedge cfg_clk);
+      n++;
+      if (reg_ack === 1'b1)
+        break;
+    end
+    if (first != 32'h5253_4301 || reg_rdata != buf_size_shadow)
+      fail($sformatf("back-to-back reads returned %08h and %08h", first, reg_rdata));
+    #(1.0);
+    reg_req = 0;
+    @(posedge cfg_clk);
+    @(posedge cfg_clk);
+  endtask
+
+  task automatic test_regs();
+    int unsigned v;
+    int unlisted[8] = '{12'h014, 12'h018, 12'h020, 12'h0FC, 12'h128, 12'h200, 12'h800, 12'hFFC};
+    rsc_flow a;
+    rsc_flow e[$];
+    rsc_flow fl;
+    start_bench(0);
+
+    note("phase: reset values");
+    reg_expect(12'h000, 32'h5253_4301, "ID");
+    reg_expect(12'h004, 3, "CTRL");
+    reg_expect(12'h008, 16, "BUF_SIZE");
+    reg_expect(12'h00C, 16'h80, "TIMEOUT");
+    reg_expect(12'h010, 1, "STATUS");
+    for (int k = 0; k < COUNTERS; k++)
+      reg_expect(12'h100 + 4 * k, 0, counter_name[k]);
+    foreach (unlisted[k])
+      reg_expect(unlisted[k], 0, "unlisted");
+
+    note("phase: writes and read-back");
+    for (int k = 0; k < 4; k++) begin
+      reg_write(12'h004, k);
+      reg_expect(12'h004, k, "CTRL");
+    end
+    reg_write(12'h004, 32'hFFFF_FFFC);
+    reg_expect(12'h004, 0, "CTRL, bits outside the fields");
+    reg_write(12'h004, 32'hFFFF_FFFF);
+    reg_expect(12'h004, 3, "CTRL, bits outside the fields");
+    reg_write(12'h008, 12);
+    reg_expect(12'h008, 12, "BUF_SIZE");
+    reg_write(12'h008, 31);
+    reg_expect(12'h008, 31, "BUF_SIZE");
+    reg_write(12'h008, 32'hFFFF_FFED);
+    reg_expect(12'h008, 13, "BUF_SIZE, bits outside the field");
+    reg_write(12'h008, 16);
+    reg_write(12'h00C, 16'h1234);
+    reg_expect(12'h00C, 16'h1234, "TIMEOUT");
+    reg_write(12'h00C, 32'hFFFF_ABCD);
+    reg_expect(12'h00C, 16'hABCD, "TIMEOUT, bits outside the field");
+    reg_write(12'h00C, 0);
+    reg_expect(12'h00C, 0, "TIMEOUT");
+    reg_write(12'h00C, 16'h80);
+    reg_write(12'h004, 1);
+    reg_write(12'h000, 32'h1234_5678);
+    reg_expect(12'h000, 32'h5253_4301, "ID after a write");
+    reg_write(12'h010, 0);
+    reg_expect(12'h010, 1, "STATUS after a write");
+    for (int k = 0; k < COUNTERS; k++) begin
+      reg_write(12'h100 + 4 * k, 32'hFFFF_FFFF);
+      reg_expect(12'h100 + 4 * k, 0, {counter_name[k], " after a write"});
+    end
+    foreach (unlisted[k]) begin
+      reg_write(unlisted[k], 32'hFFFF_FFFF);
+      reg_expect(unlisted[k], 0, "unlisted after a write");
+    end
+    back_to_back_reads();
+
+    note("phase: traffic for every counter");
+    a = new_flow(fid(12'h220, 1), 0, 0, 1);
+    send_isolated(a.seg(100));
+    for (int k = 0; k < 4; k++)
+      send(a.seg(100), 0);
+    send(raw_frame(fid(12'h221, 2), 100), 0);
+    send(raw_frame(fid(12'h222, 3), 20), 0);
+    for (int i = 0; i < 5; i++) begin
+      rsc_flow n = new_flow(fid(12'h230 + i, 4), 0, 0, 0);
+      e.push_back(n);
+    end
+    for (int r = 0; r < 2; r++) begin
+      foreach (e[i])
+        send(e[i].seg(30), 0);
+    end
+    wait_tx();
+    #(100.0);
+    sup_en = 0;
+    #(300.0);
+    m.limited = 1;
+    m.available = sup_count - m.next_slot;
+    for (int k = 0; k < m.available + 3; k++)
+      send(raw_frame(fid(12'h240 + k, 5), 70), 0);
+    wait_tx();
+    #(200.0);
+    sup_en = 1;
+    #(300.0);
+    m.limited = 0;
+    flush_flows("counters");
+    check_counters_exact("counters");
+
+    note("phase: buffer sizes");
+    for (int k = 0; k < 3; k++) begin
+      int code = k == 0 ? 11 : 12 + k;
+      int size = k == 0 ? 4096 : (4096 << k);
+      reg_write(12'h008, code);
+      reg_expect(12'h008, code, "BUF_SIZE");
+      fl = new_flow(fid(12'h250 + k, 10 + k), k == 1, k, 1);
+      begin
+        int room = size - fl.header();
+        while (room > 1600) begin
+          send(fl.seg(1500), 0);
+          room -= 1500;
+        end
+        send(fl.seg(room), 0);
+        send(fl.seg(1), 0);
+      end
+      send(raw_frame(fid(12'h258 + k, 20 + k), size + 1), 0);
+      flush_flows($sformatf("BUF_SIZE %0d", code));
+    end
+    for (int k = 0; k < 2; k++) begin
+      int code = k == 0 ? 15 : 17;
+      reg_write(12'h008, code);
+      reg_expect(12'h008, code, "BUF_SIZE");
+      send(raw_frame(fid(12'h260 + k, 30 + k), 32769), 0);
+      fl = new_flow(fid(12'h262 + k, 32 + k), 0, 0, 0);
+      send(fl.seg(30000), 0);
+      send(fl.seg(2714), 0);
+      send(fl.seg(10), 0);
+      flush_flows($sformatf("BUF_SIZE %0d", code));
+    end
+    reg_write(12'h008, 16);
+    check_counters_exact("regs end");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":
+        test_workload();
+      "smallseg":
+        test_smallseg();
+      "flows":
+        test_flows();
+      "closes":
+        test_closes();
+      "pass":
+        test_pass();
+      "errors":
+        test_errors();
+      "backpressure":
+        test_backpressure();
+      "resets":
+        test_resets();
+      "reset_min":
+        test_reset_min();
+      "regs":
+        test_regs();
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    real limit = 400000.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    m = new();
+    fork
+      begin
+        #(limit);
+        $display("ERROR: watchdog expired in test %s", test_name);
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    join_none
+    note($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period));
+    run_test();
+    finish_bench();
+  end
+
+endmodule

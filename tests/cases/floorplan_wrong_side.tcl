@@ -1,0 +1,24 @@
+# Floorplan check case: crossing macro and MAC pin on the wrong side
+
+read_db $::env(CASE_IN)
+set block [ord::get_db_block]
+
+# Mirror the first crossing macro so that its pins face east
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setPlacementStatus FIRM
+    puts "mirrored [$inst getName]"
+    break
+  }
+}
+
+# Move rx_tvalid to the east edge
+set die [$block getDieArea]
+set x [expr {double([$die xMax]) / [$block getDbUnitsPerMicron]}]
+set y [expr {double([$die yMax]) / [$block getDbUnitsPerMicron] / 2}]
+place_pin -pin_name rx_tvalid -layer M4 -location [list $x $y] -pin_size {0.024 0.024} -force_to_die_boundary
+puts "moved rx_tvalid to the east edge"
+
+write_db $::env(CASE_OUT)
