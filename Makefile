@@ -19,7 +19,7 @@ COMMON := flow/config.tcl flow/common.tcl
 RTL_FILES := $(shell python3 flow/design_info.py $(DESIGN_JSON) files)
 CORE_PERIOD_NS := $(shell python3 flow/design_info.py $(DESIGN_JSON) period_ns)
 
-.PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan \
+.PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan test-flow \
 	image ci ci-bench ci-early clean-flow FORCE
 
 all: place
@@ -85,14 +85,22 @@ test-floorplan: $(OUT)/4_place.odb
 	  || { echo "test-floorplan: the check failed for another reason"; exit 1; }
 	@echo "test-floorplan: the check failed as it should"
 
+# Broken inputs that must stop the flow
+test-flow: $(OUT)/3_5_pdn.odb
+	@echo "test-flow: unmatched SDC name, unconstrained endpoint, loose and misplaced macro, floating supply"
+	@$(OPENROAD) tests/cases/flow_checks.tcl > $(LOGS)/test_flow.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|flow checks' $(LOGS)/test_flow.log; exit $$status
+
 # Picture of the placed design
 image: $(OUT)/4_place.odb
-	@$(OPENROAD) -gui flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+	@$(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+	@klayout -zz -r flow/image.py -rd shapes=$(OUT)/reports/4_place_shapes.txt \
+	  -rd png=$(OUT)/reports/4_place.png >> $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 	@echo "image: $(OUT)/reports/4_place.png"
 
 # Continuous integration
-ci: ci-bench place ci-early check-floorplan test-floorplan
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-bench place test-flow ci-early check-floorplan test-floorplan
+	@echo "ci: 6 passed, 0 failed"
 
 ci-bench:
 	$(SIGNOFF) run signoff/rsc.toml --only lock,design,bench --out build/ci/bench

@@ -63,6 +63,7 @@
   "bench": {
     "top": "rsc_tb",
     "files": [
+      "tb/rsc_frame_pkg.sv",
       "tb/rsc_model.sv",
       "tb/rsc_tb.sv"
     ],
@@ -70,7 +71,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flows",
+      "+test=closes",
+      "+test=pass",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=regs",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=smallseg"
     ]
   },
   "spec": "doc/spec.rst",

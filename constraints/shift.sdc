@@ -31,6 +31,14 @@ set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
+# Functional ports, 30% of the scan_clk period while the chains shift
+set data_inputs [get_ports {rx_* wr_ready cpl_ready buf_valid buf_addr* reg_req reg_we reg_addr* reg_wdata*}]
+set data_outputs [get_ports {wr_valid wr_addr* wr_data* wr_strb* cpl_valid cpl_data* buf_ready reg_ack reg_rdata*}]
+set_input_delay {*}$scan_outside -max 3000 $data_inputs
+set_input_delay {*}$scan_outside -min 0 $data_inputs
+set_output_delay {*}$scan_outside -max 3000 $data_outputs
+set_output_delay {*}$scan_outside -min 0 $data_outputs
+
 # Resets
 set reset_ports [get_ports {core_rst_n dma_rst_n cfg_rst_n}]
 # Resets assert asynchronously, so bound each one into its synchronizer and drop the hold check

@@ -96,7 +96,14 @@ What a reset of one domain alone does:
   and every free buffer when it sees the host side in reset, as for a core
   reset, and closes nothing into the emptied FIFOs.
 - ``cfg_rst_n``: the register file returns to its reset values and transfers
-  them to the core domain. Counters keep counting.
+  them to the core domain. The core keeps running with ``STATUS.CORE_READY``
+  set, and counters keep counting.
+
+A hold flag clears after two edges at which both sides are in crossing reset
+and every pointer of the crossing, its own and the other side's, is zero. After
+the cfg and core exchange completes, the register file sends every setting to
+the core, and that transfer is the core's settings request. Counter reads take
+a snapshot of the addressed counter only.
 
 Frames
 ------
@@ -135,8 +142,11 @@ was (closes that it caused stay final, see Undo) if any of these holds:
 - it is an IP frame whose received length is less than the L3 offset plus the
   IP length (total length for IPv4, 40 plus payload length for IPv6).
 
-Integrity is known at the last beat. The received length is the byte count
-given by ``rx_tkeep``.
+Integrity is known at the last beat, or earlier at a ``rx_tkeep`` hole or a
+gap, and the remaining beats up to ``rx_tlast`` are then discarded. The last
+beat must have lane 0 set. A runt is known from ``rx_tlast`` on its first beat
+and takes no lookup. The received length is the byte count given by
+``rx_tkeep``.
 
 Coalescing candidates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -154,7 +164,8 @@ places relative to the L3 offset:
 - the TCP data offset is 5, or 8 with the bytes 0x01 0x01 0x08 0x0A at L4
   offset 20 (two NOPs and the timestamp option, the only option layout
   accepted);
-- the TCP flags hold ACK and nothing but ACK and PSH;
+- the TCP flags hold ACK and nothing but ACK and PSH, and the reserved bits
+  and NS beside the data offset are zero;
 - the TCP payload is at least one byte long, where the payload length is the
   IP length less the IP and TCP headers;
 - L3 offset plus IP length is at most the buffer size.
@@ -260,6 +271,13 @@ and way, never by flow ID, so a way that was just given to another flow is never
 hit with its old tag. Tag compares are registered before the state arrives, so
 SEL is one override and one way mux behind the state macro's output.
 
+An entry drains its tag and its state separately, each in entry order, and
+its state is never written before its tag. It leaves the buffer when its state
+is written. This keeps the buffer at two entries even when a cancelled flush
+and a segment take neighbouring edges. A close that leaves the way empty (a
+flush, or a pass that closes a hit) writes no entry and only clears the valid
+bit.
+
 Allocation
 ~~~~~~~~~~
 
@@ -284,7 +302,10 @@ block undoes its open or append at the last beat, before the next frame's SEL:
 an append restores the flow's previous state, and an open leaves the way
 invalid and keeps the unused buffer for the next buffer that is taken. A close
 issued at CHK (the flow's own or an eviction) is final and is never undone, so
-a flow that has been completed is never hit again. Writes already issued for the
+a flow that has been completed is never hit again. An undone append also
+restores the flow's age. Pseudo-LRU bits are not restored. A frame of at most
+three beats has its integrity known at CHK: a failing one is dropped there and
+closes nothing. Writes already issued for the
 failed frame lie beyond the reported length of any buffer, or in a buffer that
 is reused from offset 0, so the host never reads them.
 
@@ -306,7 +327,8 @@ tests expiry again on the bypassed valid bit and age, so a flow that was
 touched in between is not closed. On an idle link the scan reaches every set
 within 128 cycles of a tick. Under a continuous stream of two-beat frames there
 is no slot, and timeouts wait. Every middle beat of a frame of four beats or
-more gives one slot.
+more gives one slot. The scan has one flush in flight at a time, and it skips
+the way of a frame whose integrity is still pending.
 
 Decisions
 ---------
@@ -334,6 +356,11 @@ Limits on an append:
   the new byte count;
 - the buffer's new length (header length plus new byte count) stays at most
   the buffer size.
+
+When several causes apply to a candidate that hits, the first of out of
+order, ineligible, length and full is reported. A non-candidate that hits is
+always ineligible. With 64 KB buffers the buffer's end comes before the IP
+length limit, so an append that passes both is closed as length.
 
 Close causes
 ~~~~~~~~~~~~
@@ -425,9 +452,10 @@ Command bits common to all kinds: bits 349:348 give the kind (0 payload write,
 1 rewrite, 2 marker only), bit 350 the marker and bit 351 the second marker.
 Bits 383 to 352 are zero.
 
-A rewrite entry is expanded by the host side into the host writes that cover
-its fields, at most three (buffer bytes 0 to 95), each with byte enables on the
-rewritten bytes only. A marker-only entry causes no host write.
+A rewrite entry is expanded by the host side into the host writes of the
+32-byte windows that hold a rewritten field, two or three of buffer bytes 0 to
+95, each with byte enables on the rewritten bytes only. For IPv6 the checksum
+field of the entry and the stored checksum sum are zero. A marker-only entry causes no host write.
 
 Order and completions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -442,8 +470,14 @@ markers first, when the entry's last host write has been accepted on ``wr_``
 (or, for a marker-only entry, when it is consumed), and releases one
 completion on ``cpl_`` for each credit, in the order of the markers.
 
+The elastic stage holds two entries in front of the write FIFO's input
+register. A lone marker-only entry that enters it empty waits one cycle for a
+write to ride on.
+
 Entries of one operation are issued in this order: its close entry, then the
-frame's writes. The close entry therefore follows every write of the buffer it
+frame's writes. A close entry for the buffer that is still being written (a
+timeout in the middle of that buffer's long last frame) waits for that
+buffer's last write and is issued with it. The close entry therefore follows every write of the buffer it
 closes, and a pass of a flow completes after that flow's close. Completions of
 different flows follow the order of their markers.
 
@@ -476,11 +510,15 @@ those that are reserved but not yet pushed:
 - room in the elastic stage for its close entry.
 
 If any of these is short, the frame is dropped whole and counted
-(``DROP_NOBUF`` for the buffer, ``DROP_NOROOM`` for the rest), and no flow
-changes, not even the flow it would have closed. A flush operation that is
+(``DROP_NOBUF`` when a buffer is missing, else ``DROP_NOROOM``), and no flow
+changes, not even the flow it would have closed. A frame is counted in
+``APPENDED``, ``OPENED``, ``PASSED`` or a drop counter only once its integrity
+is known, so a frame that fails counts in ``RX_FRAMES`` and ``DROP_BAD``
+alone. Evictions and timeouts count at CHK. A flush operation that is
 short of room is not issued and is retried by the scan.
 
-Payload writes take unreserved room. A payload write that finds none is
+Payload writes take unreserved room, and always leave two entries free for a
+decision that arrives in the same cycle. A payload write that finds no room is
 dropped, and the completion of its buffer carries the error flag. The engine
 keeps one error bit per way for this, cleared when the way opens a buffer and
 read when the close entry of that buffer is issued. Markers, rewrites and the

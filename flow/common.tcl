@@ -118,3 +118,45 @@ proc save_stage {name} {
   write_db [stage_path $name]
   puts "wrote [stage_path $name]"
 }
+
+# Print each step with the time since the stage started
+set stage_start [clock seconds]
+proc step {text} {
+  global stage_start
+  puts [format "== %4d s  %s" [expr {[clock seconds] - $stage_start}] $text]
+}
+
+# Fail on a macro that is loose, off the site grid, outside the core or inside another's halo
+proc check_macros {} {
+  global site_width row_height
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [macro_insts]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {![$inst isFixed]} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {($x - [$core xMin]) % [dbu $site_width] || ($y - [$core yMin]) % [dbu $row_height]} {
+      error "macro $name is off the site grid"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} continue
+      set a [$first getBBox]
+      set b [$second getBBox]
+      set halo [$first getHalo]
+      set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+      if {[$a xMin] < [$b xMax] + $margin && [$b xMin] < [$a xMax] + $margin && [$a yMin] < [$b yMax] + $margin && [$b yMin] < [$a yMax] + $margin} {
+        error "macros [$first getName] and [$second getName] overlap within their halos"
+      }
+    }
+  }
+  puts "macros: [llength $macros] fixed on the site grid, inside the core, apart by their halos"
+}

@@ -65,6 +65,7 @@ set scan_twins {
 }
 set sync_modules {rsc_sync rsc_rst_sync}
 set scan_enable_port scan_en
+set scan_tie_fanout 16
 
 # Floorplan
 set start_utilization 0.52
@@ -96,4 +97,3 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.62
-set tie_separation 5.0

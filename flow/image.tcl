@@ -1,24 +1,40 @@
-# Rottnest-RSC placement picture
+# Rottnest-RSC placement picture: shapes for KLayout
 
 source flow/common.tcl
 
 read_db [stage_path 4_place.odb]
+set block [ord::get_db_block]
+set fd [open [stage_path reports/4_place_shapes.txt] w]
 
-# Show cells, macros, pins and blockages, leave out the supply mesh
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Pin Markers" visible true
-file mkdir [stage_path reports]
-save_image -width 1600 [stage_path reports/4_place.png]
-exit
+# Write die, cells, macros with their pin edges, pins and M7 stripes in database units
+puts $fd "units [$block getDbUnitsPerMicron]"
+set die [$block getDieArea]
+puts $fd "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  puts $fd "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {$kind eq "macro"} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      puts $fd "macro_pin [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $fd "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $reserve_layer} {
+    puts $fd "reserve [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $fd
+puts "wrote [stage_path reports/4_place_shapes.txt]"

@@ -137,25 +137,12 @@ foreach inst [macro_insts] {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# Check the macros lie in the core and apart, halos included
+# Check the macros lie in the core, on the grid and apart
+check_macros
 set boxes {}
 foreach inst [macro_insts] {
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "[$inst getName] lies outside the core"
-  }
   lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set halo [dbu $macro_halo]
-foreach first $boxes {
-  foreach second $boxes {
-    if {[lindex $first 0] >= [lindex $second 0]} continue
-    lassign $first name_a ax0 ay0 ax1 ay1
-    lassign $second name_b bx0 by0 bx1 by1
-    if {$ax0 < $bx1 + $halo && $bx0 < $ax1 + $halo && $ay0 < $by1 + $halo && $by0 < $ay1 + $halo} {
-      error "macros $name_a and $name_b overlap within their halos"
-    }
-  }
 }
 
 # Block the narrow channels between macros softly: rows of a column and macros side by side

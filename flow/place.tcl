@@ -11,25 +11,25 @@ check_constraints
 set block [ord::get_db_block]
 
 # Check the macros and the supply before placing cells
-foreach inst [macro_insts] {
-  if {![$inst isFixed]} {
-    error "macro [$inst getName] is not fixed"
-  }
-}
+check_macros
 check_supply
 
 # Place globally, timing driven at the slow corner
+step "global placement"
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
-# Give each scan input its own tie cell, next to its flop
-repair_tie_fanout -separation $tie_separation [join $tie_low /]
-
 # Buffer the ports and repair slew, capacitance and fanout
+step "repair design"
 estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Repair setup at the slow corner, mostly by swapping flavours and sizes
+step "repair timing"
+repair_timing -setup -max_passes 5
+
 # Legalize
+step "detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -37,6 +37,7 @@ global_connect
 check_supply
 
 # Report timing at the slow corner
+step "timing report"
 estimate_parasitics -placement
 set reports [stage_path reports]
 file mkdir $reports
@@ -44,16 +45,43 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -digits 1 > [file join $reports 4_place_hold.rpt]
 set summary [open [file join $reports 4_place_summary.txt] w]
 foreach clock {core_clk dma_clk cfg_clk} {
-  set path [lindex [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1] 0]
-  set line [format "%-8s worst setup slack %8.1f ps" $clock [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]]
+  set paths [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] : 0.0}]
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    if {[$path slack] < 0} {
+      set total [expr {$total + [$path slack]}]
+      incr failing
+    }
+  }
+  set line [format "%-8s setup WNS %8.1f ps  TNS %10.1f ps  failing endpoints %5d of %6d" $clock \
+    [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $failing [llength $paths]]
   puts $line
   puts $summary $line
 }
-puts $summary "total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+
+# Count cells by flavour; SLVT must stay a small share
+set flavours {}
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+    incr cells
+  }
+}
+set line "cells $cells by flavour:"
+dict for {flavour count} $flavours {
+  append line [format " %s %.1f%%" $flavour [expr {100.0 * $count / $cells}]]
+}
+puts $line
+puts $summary $line
 close $summary
 report_tns -digits 1
 report_wns -digits 1
 report_design_area
 report_cell_usage
 
+step "done"
 save_stage 4_place.odb

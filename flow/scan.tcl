@@ -30,12 +30,23 @@ proc in_synchronizer {name} {
   return 0
 }
 
-# Tie the scan inputs low until the chains are stitched
+# Tie the scan inputs low until the chains are stitched, one tie cell per group of flops
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set tie_master [$db findMaster [lindex $tie_low 0]]
-set tie_inst [odb::dbInst_create $block $tie_master scan_si_tie]
-set tie_net [odb::dbNet_create $block scan_si_low]
-[$tie_inst findITerm [lindex $tie_low 1]] connect $tie_net
+set tie_count 0
+set tie_loads $scan_tie_fanout
+proc scan_tie_net {} {
+  global block tie_master tie_low tie_count tie_loads scan_tie_fanout tie_net
+  if {$tie_loads >= $scan_tie_fanout} {
+    set tie_inst [odb::dbInst_create $block $tie_master scan_si_tie_$tie_count]
+    set tie_net [odb::dbNet_create $block scan_si_low_$tie_count]
+    [$tie_inst findITerm [lindex $tie_low 1]] connect $tie_net
+    incr tie_count
+    set tie_loads 0
+  }
+  incr tie_loads
+  return $tie_net
+}
 
 # Swap every plain flop for its scan twin, keeping name and connections
 set swapped 0
@@ -63,10 +74,10 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $enable_net
-  [$scan_inst findITerm SI] connect $tie_net
+  [$scan_inst findITerm SI] connect [scan_tie_net]
   incr swapped
 }
-puts "scan flops: $swapped swapped, [llength $kept] synchronizer flops kept plain"
+puts "scan flops: $swapped swapped, [llength $kept] synchronizer flops kept plain, $tie_count tie cells on SI"
 
 # Report what is left without a scan twin
 set plain {}

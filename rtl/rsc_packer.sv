@@ -125,7 +125,8 @@ module rsc_packer
   logic [4:0]  bind_rotate;
   logic [1:0]  bind_tap;
   logic [7:0]  bind_start_lane;
-  logic [17:0] bind_end_lane;
+  logic [16:0] bind_end_byte;
+  logic [5:0]  bind_end_lane;
   logic        bind_stop;
 
   assign bind_pass   = bound_action == ACT_PASS;
@@ -137,8 +138,11 @@ module rsc_packer
   // starts at the same cycle as an open.
   assign bind_tap = bind_pass ? 2'd0 : (bound.src_start[6] ? 2'd2 : {1'b0, bound.src_start[5]});
 
+  // The last slot is (src_end - 1 + rotate) / 32, taken as a decrement and a
+  // lane carry so that the two adders do not chain.
   assign bind_start_lane = {1'b0, bound.src_start} + {3'b0, bind_rotate};
-  assign bind_end_lane   = {1'b0, bound.src_end} + {13'b0, bind_rotate} - 18'd1;
+  assign bind_end_byte   = bound.src_end - 17'd1;
+  assign bind_end_lane   = {1'b0, bind_end_byte[4:0]} + {1'b0, bind_rotate};
 
   // An empty range, or an end that already passed the chosen stage, writes nothing.
   assign bind_stop = !bind_writes
@@ -224,7 +228,7 @@ module rsc_packer
       gen_tap        <= bind_tap;
       gen_slot       <= {10'b0, bind_tap};
       gen_first_slot <= bind_pass ? 3'd0 : bind_start_lane[7:5];
-      gen_last_slot  <= bind_pass ? {1'b0, bound.buf_size[16:5]} - 13'd1 : bind_end_lane[17:5];
+      gen_last_slot  <= bind_pass ? {1'b0, bound.buf_size[16:5]} - 13'd1 : {1'b0, bind_end_byte[16:5]} + 13'(bind_end_lane[5]);
       gen_first_mask <= bind_pass ? 32'hFFFF_FFFF : 32'hFFFF_FFFF << bind_start_lane[4:0];
       gen_last_mask  <= bind_pass ? 32'hFFFF_FFFF : 32'hFFFF_FFFF >> (5'd31 - bind_end_lane[4:0]);
       gen_word       <= bind_pass ? 13'd0 : bind_shift[17:5] + {11'b0, bind_tap};

@@ -25,3 +25,50 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dma_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, asserted into each domain's reset synchronizer and released on its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wr_cdc.write_gray", "u_wr_cdc.read_gray", "u_cpl_fifo.write_gray", "u_cpl_fifo.read_gray", "u_cpl_fifo.read_pointer[4]", "u_buf_fifo.write_gray", "u_buf_fifo.read_gray", "u_buf_fifo.read_pointer[4]"]
+reason = "Gray pointers of the write, completion and free-buffer FIFOs; the top bit of a Gray pointer equals that of the binary one, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_cross_reset.hold", "u_core_cross_reset.cross_reset", "u_dma_cross_reset.hold", "u_dma_cross_reset.cross_reset", "u_cfg_cdc.u_core_cross_reset.hold", "u_cfg_cdc.u_core_cross_reset.cross_reset", "u_cfg_cdc.u_cfg_cross_reset.hold", "u_cfg_cdc.u_cfg_cross_reset.cross_reset"]
+reason = "crossing reset exchange: each side's hold flag and crossing reset, seen by the other side through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.set_request", "u_cfg_cdc.set_ack", "u_cfg_cdc.count_request", "u_cfg_cdc.count_ack", "u_cfg_cdc.core_ready"]
+reason = "request and acknowledge toggles of the settings transfer and the counter read, and the core-ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cpl_fifo.g_entry[*].value", "u_buf_fifo.g_entry[*].value"]
+reason = "flop FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.set_bundle", "u_cfg_cdc.count_select", "u_cfg_cdc.snapshot"]
+reason = "settings, counter select and counter snapshot are held until the synchronized request or acknowledge takes them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched in layout; scan_en low selects the functional data"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "the scan inputs are read only once the chains are stitched in layout"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties the scan outputs low until the chains are stitched in layout"

@@ -281,8 +281,8 @@ package rsc_model_pkg;
     r.beats += i.beats;
   endfunction
 
-  // Rewrite the first header; the IPv4 checksum is recomputed in full and checked
-  // against the incremental form of the specification
+  // Rewrite the first header. The IPv4 checksum is recomputed in full and must equal
+  // the incremental form kept in the state word.
   function automatic string rec_close(rsc_record r, int cause);
     string problem = "";
     r.cause = cause;

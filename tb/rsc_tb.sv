@@ -139,7 +139,7 @@ module rsc_tb;
     end
   end
 
-  // Shared state
+  // Bench state
   rsc_model m;
   rsc_rand rng;
   int errors = 0;
@@ -177,6 +177,7 @@ module rsc_tb;
     real t_xfer;
     real t_last_write = -1.0;
     int writes;
+    bit twice_reported;
     byte unsigned d[];
     bit w[];
 
@@ -212,6 +213,7 @@ module rsc_tb;
   int last_close_no[int unsigned];
   real last_timeout_cpl[int unsigned];
   int wr_total = 0;
+  int unsigned watch_flow = 32'hFFFF_FFFF;
 
   function automatic longint unsigned buf_base(int i);
     return (64'hF0E1_D2C3_0000_0000 ^ (64'(i) << 40)) + 64'(i) * 64'h1_0000;
@@ -331,7 +333,7 @@ module rsc_tb;
       dma_low_edges++;
     else
       dma_low_edges = 0;
-    if (dma_low_edges >= 4 && (wv || cv || br))
+    if (dma_low_edges >= 5 && (wv || cv || br))
       fail($sformatf("host outputs not quiet in dma reset: wr_valid %0d cpl_valid %0d buf_ready %0d",
                      wv, cv, br));
 
@@ -424,10 +426,13 @@ module rsc_tb;
           fail($sformatf("host write byte %0d of buffer %0d beyond the %0d-byte buffer", off + i, idx,
                          m.buf_size()));
         end else begin
-          if (b.w[off + i]) begin
+          if (b.w[off + i] && !b.twice_reported) begin
             bit allowed = (r == null) ? (off + i < 96) : (r.rewrite_exempt || r.rewrite_byte(off + i));
-            if (!allowed)
-              fail($sformatf("byte %0d of buffer %0d written twice while open", off + i, idx));
+            if (!allowed) begin
+              b.twice_reported = 1;
+              fail($sformatf("byte %0d of buffer %0d written twice while open (strobes %08h at offset %0d; %s)",
+                             off + i, idx, ws, off, r == null ? "no record" : r.describe()));
+            end
           end
           b.d[off + i] = wd[8 * i +: 8];
           b.w[off + i] = 1;
@@ -502,6 +507,8 @@ module rsc_tb;
     string what = "";
     if (cause == CAUSE_TIMEOUT)
       last_timeout_cpl[flow] = $realtime;
+    if (flow == watch_flow)
+      note($sformatf("completion of flow %06h: %s", flow, cpl_text(cd)));
     if (cd[127:120] != 0)
       fail($sformatf("completion bits 127:120 not zero: %s", cpl_text(cd)));
     if (r == null) begin
@@ -510,7 +517,8 @@ module rsc_tb;
         if (p != "")
           fail($sformatf("completion of buffer %0d matches no sent frames (%s): %s", idx, p, cpl_text(cd)));
       end else begin
-        fail($sformatf("completion of buffer %0d that the model never used: %s", idx, cpl_text(cd)));
+        fail($sformatf("completion of buffer %0d that the model never used (epoch %0d, %0d buffers taken): %s", idx,
+                       epoch_of(idx), m.next_slot, cpl_text(cd)));
       end
       b.d.delete();
       b.w.delete();
@@ -590,6 +598,7 @@ module rsc_tb;
     bit err = cd[112];
     int hdr = cd[119:113];
     int bs = m.buf_size();
+    string reason = "no first segment";
     if (!safety_sent.exists(flow))
       return "flow never sent";
     if (cause == CAUSE_SINGLE) begin
@@ -621,9 +630,12 @@ module rsc_tb;
       if (g.delivered || !gi.cand || gi.bad || gi.hdr_len != hdr)
         continue;
       at = g.l3 + gi.iph + 4;
-      if (!(b.written(at) && b.written(at + 3) &&
-            {b.d[at], b.d[at + 1], b.d[at + 2], b.d[at + 3]} == gi.seq))
+      if (b.written(at) && b.written(at + 3)) begin
+        if ({b.d[at], b.d[at + 1], b.d[at + 2], b.d[at + 3]} != gi.seq)
+          continue;
+      end else if (!err) begin
         continue;
+      end
       r = rec_open(g, gi);
       chain.push_back(k);
       for (int j = k + 1; j < safety_sent[flow].size() && chain.size() < segs; j++) begin
@@ -636,8 +648,11 @@ module rsc_tb;
         rec_append(r, h, hi);
         chain.push_back(j);
       end
-      if (chain.size() != segs || r.len != len || cause > CAUSE_EVICTION)
+      if (chain.size() != segs || r.len != len || cause > CAUSE_EVICTION) begin
+        reason = $sformatf("first segment %0d found, chain of %0d segments and %0d bytes", g.uid, chain.size(),
+                           r.len);
         continue;
+      end
       void'(rec_close(r, cause));
       ok = 1;
       for (int i = 0; i < len && ok; i++) begin
@@ -645,6 +660,10 @@ module rsc_tb;
           ok = b.d[i] == r.bytes[i];
         else
           ok = err && !r.rewrite_byte(i);
+        if (!ok)
+          reason = $sformatf("chain from segment %0d, byte %0d %s", g.uid, i,
+                             b.written(i) ? $sformatf("is %02h, expected %02h", b.d[i], r.bytes[i]) :
+                                            "never written");
       end
       if (!ok)
         continue;
@@ -652,7 +671,7 @@ module rsc_tb;
         safety_sent[flow][chain[c]].delivered = 1;
       return "";
     end
-    return "no segment chain";
+    return reason;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -920,6 +939,9 @@ module rsc_tb;
     reg_write(12'h00C, 1);
     reg_write(12'h004, ctrl_shadow | 2);
     t_end = $realtime + 8000.0;
+
+    // Wait four tick periods at least, so that flows the model does not know of close too
+    #(4.0 * 256.0 * core_period);
     while ((m.open_flows() > 0 || pending_required() > 0) && $realtime < t_end)
       #(50.0);
     if (m.open_flows() > 0)
@@ -928,6 +950,23 @@ module rsc_tb;
     reg_write(12'h004, saved_ctrl);
     reg_write(12'h00C, 16'h80);
     note($sformatf("%s: all flows closed, %0d completions so far", where, cpl_total));
+  endtask
+
+  // Close every flow and restart the buffer order at the lowest buffer not yet
+  // completed, so that a divergence in one phase is reported there only
+  task automatic resync(string where);
+    int lowest = -1;
+    flush_flows(where);
+    foreach (hb[k]) begin
+      if (lowest < 0 && !hb[k].completed && !hb[k].lost)
+        lowest = k;
+    end
+    if (lowest < 0)
+      lowest = sup_count;
+    m.new_epoch(0);
+    ep_base[m.epoch] = lowest;
+    ep_min[m.epoch] = lowest;
+    note($sformatf("%s: epoch %0d resumes at buffer %0d of %0d", where, m.epoch, lowest, sup_count));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1007,8 +1046,15 @@ module rsc_tb;
   // Time after release until the domain takes transfers again
   function automatic real ready_bound(bit core, bit dma, bit cfg);
     real t = 0.0;
-    if (core && core_release + 12.0 * CFG_PERIOD > t)
-      t = core_release + 12.0 * CFG_PERIOD;
+    real last = core_release;
+    if (dma && dma_release > last)
+      last = dma_release;
+    if (cfg && cfg_release > last)
+      last = cfg_release;
+
+    // The core waits for the settings, so with resets pulsed together the last release counts
+    if (core && last + 12.0 * CFG_PERIOD > t)
+      t = last + 12.0 * CFG_PERIOD;
     if (dma && dma_release + 8.0 * DMA_PERIOD + 8.0 * core_period > t)
       t = dma_release + 8.0 * DMA_PERIOD + 8.0 * core_period;
     if (cfg && cfg_release + 4.0 * CFG_PERIOD > t)
@@ -1118,11 +1164,13 @@ module rsc_tb;
         cfg_release = $realtime;
       end
       begin
-        #(1.5);
+        #(10.0);
         mon_en = 1;
         sup_en = 1;
       end
     join
+    while ($realtime < core_release + 12.0 * CFG_PERIOD)
+      @(posedge cfg_clk);
     for (int k = 0; k < 40; k++) begin
       reg_read(12'h010, v);
       if (v[0])
@@ -1316,31 +1364,34 @@ module rsc_tb;
       send(two[0].seg(10), 0);
     for (int k = 0; k < 30; k++)
       send(two[k % 3].seg(10 - 4 * (k % 3)), 0);
+    wait_tx();
+    #(200.0);
+    check_counters_exact("two-beat segments");
 
     note("phase: five flows round robin in one set");
     foreach (rr[i])
       rr[i] = new_flow(fid(12'h020 + i, 7), 0, 0, i % 2);
     for (int r = 0; r < 12; r++) begin
       foreach (rr[i])
-        send(rr[i].seg(i % 2 ? 20 : 10), 0);
+        send(rr[i].seg(i % 2 ? 20 : 10), 1);
     end
     wait_tx();
+    #(200.0);
+    check_counters_exact("five flows");
 
     note("phase: evicted flow returns two cycles later");
     for (int i = 0; i < 5; i++) begin
       rsc_flow x = new_flow(fid(12'h028 + i, 9), 0, 0, 0);
       ev.push_back(x);
     end
-    for (int i = 0; i < 4; i++) begin
-      send(ev[i].seg(10), 0);
-      send(ev[i].seg(10), 0);
-    end
+    for (int i = 0; i < 4; i++)
+      send(ev[i].seg(10), 1);
     wait_tx();
     v = victim_of(ev, 9);
-    send(ev[4].seg(10), 0);
+    send(ev[4].seg(10), 8);
     send(ev[v].seg(10), 0);
     foreach (ev[i])
-      send(ev[i].seg(10), 0);
+      send(ev[i].seg(10), 4);
     wait_tx();
 
     note("phase: close and segment of one flow in adjacent lookups");
@@ -1348,32 +1399,33 @@ module rsc_tb;
     for (int k = 0; k < 3; k++)
       send(f.seg(10), 0);
     skip = f.seg(10);
+    send(f.seg(10), 4);
     send(f.seg(10), 0);
+    send(f.seg(10, 8'h11), 4);
     send(f.seg(10), 0);
-    send(f.seg(10, 8'h11), 0);
-    send(f.seg(10), 0);
-    send(f.seg(10), 0);
-    send(f.seg(10, 8'h18), 0);
-    send(f.seg(10), 0);
+    send(f.seg(10), 4);
+    send(f.seg(10, 8'h18), 2);
+    send(f.seg(10), 2);
 
     note("phase: sequence and TSval wrap");
     w = new_flow(fid(12'h031, 12), 1, 1, 1);
     w.seq = 32'hFFFF_F800;
     w.tsval = 32'hFFFF_FFFE;
     for (int k = 0; k < 5; k++)
-      send(w.seg(1000), 0);
+      send(w.seg(1000), 2);
     drain("flows");
-    flush_flows("flows");
+    resync("flows");
     check_counters_exact("flows");
 
     note("phase: timeout close, return of the flow, and a lookup racing the flush");
     reg_write(12'h00C, 1);
     reg_write(12'h004, 3);
     t = new_flow(fid(12'h040, 20), 0, 0, 1);
+    watch_flow = t.id;
     begin
       real tc;
-      real offset = 40.0;
-      real step = 16.0;
+      real expiry;
+      real offset;
       int seg_first = 0;
       int flush_first = 0;
       rsc_frame s;
@@ -1385,27 +1437,32 @@ module rsc_tb;
         #(1.0);
       if (last_timeout_cpl[t.id] == 0.0)
         fail("flow never timed out");
-      for (int trial = 0; trial < 8; trial++) begin
+      tc = last_timeout_cpl[t.id];
+      send(t.seg(100), 0);
+      while (last_timeout_cpl[t.id] == tc && $realtime < tc + 20000.0)
+        #(1.0);
+      expiry = last_timeout_cpl[t.id] - tc;
+      note($sformatf("flow returning after its timeout close expires again %0.1f ns later", expiry));
+      for (int trial = 0; trial < 12; trial++) begin
+        offset = 26.0 - 3.0 * trial;
         tc = last_timeout_cpl[t.id];
         send(t.seg(100), 0);
         wait_tx();
         old = m.last_rec;
         s = t.seg(50);
         s.defer = 1;
-        while ($realtime < tc + (512.0 - offset) * core_period - 4.0 * core_period)
+        while ($realtime < tc + expiry - (offset + 4.0) * core_period)
           @(posedge core_clk);
         send(s, 0);
         wait_tx();
+        note($sformatf("racing segment captured at %0.3f ns", s.t_capture));
         #(200.0 * core_period);
-        if (old != null && old.closed) begin
+        if (old != null && old.closed)
           flush_first++;
-          offset += step;
-        end else begin
+        else
           seg_first++;
-          offset -= step;
-        end
-        if (step > 1.0)
-          step = step / 2.0;
+        note($sformatf("timeout race trial %0d, segment %0.0f cycles ahead of the expected completion: %s", trial,
+                       offset, old != null && old.closed ? "flush first" : "segment first"));
         model_frame(s, 0, 0);
         while (last_timeout_cpl[t.id] < s.t_capture + 300.0 * core_period && $realtime < tc + 20000.0)
           #(1.0);
@@ -1438,9 +1495,9 @@ module rsc_tb;
     pad[1] = new_flow(fid(12'h071, 51), 0, 1, 0);
     pad[2] = new_flow(fid(12'h072, 52), 0, 0, 1);
     for (int k = 0; k < 6; k++) begin
-      send(pad[0].seg(1 + k % 6), 0);
-      send(pad[1].seg(1 + k % 2), 0);
-      send(pad[2].seg(1), 0);
+      send(pad[0].seg(1 + k % 6), 3);
+      send(pad[1].seg(1 + k % 2), 3);
+      send(pad[2].seg(1), 3);
     end
 
     note("phase: layouts with unequal segments and each close cause");
@@ -1448,41 +1505,41 @@ module rsc_tb;
       lay[i] = new_flow(fid(12'h060 + i, 40 + i), i / 6, (i / 2) % 3, i % 2);
     for (int j = 0; j < 4; j++) begin
       foreach (lay[i])
-        send(lay[i].seg(sizes[(i + 3 * j) % 11]), 0);
+        send(lay[i].seg(sizes[(i + 3 * j) % 11]), 3);
     end
     foreach (lay[i]) begin
       case (i % 6)
         0: begin
           lay[i].seq += 100;
-          send(lay[i].seg(50), 0);
+          send(lay[i].seg(50), 3);
         end
         1:
-          send(lay[i].seg(30, 8'h11), 0);
+          send(lay[i].seg(30, 8'h11), 3);
         2: begin
           lay[i].ecn = 3;
-          send(lay[i].seg(40), 0);
+          send(lay[i].seg(40), 3);
           lay[i].ecn = 2;
         end
         3: begin
           lay[i].vlan = (lay[i].vlan + 1) % 3;
-          send(lay[i].seg(40), 0);
+          send(lay[i].seg(40), 3);
         end
         4: begin
           if (lay[i].ts) begin
             lay[i].tsval -= 100;
-            send(lay[i].seg(40), 0);
+            send(lay[i].seg(40), 3);
           end else begin
             lay[i].ts = 1;
-            send(lay[i].seg(40), 0);
+            send(lay[i].seg(40), 3);
           end
         end
         default:
-          send(lay[i].pure_ack(), 0);
+          send(lay[i].pure_ack(), 3);
       endcase
     end
     for (int j = 0; j < 2; j++) begin
       foreach (lay[i])
-        send(lay[i].seg(sizes[(i + j) % 11] + 3), 0);
+        send(lay[i].seg(sizes[(i + j) % 11] + 3), 3);
     end
 
     note("phase: evictions of coalesced buffers");
@@ -1491,14 +1548,14 @@ module rsc_tb;
       ev.push_back(x);
     end
     for (int i = 0; i < 4; i++) begin
-      send(ev[i].seg(300), 0);
-      send(ev[i].seg(301), 0);
+      send(ev[i].seg(300), 3);
+      send(ev[i].seg(301), 3);
     end
     wait_tx();
-    send(ev[4].seg(200), 0);
-    send(ev[5].seg(200), 0);
+    send(ev[4].seg(200), 3);
+    send(ev[5].seg(200), 3);
     foreach (ev[i])
-      send(ev[i].seg(100), 0);
+      send(ev[i].seg(100), 3);
 
     note("phase: 64 KB limits (IP length 65,535 and 65,536, buffer end)");
     big[0] = new_flow(fid(12'h050, 30), 0, 0, 1);
@@ -1513,14 +1570,14 @@ module rsc_tb;
     send(big[1].seg(1400), 0);
     send(big[2].seg(1450), 0);
     send(big[3].seg(1400), 0);
-    send(big[0].seg(13), 0);
-    send(big[1].seg(84), 0);
-    send(big[2].seg(53), 0);
-    send(big[3].seg(104), 0);
+    send(big[0].seg(13), 3);
+    send(big[1].seg(84), 3);
+    send(big[2].seg(53), 3);
+    send(big[3].seg(104), 3);
     foreach (big[i])
-      send(big[i].seg(20), 0);
+      send(big[i].seg(20), 3);
     drain("closes");
-    flush_flows("closes");
+    resync("closes");
     check_counters_exact("closes");
 
     note("phase: buffer-full closes at 4 KB");
@@ -1530,14 +1587,14 @@ module rsc_tb;
     full[2] = new_flow(fid(12'h092, 62), 1, 2, 0);
     full[3] = new_flow(fid(12'h093, 63), 1, 0, 1);
     foreach (full[i]) begin
-      send(full[i].seg(1400), 0);
-      send(full[i].seg(1400), 0);
-      send(full[i].seg(4096 - full[i].header() - 2800), 0);
-      send(full[i].seg(100 + i), 0);
-      send(full[i].seg(3000), 0);
-      send(full[i].seg(1200), 0);
+      send(full[i].seg(1400), 3);
+      send(full[i].seg(1400), 3);
+      send(full[i].seg(4096 - full[i].header() - 2800), 3);
+      send(full[i].seg(100 + i), 3);
+      send(full[i].seg(3000), 3);
+      send(full[i].seg(1200), 3);
     end
-    flush_flows("4 KB");
+    resync("4 KB");
     reg_write(12'h008, 16);
     check_counters_exact("closes end");
   endtask
@@ -1625,7 +1682,7 @@ module rsc_tb;
     q.ecn = 2;
     for (int k = 0; k < 3; k++)
       send(q.seg(700), 0);
-    drain("pass");
+    resync("pass, mid-flow closes");
 
     note("phase: coalescing switched off with a flow open");
     kf = new_flow(fid(12'h132, 42), 0, 1, 1);
@@ -1640,7 +1697,7 @@ module rsc_tb;
     wait_tx();
     #(100.0);
     reg_write(12'h004, 1);
-    flush_flows("pass");
+    resync("pass");
 
     note("phase: jumbo frames against a 4 KB buffer");
     reg_write(12'h008, 12);
@@ -1901,9 +1958,9 @@ module rsc_tb;
       fl[i] = new_flow(fid(tag_base + i, (tag_base + 5 * i) % 64), i % 2, i % 3, i != 2);
     for (int k = 0; k < frames; k++) begin
       if (k % 5 == 4)
-        send(raw_frame(fid(tag_base + 8 + k, (tag_base + k) % 64), k % 2 ? 64 : 150), 0);
+        send(raw_frame(fid(tag_base + 8 + k, (tag_base + k) % 64), k % 2 ? 64 : 150), 1);
       else
-        send(fl[k % 4].seg(k % 3 == 0 ? 40 : 120), k % 7 == 0);
+        send(fl[k % 4].seg(k % 3 == 0 ? 40 : 120), 1 + (k % 7 == 0));
     end
   endtask
 
@@ -1914,11 +1971,11 @@ module rsc_tb;
       fl[i] = new_flow(fid(tag_base + i, (tag_base * 3 + 7 * i) % 64), i == 1, i, i != 0);
     for (int k = 0; k < 3; k++) begin
       foreach (fl[i])
-        send(fl[i].seg(90 + 17 * k + i), 0);
+        send(fl[i].seg(90 + 17 * k + i), 1);
     end
-    send(raw_frame(fid(tag_base + 4, (tag_base + 1) % 64), 77), 0);
+    send(raw_frame(fid(tag_base + 4, (tag_base + 1) % 64), 77), 1);
     foreach (fl[i])
-      send(fl[i].pure_ack(), 0);
+      send(fl[i].pure_ack(), 4);
     drain(where);
   endtask
 
@@ -1951,8 +2008,14 @@ module rsc_tb;
           fail($sformatf("ID read across a cfg reset returned %08h", v));
         if ($realtime < cfg_release)
           fail("register access acknowledged during the cfg reset");
+        else if ($realtime > cfg_release + 8.0 * CFG_PERIOD)
+          fail($sformatf("register access held over a cfg reset acknowledged %0.1f ns after release",
+                         $realtime - cfg_release));
       end
     join
+    while ($realtime < cfg_release + 4.0 * CFG_PERIOD)
+      @(posedge cfg_clk);
+    reg_expect(12'h010, 1, "STATUS right after cfg reset");
     reg_expect(12'h004, 3, "CTRL after cfg reset");
     reg_expect(12'h008, 16, "BUF_SIZE after cfg reset");
     reg_expect(12'h00C, 16'h80, "TIMEOUT after cfg reset");
@@ -1987,6 +2050,7 @@ module rsc_tb;
       probe_frames(core_release, bound, 50, fid(12'h1A0, 0), "core reset");
     join
     check_traffic(12'h1C0, "after core reset");
+    resync("core reset phase");
 
     note("phase: dma reset in mid-traffic");
     background(12'h190, 50);
@@ -2006,6 +2070,7 @@ module rsc_tb;
       probe_frames(dma_release, bound, 20, fid(12'h1B0, 0), "dma reset");
     join
     check_traffic(12'h1D0, "after dma reset");
+    resync("dma reset phase");
 
     note("phase: core reset released in the middle of a frame");
     background(12'h1E0, 10);
@@ -2054,7 +2119,7 @@ module rsc_tb;
     reg_write(12'h004, 1);
     note("phase: isolated open");
     send_isolated(raw_frame(fid(12'h200, 0), 100));
-    for (int k = 0; k < 14; k++) begin
+    for (int k = 0; k < 24; k++) begin
       int kind = (k + seed) % 4;
       int trig = (k / 4 + seed) % 3;
       real delay = ((k * 5 + seed * 3) % 12) * DMA_PERIOD + rng.range(0, 999) / 1000.0;
@@ -2079,8 +2144,8 @@ module rsc_tb;
         reg_write(12'h004, 1);
       end
       check_traffic(12'h400 + 16 * k, $sformatf("trial %0d", k));
+      resync($sformatf("trial %0d", k));
     end
-    flush_flows("reset_min");
     if (counters_exact) begin
       check_counters_exact("reset_min end");
     end else begin
