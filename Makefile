@@ -10,6 +10,8 @@ export FLOW_SDC := $(SDC)
 export TMPDIR ?= /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 
+SHELL := /bin/bash
+
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 YOSYS := yosys
 STAMP := flow/stamp.sh

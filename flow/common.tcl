@@ -1,4 +1,4 @@
-# Rottnest-RSC flow helpers
+# Rottnest-RSC flow procedures
 
 source flow/config.tcl
 
@@ -31,13 +31,14 @@ proc set_dont_use_cells {} {
   set_dont_use $dont_use_cells
 }
 
-# Parasitic estimates: the kit's layer values, clock wires at M5
+# Estimate parasitics with the kit's layer values and clock wires at M5
+# The kit gives M8 and M9 no resistance, so take the extraction rules' values to avoid PSM-0021.
 proc set_flow_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Read the SDC with every unmatched name as an error

@@ -26,7 +26,7 @@ repair_design
 
 # Repair setup at the slow corner, mostly by swapping flavours and sizes
 step "repair timing"
-repair_timing -setup -max_passes 5
+repair_timing -setup
 
 # Legalize
 step "detailed placement"

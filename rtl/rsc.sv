@@ -107,6 +107,8 @@ module rsc
   );
 
   // crossing reset exchange between core and dma
+  logic core_ready;
+  logic core_exchange_reset;
   logic core_hold;
   logic core_cross_reset;
   logic core_cross_reset_next;
@@ -118,9 +120,13 @@ module rsc
   logic dma_clear;
   logic dma_zero;
 
+  // Hold the host side in crossing reset until the core holds its settings,
+  // so that no free buffer is taken before the core domain is ready.
+  assign core_exchange_reset = core_reset || !core_ready;
+
   rsc_cross_reset u_core_cross_reset (
     .clk              (core_clock),
-    .rst              (core_reset),
+    .rst              (core_exchange_reset),
     .peer_hold        (dma_hold),
     .peer_cross_reset (dma_cross_reset),
     .pointers_zero    (core_zero),
@@ -143,7 +149,6 @@ module rsc
   );
 
   // reset of the core units
-  logic core_ready;
   logic unit_rst;
 
   assign unit_rst = core_reset || core_cross_reset || !core_ready;

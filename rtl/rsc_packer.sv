@@ -340,7 +340,9 @@ module rsc_packer
         end else begin
           write_wanted = !gen_cut;
         end
-      end else if (beat_end && !beat_ok) begin
+      end else if (beat_end && !beat_ok && !gen_ended) begin
+        // The tail slot after the last beat sees the next frame's flags, so
+        // only a beat of this frame can end it bad.
         write_finish = 1'b1;
       end else begin
         write_wanted = in_range;
@@ -397,6 +399,7 @@ module rsc_packer
   logic         close_go;
   logic         close_first;
   logic         close_valid_next;
+  logic         close_own_next;
   logic [127:0] close_cpl_out;
   logic [1:0]   stage_count;
 
@@ -414,6 +417,16 @@ module rsc_packer
 
   assign close_valid_next = (close_valid && !close_go) || (op_valid && op.close);
 
+  always_comb begin
+    close_own_next = close_own;
+    if (op_valid && op.close) begin
+      close_own_next = op_frame && frame_start;
+    end else if (close_valid && !close_go && frame_start) begin
+      // A close still waiting when a frame starts goes ahead of its writes.
+      close_own_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       close_valid <= 1'b0;
@@ -425,11 +438,8 @@ module rsc_packer
       close_cpl   <= op.close_cpl;
       close_set   <= op.set;
       close_way   <= op.way;
-      close_own   <= op_frame && frame_start;
-    end else if (close_valid && !close_go && frame_start) begin
-      // A close still waiting when a frame starts goes ahead of its writes.
-      close_own <= 1'b1;
     end
+    close_own <= close_own_next;
   end
 
   // ------------------------------------------------------------------
@@ -696,7 +706,10 @@ module rsc_packer
       end else begin
         room_cpl <= room_cpl_queue[4:0];
       end
-      room_close <= !close_valid_next && occupancy_next <= 2'd2;
+      // A held close leaves by the next operation if it goes first next
+      // cycle or its frame starts next cycle. It still counts against the stage.
+      room_close <= (!close_valid_next || close_own_next || line_first[4])
+                    && {1'b0, occupancy_next} + 3'(close_valid_next) <= 3'd2;
     end
   end
 

@@ -1071,6 +1071,11 @@ module rsc_tb;
       fail($sformatf("%s: no free buffer taken by %0.3f ns", where, bound));
   endtask
 
+  // Wait for the last release of a reset pulse that another thread applies
+  task automatic wait_release(bit core, bit dma);
+    wait ((!core || core_rst_n) && (!dma || dma_rst_n));
+  endtask
+
   task automatic end_window(real bound);
     while ($realtime < bound + 2.0 * CFG_PERIOD)
       @(posedge core_clk);
@@ -2025,6 +2030,8 @@ module rsc_tb;
     note("phase: core reset in mid-traffic, accesses right after it");
     background(12'h180, 50);
     #(150.0);
+    // Start the buffer and frame checks at the release itself, beside the
+    // register accesses, so that their own latency does not delay the checks.
     fork
       pulse_resets(1, 0, 0, 8.0 * core_period + 0.3, 0.0, 0.0);
       begin
@@ -2033,11 +2040,6 @@ module rsc_tb;
         if (v != 0)
           fail($sformatf("RX_FRAMES read during core reset returned %0d", v));
         reg_access(1, 12'h00C, 16'h55, v, 12);
-      end
-    join
-    bound = ready_bound(1, 0, 0);
-    fork
-      begin
         @(posedge cfg_clk);
         #(1.0);
         reg_access(0, 12'h000, 0, v, 3);
@@ -2046,8 +2048,15 @@ module rsc_tb;
         reg_expect(12'h00C, 16'h55, "TIMEOUT written during core reset");
         reg_write(12'h00C, 16'h80);
       end
-      expect_buffer_transfer(bound, "core reset");
-      probe_frames(core_release, bound, 50, fid(12'h1A0, 0), "core reset");
+      begin
+        #(4.0);
+        wait_release(1, 0);
+        bound = ready_bound(1, 0, 0);
+        fork
+          expect_buffer_transfer(bound, "core reset");
+          probe_frames(core_release, bound, 50, fid(12'h1A0, 0), "core reset");
+        join
+      end
     join
     check_traffic(12'h1C0, "after core reset");
     resync("core reset phase");
@@ -2063,11 +2072,15 @@ module rsc_tb;
         if (v != 32'h5253_4301)
           fail($sformatf("ID read during dma reset returned %08h", v));
       end
-    join
-    bound = ready_bound(0, 1, 0);
-    fork
-      expect_buffer_transfer(bound, "dma reset");
-      probe_frames(dma_release, bound, 20, fid(12'h1B0, 0), "dma reset");
+      begin
+        #(3.0);
+        wait_release(0, 1);
+        bound = ready_bound(0, 1, 0);
+        fork
+          expect_buffer_transfer(bound, "dma reset");
+          probe_frames(dma_release, bound, 20, fid(12'h1B0, 0), "dma reset");
+        join
+      end
     join
     check_traffic(12'h1D0, "after dma reset");
     resync("dma reset phase");
