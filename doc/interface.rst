@@ -109,7 +109,9 @@ Port           Dir  Width  Description
 You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 and hold them until ``reg_ack`` is high. ``reg_ack`` is high for exactly one
 cycle. You may keep ``reg_req`` high to start the next access in the following
-cycle, with its new address and data. A write completes once the core domain
+cycle, with its new address and data. ``reg_rdata`` is zero from ``cfg_rst_n``
+until the first acknowledge, and otherwise holds the value of the last
+acknowledge (the read data, or zero for a write). A write completes once the core domain
 holds the new setting, within 12 ``cfg_clk`` cycles. A counter read completes
 within 12 ``cfg_clk`` cycles. Other reads complete within 3.
 

@@ -27,7 +27,7 @@ proc macros_of {master_name} {
 set states [macros_of fakeram7_64x256]
 set tags [macros_of fakeram7_64x28]
 set crossings [macros_of fakeregfile_64x64]
-foreach {kind list count} [list state $states 4 tag $tags 4 crossing $crossings 6] {
+foreach {kind list count} [list state $states $ways tag $tags $ways crossing $crossings 6] {
   if {[llength $list] != $count} {
     error "expected $count $kind macros, found [llength $list]"
   }
@@ -97,10 +97,12 @@ set channel_west [expr {$west_column + $state_width}]
 set channel_east $east_column
 set north_row [snap_y [expr {$core_north - $state_height}]]
 set south_row [snap_y [expr {$north_row - $state_row_gap - $state_height}]]
-place_on_grid [lindex $states 0] $west_column $north_row MY
-place_on_grid [lindex $states 1] $east_column $north_row R0
-place_on_grid [lindex $states 2] $west_column $south_row MY
-place_on_grid [lindex $states 3] $east_column $south_row R0
+# Fill the north row first, west before east, so that three ways leave the south-east quarter to logic
+set slots [list [list $west_column $north_row MY] [list $east_column $north_row R0] \
+  [list $west_column $south_row MY] [list $east_column $south_row R0]]
+foreach inst $states slot [lrange $slots 0 [expr {[llength $states] - 1}]] {
+  place_on_grid $inst {*}$slot
+}
 
 # Tag macros at the channel ends, turned so that their pins face into the channel
 lassign [macro_size [lindex $tags 0]] tag_long tag_short
@@ -109,10 +111,11 @@ set tag_west [snap_x [expr {$channel_centre - $tag_gap / 2.0 - $tag_short}]]
 set tag_east [snap_x [expr {$channel_centre + $tag_gap / 2.0}]]
 set tag_north [snap_y [expr {$core_north - $tag_long}]]
 set tag_south $south_row
-place_on_grid [lindex $tags 0] $tag_west $tag_north R90
-place_on_grid [lindex $tags 1] $tag_east $tag_north R90
-place_on_grid [lindex $tags 2] $tag_west $tag_south R270
-place_on_grid [lindex $tags 3] $tag_east $tag_south R270
+set slots [list [list $tag_west $tag_north R90] [list $tag_east $tag_north R90] \
+  [list $tag_west $tag_south R270] [list $tag_east $tag_south R270]]
+foreach inst $tags slot [lrange $slots 0 [expr {[llength $tags] - 1}]] {
+  place_on_grid $inst {*}$slot
+}
 
 # Crossing macros in one column inside the east edge, pins facing west
 lassign [macro_size [lindex $crossings 0]] crossing_width crossing_height

@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
 check macro_count {
   set counts {}
   set ok 1
-  foreach {master wanted} {fakeram7_64x256 4 fakeram7_64x28 4 fakeregfile_64x64 6} {
+  foreach {master wanted} [list fakeram7_64x256 $ways fakeram7_64x28 $ways fakeregfile_64x64 6] {
     set found [expr {[dict exists $macros $master] ? [llength [dict get $macros $master]] : 0}]
     lappend counts "$master $found"
     if {$found != $wanted} { set ok 0 }
