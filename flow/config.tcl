@@ -74,6 +74,9 @@ set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
 
+# Ways of the context store, as rsc's WAYS; the macro scripts expect this many tag and state macros
+set ways 3
+
 # Macro plan, distances in um from the core edges
 set macro_halo 1.8
 set west_strip 18.0

@@ -28,7 +28,7 @@ foreach lib $slow_libs {
 yosys read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs
 
 # Elaborate the RTL
-yosys read_slang --top $design_top --keep-hierarchy --ignore-assertions {*}$rtl_files
+yosys read_slang -G WAYS=$ways --top $design_top --keep-hierarchy --ignore-assertions {*}$rtl_files
 yosys setattr -unset init
 yosys hierarchy -check -top $design_top
 
