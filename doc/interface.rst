@@ -118,15 +118,15 @@ within 12 ``cfg_clk`` cycles. Other reads complete within 3.
 Timing budgets
 ~~~~~~~~~~~~~~
 
-=========================================  ============================
-Ports                                      Budget, from the mean clock arrival at the port registers
-=========================================  ============================
-``rx_`` inputs                             input delay 0.43 ns
-``wr_``, ``cpl_`` outputs and ``buf_ready``  output delay 0.55 ns
+========================================================  =========================================================
+Ports                                                     Budget, from the mean clock arrival at the port registers
+========================================================  =========================================================
+``rx_`` inputs                                            input delay 0.43 ns
+``wr_``, ``cpl_`` outputs and ``buf_ready``               output delay 0.55 ns
 ``wr_ready``, ``cpl_ready``, ``buf_valid``, ``buf_addr``  input delay 0.5 ns
-``reg_`` inputs and outputs                3.6 ns
-``scan_in``, ``scan_out``, ``scan_en``      30% of the ``scan_clk`` period, shift mode
-=========================================  ============================
+``reg_`` inputs and outputs                               3.6 ns
+``scan_in``, ``scan_out``, ``scan_en``                    30% of the ``scan_clk`` period, shift mode
+========================================================  =========================================================
 
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 5 fF.
 The minimum input delay is 0.

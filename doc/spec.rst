@@ -66,13 +66,13 @@ The internal hold flags stretch every reset over the handshakes that it must
 clear, so the external pulse only has to be long enough to be captured and
 for its own domain to clear its pipeline with the clock running:
 
-=============  ===========================  ========================================
-Reset          Minimum low time             Time until the domain accepts transfers
-=============  ===========================  ========================================
-``core_rst_n`` 4 ``core_clk`` cycles        settings transfer and crossing exchange, at most 12 ``cfg_clk`` cycles after release
-``dma_rst_n``  4 ``dma_clk`` cycles         crossing exchange, at most 8 ``dma_clk`` plus 8 ``core_clk`` cycles after release
-``cfg_rst_n``  4 ``cfg_clk`` cycles         4 ``cfg_clk`` cycles after release
-=============  ===========================  ========================================
+===============  ===========================  ========================================
+Reset            Minimum low time             Time until the domain accepts transfers
+===============  ===========================  ========================================
+``core_rst_n``   4 ``core_clk`` cycles        settings transfer and crossing exchange, at most 12 ``cfg_clk`` cycles after release
+``dma_rst_n``    4 ``dma_clk`` cycles         crossing exchange, at most 8 ``dma_clk`` plus 8 ``core_clk`` cycles after release
+``cfg_rst_n``    4 ``cfg_clk`` cycles         4 ``cfg_clk`` cycles after release
+===============  ===========================  ========================================
 
 The longest path is the core reset. Its release passes the reset synchronizer
 and the two plain stages (4 core cycles), a settings request into the cfg
@@ -183,21 +183,21 @@ connections that are open at the same time different flow IDs.
 Units
 -----
 
-================  ============================================================
-Module            Work
-================  ============================================================
-``rsc``           top: clock muxes, reset synchronizers, unit instances
-``rsc_rx_parse``  port registers, frame tracking and integrity, three-beat header window, field extraction, candidate checks
-``rsc_ctx``       tag and state macros, valid, age and pseudo-LRU bits, lookup, way select, write-back buffer and bypass, undo, timeout scan slot
-``rsc_seg_check`` sequence, timestamp and limit checks against the flow state, next state, the decision, room and buffer checks
-``rsc_packer``    payload delay line, byte rotator, stitching, write entries, elastic merge stage, entry and completion ordering
-``rsc_flush``     close entries (rewrite and marker-only), completion build, timeout tick and age scan
-``rsc_wr_cdc``    write FIFO over six two-clock macros, Gray pointers, rewrite expansion, three-entry host output buffer, marker credits
-``rsc_flop_fifo`` completion FIFO (16 x 128, core to dma) and free-buffer FIFO (16 x 52, dma to core)
-``rsc_regs``      register file and register port in ``cfg_clk``
-``rsc_cfg_cdc``   settings transfer into ``core_clk`` and counter reads out of it
-wrappers          ``rsc_sram_sp``, ``rsc_sram_2c``, ``rsc_clk_gate``, ``rsc_clk_mux``, ``rsc_sync``, ``rsc_rst_sync``
-================  ============================================================
+===================  ============================================================
+Module               Work
+===================  ============================================================
+``rsc``              top: clock muxes, reset synchronizers, unit instances
+``rsc_rx_parse``     port registers, frame tracking and integrity, three-beat header window, field extraction, candidate checks
+``rsc_ctx``          tag and state macros, valid, age and pseudo-LRU bits, lookup, way select, write-back buffer and bypass, undo, timeout scan slot
+``rsc_seg_check``    sequence, timestamp and limit checks against the flow state, next state, the decision, room and buffer checks
+``rsc_packer``       payload delay line, byte rotator, stitching, write entries, elastic merge stage, entry and completion ordering
+``rsc_flush``        close entries (rewrite and marker-only), completion build, timeout tick and age scan
+``rsc_wr_cdc``       write FIFO over six two-clock macros, Gray pointers, rewrite expansion, three-entry host output buffer, marker credits
+``rsc_flop_fifo``    completion FIFO (16 x 128, core to dma) and free-buffer FIFO (16 x 52, dma to core)
+``rsc_regs``         register file and register port in ``cfg_clk``
+``rsc_cfg_cdc``      settings transfer into ``core_clk`` and counter reads out of it
+wrappers             ``rsc_sram_sp``, ``rsc_sram_2c``, ``rsc_clk_gate``, ``rsc_clk_mux``, ``rsc_sync``, ``rsc_rst_sync``
+===================  ============================================================
 
 Pipeline
 --------
