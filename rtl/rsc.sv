@@ -3,7 +3,7 @@
 module rsc
   import rsc_pkg::*;
 #(
-  parameter int WAYS = 4
+  parameter int WAYS = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -38,7 +38,9 @@ module rsc_cross_reset (
   assign settled = settle[1];
 
   always_ff @(posedge clk) begin
-    if (pointer_clear && pointers_zero) begin
+    if (rst) begin
+      settle <= 2'd0;
+    end else if (pointer_clear && pointers_zero) begin
       if (!settled) begin
         settle <= settle + 2'd1;
       end

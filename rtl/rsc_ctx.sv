@@ -426,7 +426,7 @@ module rsc_ctx
       op.close  <= 1'b0;
     end else begin
       op_valid  <= issue;
-      op.action <= issue ? action : ACT_NONE;
+      op.action <= action_e'(issue ? action : ACT_NONE);
       op.close  <= issue && close;
     end
   end

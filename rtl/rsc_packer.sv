@@ -114,7 +114,7 @@ module rsc_packer
 
   // A first beat without a decision is discarded.
   assign bound        = op_frame ? op_part : pending;
-  assign bound_action = (op_frame || pending_valid) ? bound.action : ACT_DROP;
+  assign bound_action = action_e'((op_frame || pending_valid) ? bound.action : ACT_DROP);
 
   // ------------------------------------------------------------------
   // frame set-up for the write generator (cycle 5)
@@ -507,7 +507,7 @@ module rsc_packer
     arrive_source = '{FROM_WRITE, FROM_CLOSE};
     if (close_first) begin
       arrive_valid[0]  = 1'b1;
-      arrive_source[0] = merge_close ? FROM_WRITE : FROM_CLOSE;
+      arrive_source[0] = source_e'(merge_close ? FROM_WRITE : FROM_CLOSE);
       arrive_fresh[0]  = !merge_close && close_marker;
       arrive_valid[1]  = write_go && !merge_close;
       arrive_source[1] = FROM_WRITE;
@@ -539,7 +539,7 @@ module rsc_packer
       2'd1: begin
         queue_valid     = {arrive_valid, 1'b1};
         queue_fresh     = arrive_fresh;
-        queue_source[0] = (merge_tail) ? FROM_WRITE : FROM_FIRST;
+        queue_source[0] = source_e'(merge_tail ? FROM_WRITE : FROM_FIRST);
         queue_source[1] = arrive_source[0];
         queue_source[2] = arrive_source[1];
       end
@@ -547,7 +547,7 @@ module rsc_packer
         queue_valid     = {arrive_valid[0], 2'b11};
         queue_fresh     = {arrive_fresh[0], 1'b0};
         queue_source[0] = FROM_FIRST;
-        queue_source[1] = (merge_tail) ? FROM_WRITE : FROM_SECOND;
+        queue_source[1] = source_e'(merge_tail ? FROM_WRITE : FROM_SECOND);
         queue_source[2] = arrive_source[0];
       end
     endcase

@@ -328,6 +328,7 @@ module rsc_rx_parse
   endfunction
 
   always_comb begin
+    int w;
     tcp_seq    = '0;
     tcp_ack    = '0;
     tcp_offset = '0;
@@ -339,7 +340,7 @@ module rsc_rx_parse
     for (int c = 0; c < 6; c++) begin
       if (head_layout[c]) begin
         // window index of the TCP header: L4 offset less the first beat
-        automatic int w = (c < 3) ? 2 + 4 * c : 22 + 4 * (c - 3);
+        w = (c < 3) ? 2 + 4 * c : 22 + 4 * (c - 3);
         tcp_seq    = tcp_seq | window_word(window, w + 4);
         tcp_ack    = tcp_ack | window_word(window, w + 8);
         tcp_offset = tcp_offset | window[8*(w+12) +: 8];

@@ -146,7 +146,7 @@ module rsc_seg_check
       end else if (short_room) begin
         drop_noroom = 1'b1;
       end else begin
-        action      = want_pass ? ACT_PASS : ACT_OPEN;
+        action      = action_e'(want_pass ? ACT_PASS : ACT_OPEN);
         close       = want_close;
         take_buffer = 1'b1;
       end
