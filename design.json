@@ -81,7 +81,8 @@
       "+test=regs",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=smallseg"
+      "+test=smallseg",
+      "+test=timeouts"
     ]
   },
   "spec": "doc/spec.rst",

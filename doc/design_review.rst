@@ -28,8 +28,9 @@ by a second reading of the plan and while writing the specification.
        set replaces its way's tag, valid bit and state before the hit
        decision. Tags are read one edge ahead of the state, so SEL stays one
        mux deep behind the state macro.
-     - ``test=flows``: five flows round robin in one set with 2- and 3-beat
-       frames; a flow returning right after its timeout close.
+     - ``test=flows``: one flow more than the ways, round robin in one set,
+       with 2- and 3-beat frames; a flow returning right after its timeout
+       close.
    * - R2
      - high
      - Back-to-back 1,514-byte frames use every write slot, so a close's

@@ -3,7 +3,7 @@ Rottnest-RSC specification
 
 Rottnest-RSC is the receive segment coalescing engine for one 200 Gb/s port
 of the NIC. It takes received frames from the steering stage on a 256-bit
-stream, merges in-sequence TCP segments of up to 256 open flows into host
+stream, merges in-sequence TCP segments of up to 192 open flows into host
 buffers, writes those buffers into host memory over the host fabric, and posts
 one 128-bit completion for every buffer it closes. Frames that cannot be merged
 are written whole to a buffer of their own. The block is one flat ASAP7 hard
@@ -224,7 +224,9 @@ frame enters the write FIFO no later than cycle 9.
 Context store
 -------------
 
-The store holds ``WAYS`` x 64 flows. Way ``w`` has its own tag macro
+The store holds ``WAYS`` x 64 flows. ``WAYS`` is 3, chosen at the first
+synthesis because it comes nearer the planned cell count than 4 (run record
+r01), so the store holds 192 flows. Way ``w`` has its own tag macro
 (``fakeram7_64x28``, 18 tag bits, the other 10 bits written as zero) and state
 macro (``fakeram7_64x256``). Valid bits, 2-bit age counters and the pseudo-LRU
 bits of each set are flip-flops, so a reset clears the table in one cycle and
@@ -591,9 +593,11 @@ The block is a rectangle with its long edges west and east, 1.3 times as tall
 as it is wide, at 52% starting utilization counted over the core with
 macros. Data flows from west to east.
 
-The macros set the width. The four state macros (33.25 x 46.8 um each) sit as a
-2 x 2 block against the west strip, the west column mirrored so that both
-columns' pins face a 30 um central channel. The x budget across the north
+The macros set the width. The state macros (33.25 x 46.8 um each) sit in two
+columns against the west strip, the west column mirrored so that both
+columns' pins face a 30 um central channel. With three ways the north row
+holds two and the south-west corner the third, which leaves the block's
+south-east quarter to the segment checker. The x budget across the north
 half, from the west core edge:
 
 ==================================  ========
@@ -610,13 +614,16 @@ total                               149.5 um
 
 A core of about 150 um gives a height of 195 um, which the six crossing macros
 (28 um each, 168 um in one column) fit with 27 um for halos. The first
-synthesis sets the final size at 52% utilization.
+synthesis sets the final size at 52% utilization, counted from the netlist
+after the scan swap: 154.5 x 200.9 um of core in a 158.8 x 205.2 um die
+(run record r03), which keeps the budget above.
 
 - West strip: port registers beside the ``rx_`` pins, which cover the middle of
   the west edge. Header extraction lies north, the payload delay line south.
 - North: the state block. The tag macros sit at the channel's north and south
-  ends with their pins facing it. The channel holds tag compare, way select,
-  bypass and the segment checker.
+  ends, turned so that their pins face into it (two at the north end, one at
+  the south). The channel holds tag compare, way select, bypass and the
+  segment checker.
 - South half, west to east: delay line, rotator and stitch, the elastic stage,
   then the flush unit and completion build in the south-east.
 - East: the six two-clock macros in one column 12 um inside the east edge,
@@ -624,10 +631,13 @@ synthesis sets the final size at 52% utilization.
   output buffers between them and the east pins.
 - South: the register block near the ``reg_`` and ``scan_`` pins.
 
-Macros sit on the placement grid with halos, and channels between macros carry
-soft placement blockages. Signals use M1 to M7. M7 is reserved in vertical
-stripes that cover one third of the core width, for the NIC top's host
-interface buses, so long west-to-east routes use M4 and M6. M8 and M9 carry
+Macros sit on the placement grid with 1.8 um halos, and gaps narrower than
+12 um between macros carry soft placement blockages. Signals use M1 to M7. M7
+is reserved in vertical stripes 5 um wide on a 15 um pitch, one third of the
+core width, for the NIC top's host interface buses, so long west-to-east
+routes use M4 and M6. The ``rx_`` pins take the middle half of the west edge
+on M4, the host fabric pins the east edge on M4, and the register, scan, clock
+and reset pins the south edge on M5. M8 and M9 carry
 the power mesh.
 
 Power and clocks

@@ -4,7 +4,7 @@ package rsc_model_pkg;
   import rsc_frame_pkg::*;
 
   localparam int SETS = 64;
-  localparam int WAYS = 4;
+  localparam int WAYS = 3;
 
   // Counter order follows the register map from 0x100
   localparam int C_RX = 0;
@@ -155,6 +155,7 @@ package rsc_model_pkg;
     bit psh;
     int count;
     int csum_sum;
+    real t_touch;
 
     function string describe();
       return $sformatf("flow %06h epoch %0d slot %0d %s segs %0d len %0d cause %0d err %0d hdr %0d",
@@ -345,6 +346,8 @@ package rsc_model_pkg;
     bit took_held;
 
     function new();
+      if (WAYS != 3 && WAYS != 4)
+        problems.push_back($sformatf("the pseudo-LRU tree is defined for 3 or 4 ways, not %0d", WAYS));
       reset_table(1);
     endfunction
 
@@ -385,9 +388,17 @@ package rsc_model_pkg;
       return (longint'(e) << 32) | longint'(s);
     endfunction
 
+    // Pick the victim from the tree of three or four ways
     function int victim(int s);
       bit [2:0] b = plru[s];
       bit [2:0] k = plru_known[s];
+      if (WAYS == 3) begin
+        if (!k[0] || (b[0] == 1 && !k[1]))
+          problems.push_back($sformatf("pseudo-LRU state of set %0d is not known to the bench", s));
+        if (b[0] == 0)
+          return 0;
+        return b[1] ? 2 : 1;
+      end
       if (!k[0] || (b[0] == 0 && !k[1]) || (b[0] == 1 && !k[2]))
         problems.push_back($sformatf("pseudo-LRU state of set %0d is not known to the bench", s));
       if (b[0] == 0)
@@ -395,8 +406,16 @@ package rsc_model_pkg;
       return b[2] ? 3 : 2;
     endfunction
 
+    // Point every bit on the way's path away from it
     function void touch(int s, int w);
-      if (w < 2) begin
+      if (WAYS == 3) begin
+        plru[s][0] = (w == 0);
+        plru_known[s][0] = 1;
+        if (w != 0) begin
+          plru[s][1] = (w == 1);
+          plru_known[s][1] = 1;
+        end
+      end else if (w < 2) begin
         plru[s][0] = 1;
         plru[s][1] = (w == 0);
         plru_known[s][0] = 1;

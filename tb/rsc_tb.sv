@@ -150,6 +150,7 @@ module rsc_tb;
   int timeout_shadow = 16'h80;
   bit counters_exact = 1;
   bit safety_mode = 0;
+  real tick_period = 0.0;
 
   always @(posedge core_clk)
     core_cycles++;
@@ -178,6 +179,8 @@ module rsc_tb;
     real t_last_write = -1.0;
     int writes;
     bit twice_reported;
+    bit rewritten;
+    bit late_reported;
     byte unsigned d[];
     bit w[];
 
@@ -232,6 +235,15 @@ module rsc_tb;
     if (!ep_base.exists(r.epoch) || ep_base[r.epoch] < 0)
       return -1;
     return ep_base[r.epoch] + r.slot;
+  endfunction
+
+  // Buffers kept for the next open or pass after an undone operation, which
+  // failed frames may write again from offset 0
+  bit held_key[longint];
+
+  function automatic bit held_buffer(int idx);
+    int e = epoch_of(idx);
+    return e >= 0 && held_key.exists(m.key_of(e, idx - ep_base[e]));
   endfunction
 
   function automatic rsc_record record_of(int idx);
@@ -306,6 +318,9 @@ module rsc_tb;
       dma_edge();
   end
 
+  logic [31:0] rdata_expect = 0;
+  bit rdata_known = 0;
+
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n)
       cfg_low_edges++;
@@ -313,6 +328,17 @@ module rsc_tb;
       cfg_low_edges = 0;
     if (mon_en && cfg_low_edges >= 3 && reg_ack === 1'b1)
       fail("reg_ack high while cfg_rst_n is low");
+
+    // Follow reg_rdata: zero after a cfg reset of legal length, then the value of the last acknowledge
+    if (cfg_low_edges >= 4) begin
+      rdata_known = 1;
+      rdata_expect = 0;
+    end
+    if (rdata_known && cfg_rst_n && reg_ack === 1'b1)
+      rdata_expect = reg_we === 1'b1 ? 32'd0 : reg_rdata;
+    if (mon_en && rdata_known && (cfg_rst_n || cfg_low_edges >= 5) && reg_rdata !== rdata_expect)
+      fail($sformatf("reg_rdata is %08h, expected %08h (zero after a cfg reset and for a write)", reg_rdata,
+                     rdata_expect));
   end
 
   task automatic dma_edge();
@@ -420,6 +446,24 @@ module rsc_tb;
 
     r = record_of(idx);
     b.ensure(off + 32);
+
+    // The close rewrite follows every payload write of its buffer
+    if (r != null && !r.pass && r.segs >= 2 && !r.rewrite_exempt) begin
+      bit header_again = 0;
+      bit payload = 0;
+      for (int i = 0; i < 32; i++) begin
+        if (ws[i] && b.written(off + i) && r.rewrite_byte(off + i))
+          header_again = 1;
+        if (ws[i] && !r.rewrite_byte(off + i))
+          payload = 1;
+      end
+      if (b.rewritten && payload && !b.late_reported) begin
+        b.late_reported = 1;
+        fail($sformatf("write at offset %0d of buffer %0d after its close rewrite (%s)", off, idx, r.describe()));
+      end
+      if (header_again && !payload)
+        b.rewritten = 1;
+    end
     for (int i = 0; i < 32; i++) begin
       if (ws[i]) begin
         if (off + i >= m.buf_size()) begin
@@ -427,7 +471,8 @@ module rsc_tb;
                          m.buf_size()));
         end else begin
           if (b.w[off + i] && !b.twice_reported) begin
-            bit allowed = (r == null) ? (off + i < 96) : (r.rewrite_exempt || r.rewrite_byte(off + i));
+            bit allowed = (r == null) ? (off + i < 96 || held_buffer(idx)) :
+                                        (r.rewrite_exempt || r.rewrite_byte(off + i));
             if (!allowed) begin
               b.twice_reported = 1;
               fail($sformatf("byte %0d of buffer %0d written twice while open (strobes %08h at offset %0d; %s)",
@@ -524,6 +569,11 @@ module rsc_tb;
       b.w.delete();
       return;
     end
+
+    // A flow idle for less than one tick period has not expired
+    if (cause == CAUSE_TIMEOUT && tick_period > 0.0 && $realtime - r.t_touch < tick_period)
+      fail($sformatf("timeout completion %0.1f ns after the flow's last segment, tick period %0.1f ns: %s",
+                     $realtime - r.t_touch, tick_period, cpl_text(cd)));
     if (!r.closed) begin
       if (cause == CAUSE_TIMEOUT) begin
         if (!m.expire(r))
@@ -772,6 +822,10 @@ module rsc_tb;
     m.process(f);
     while (m.problems.size() > 0)
       fail($sformatf("model: %s", m.problems.pop_front()));
+    if (m.last_rec != null && (m.last_action == A_OPEN || m.last_action == A_APPEND))
+      m.last_rec.t_touch = f.t_capture;
+    if (m.held_slot >= 0)
+      held_key[m.key_of(m.epoch, m.held_slot)] = 1;
 
     // Restrict the first-write bound to frames that arrive into an idle block
     quiet = allow_fw && fw_enable && wr_ready && idle_run >= 40 && !rx_window &&
@@ -1317,19 +1371,23 @@ module rsc_tb;
   task automatic test_smallseg();
     rsc_flow flows[$];
     int count = 2400;
+    int flow_count = 64 * (WAYS + 2);
     longint prev_start = 0;
     start_bench(0);
     reg_write(12'h004, 1);
-    for (int f = 0; f < 384; f++) begin
+
+    // Give every set two flows more than it has ways, so that most segments evict
+    for (int f = 0; f < flow_count; f++) begin
       rsc_flow x = new_flow(fid(12'h300 + f / 64, f % 64), 0, 0, 0);
       flows.push_back(x);
     end
     note("phase: isolated first segment");
     send_isolated(flows[0].seg(11));
-    note($sformatf("phase: %0d segments of 65 bytes over 384 flows at the 200 Gb/s frame rate", count));
+    note($sformatf("phase: %0d segments of 65 bytes over %0d flows, %0d a set, at the 200 Gb/s frame rate", count,
+                   flow_count, WAYS + 2));
     for (int k = 1; k <= count; k++) begin
       longint start = longint'($ceil(k * 3.1875));
-      rsc_frame f = flows[k % 384].seg(11);
+      rsc_frame f = flows[k % flow_count].seg(11);
       send(f, k == 1 ? 0 : int'(start - prev_start - 3));
       prev_start = start;
     end
@@ -1346,8 +1404,10 @@ module rsc_tb;
   task automatic test_flows();
     rsc_flow a;
     rsc_flow two[3];
-    rsc_flow rr[5];
+    rsc_flow rr[WAYS + 1];
     rsc_flow ev[$];
+    rsc_flow lru_a[$];
+    rsc_flow lru_b[$];
     rsc_flow f;
     rsc_flow w;
     rsc_flow t;
@@ -1373,7 +1433,7 @@ module rsc_tb;
     #(200.0);
     check_counters_exact("two-beat segments");
 
-    note("phase: five flows round robin in one set");
+    note($sformatf("phase: %0d flows round robin in one set of %0d ways", WAYS + 1, WAYS));
     foreach (rr[i])
       rr[i] = new_flow(fid(12'h020 + i, 7), 0, 0, i % 2);
     for (int r = 0; r < 12; r++) begin
@@ -1382,18 +1442,18 @@ module rsc_tb;
     end
     wait_tx();
     #(200.0);
-    check_counters_exact("five flows");
+    check_counters_exact("round robin");
 
     note("phase: evicted flow returns two cycles later");
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= WAYS; i++) begin
       rsc_flow x = new_flow(fid(12'h028 + i, 9), 0, 0, 0);
       ev.push_back(x);
     end
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < WAYS; i++)
       send(ev[i].seg(10), 1);
     wait_tx();
     v = victim_of(ev, 9);
-    send(ev[4].seg(10), 8);
+    send(ev[WAYS].seg(10), 8);
     send(ev[v].seg(10), 0);
     foreach (ev[i])
       send(ev[i].seg(10), 4);
@@ -1418,6 +1478,32 @@ module rsc_tb;
     w.tsval = 32'hFFFF_FFFE;
     for (int k = 0; k < 5; k++)
       send(w.seg(1000), 2);
+
+    // Neither a dropped frame nor a pass that misses may move the pseudo-LRU
+    // bits, so the next miss still evicts the victim of the last opens
+    note("phase: pseudo-LRU after a dropped segment and a missing pass in full sets");
+    for (int i = 0; i < WAYS; i++) begin
+      rsc_flow x = new_flow(fid(12'h034 + i, 14), 0, 0, 0);
+      rsc_flow y = new_flow(fid(12'h038 + i, 15), i % 2, 1, 1);
+      lru_a.push_back(x);
+      lru_b.push_back(y);
+    end
+    for (int i = 0; i < WAYS; i++) begin
+      send(lru_a[i].seg(20), 2);
+      send(lru_b[i].seg(20), 2);
+    end
+    wait_tx();
+    v = victim_of(lru_a, 14);
+    send(truncated(tcp_frame(lru_a[v].spec(60, 8'h10)), 80), 2);
+    send(raw_frame(fid(12'h03C, 15), 90), 2);
+    lru_a.push_back(new_flow(fid(12'h03D, 14), 0, 0, 0));
+    lru_b.push_back(new_flow(fid(12'h03E, 15), 0, 0, 1));
+    send(lru_a[WAYS].seg(20), 2);
+    send(lru_b[WAYS].seg(20), 2);
+    for (int i = 0; i <= WAYS; i++) begin
+      send(lru_a[i].seg(30), 2);
+      send(lru_b[i].seg(30), 2);
+    end
     drain("flows");
     resync("flows");
     check_counters_exact("flows");
@@ -1487,7 +1573,9 @@ module rsc_tb;
     rsc_flow pad[3];
     rsc_flow ev[$];
     rsc_flow full[4];
+    rsc_flow ecn_flows[6];
     int sizes[11] = '{1, 7, 31, 32, 33, 100, 1000, 1448, 5, 64, 17};
+    int ecn_steps[18] = '{0, 0, 1, 1, 3, 3, 2, 2, 0, 0, 2, 2, 3, 3, 1, 1, 0, 0};
     int v;
     start_bench(0);
     reg_write(12'h004, 1);
@@ -1547,18 +1635,31 @@ module rsc_tb;
         send(lay[i].seg(sizes[(i + j) % 11] + 3), 3);
     end
 
+    // Step each ECN bit up and down in turn, so that every change closes the buffer
+    note("phase: ECN changes in mid-flow, IPv4 with 0, 1 and 2 VLAN tags and IPv6");
+    foreach (ecn_flows[i]) begin
+      ecn_flows[i] = new_flow(fid(12'h0A0 + i, 20 + i), i / 3, i % 3, i % 2);
+      ecn_flows[i].ecn = 0;
+    end
+    foreach (ecn_steps[j]) begin
+      foreach (ecn_flows[i]) begin
+        ecn_flows[i].ecn = ecn_steps[j];
+        send(ecn_flows[i].seg(40 + 9 * i + j), 2);
+      end
+    end
+
     note("phase: evictions of coalesced buffers");
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < WAYS + 2; i++) begin
       rsc_flow x = new_flow(fid(12'h080 + i, 55), i % 2, i % 3, i / 3);
       ev.push_back(x);
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < WAYS; i++) begin
       send(ev[i].seg(300), 3);
       send(ev[i].seg(301), 3);
     end
     wait_tx();
-    send(ev[4].seg(200), 3);
-    send(ev[5].seg(200), 3);
+    send(ev[WAYS].seg(200), 3);
+    send(ev[WAYS + 1].seg(200), 3);
     foreach (ev[i])
       send(ev[i].seg(100), 3);
 
@@ -1724,6 +1825,7 @@ module rsc_tb;
     rsc_flow h;
     rsc_flow i_flow;
     rsc_flow k_flow;
+    rsc_flow good_flow;
     rsc_flow y[$];
     rsc_frame x;
     rsc_frame good;
@@ -1797,20 +1899,60 @@ module rsc_tb;
     send(k_flow.seg(200), 1);
 
     note("phase: bad frame that evicts a flow");
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= WAYS; i++) begin
       rsc_flow n = new_flow(fid(12'h150 + i, 62), i % 2, 0, 1);
       y.push_back(n);
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < WAYS; i++) begin
       send(y[i].seg(100), 0);
       send(y[i].seg(100), 0);
     end
     wait_tx();
     v = victim_of(y, 62);
-    send(truncated(y[4].seg(300), 200), 0);
+    send(truncated(y[WAYS].seg(300), 200), 0);
     send(y[v].seg(100), 0);
     send(y[v].seg(100), 0);
     drain("errors");
+    check_counters_exact("errors");
+
+    // Each failed pass must give back its write and completion reservations
+    note("phase: 70 pass frames of 5 to 7 beats that fail integrity, then good traffic");
+    for (int k = 0; k < 70; k++) begin
+      int unsigned id = fid(12'h160 + k, k);
+      case (k % 4)
+        0: begin
+          s = tcp_spec(id, k % 2, k % 3, 1, 7000 + k, 200);
+          s.flags = 8'h12;
+          send(truncated(tcp_frame(s), 150), 1);
+        end
+        1: begin
+          x = raw_frame(id, 150);
+          x.hole_beat = 4;
+          x.hole_lane = 2;
+          send(x, 1);
+        end
+        2: begin
+          x = raw_frame(id, 200);
+          x.hole_beat = 3;
+          x.hole_lane = 17;
+          send(x, 1);
+        end
+        default: begin
+          x = raw_frame(id, 200);
+          x.gap_after = 4;
+          send(x, 1);
+        end
+      endcase
+    end
+    good_flow = new_flow(fid(12'h1B0, 33), 0, 1, 1);
+    for (int k = 0; k < 12; k++) begin
+      send(raw_frame(fid(12'h1B1 + k, 3 * k), 96 + 40 * k), 1);
+      if (k % 2 == 0)
+        send(good_flow.seg(120 + k), 1);
+    end
+    send(good_flow.pure_ack(), 1);
+    drain("failed passes");
+    check_counters_exact("failed passes");
     flush_flows("errors");
     check_counters_exact("errors end");
   endtask
@@ -1825,6 +1967,75 @@ module rsc_tb;
     @(posedge dma_clk);
     #(DRIVE);
     cpl_ready = 1;
+  endtask
+
+  // Send a frame whose acceptance is learnt from DROP_NOROOM, and model it only if it was taken
+  task automatic send_counted(rsc_frame f, output bit taken);
+    int unsigned v;
+    f.defer = 1;
+    send(f, 2);
+    wait_tx();
+    #(60.0);
+    reg_read(12'h11C, v);
+    taken = v == m.cnt[C_DROP_NOROOM];
+    if (taken) begin
+      model_frame(f, 0, 0);
+    end else begin
+      m.cnt[C_RX]++;
+      m.cnt[C_DROP_NOROOM]++;
+      if (v != m.cnt[C_DROP_NOROOM])
+        fail($sformatf("DROP_NOROOM reads %0d, model %0d", v, m.cnt[C_DROP_NOROOM]));
+    end
+  endtask
+
+  // Fill the completion FIFO with passes while cpl_ready is low. Once a pass has
+  // been dropped for room, a close needs the same missing entry and must be
+  // dropped, while an open or an append needs none and must be taken.
+  task automatic completion_room();
+    rsc_flow ca = new_flow(fid(12'h3A0, 20), 0, 0, 1);
+    rsc_flow cb = new_flow(fid(12'h3A1, 21), 1, 1, 0);
+    rsc_frame f;
+    bit taken = 1;
+    int accepted = 0;
+    note("phase: completion room used up with cpl_ready low");
+    send(ca.seg(100), 2);
+    wait_tx();
+    #(200.0);
+    @(posedge dma_clk);
+    #(DRIVE);
+    cpl_ready = 0;
+    #(50.0);
+    for (int k = 0; k < 40 && taken; k++) begin
+      send_counted(raw_frame(fid(12'h3A8 + k, k), 64), taken);
+      if (taken)
+        accepted++;
+    end
+    note($sformatf("completion room: %0d passes taken before the first drop", accepted));
+    if (taken)
+      fail("completion room: no pass dropped with cpl_ready low");
+    if (accepted < 16)
+      fail($sformatf("completion room: only %0d passes taken, the completion FIFO has 16 entries", accepted));
+
+    // Out-of-order segment: it closes the open buffer of ca
+    ca.seq += 1000;
+    f = ca.seg(100);
+    ca.seq -= 1100;
+    send_counted(f, taken);
+    if (taken)
+      fail("completion room: a close was taken after a pass had been dropped for completion room");
+
+    // Open and append without a close
+    send_counted(cb.seg(100), taken);
+    if (!taken)
+      fail("completion room: an open that closes nothing was dropped");
+    send_counted(ca.seg(100), taken);
+    if (!taken)
+      fail("completion room: an append was dropped");
+    @(posedge dma_clk);
+    #(DRIVE);
+    cpl_ready = 1;
+    flush_flows("completion room");
+    check_counters_exact("completion room");
   endtask
 
   task automatic test_backpressure();
@@ -1888,6 +2099,7 @@ module rsc_tb;
     drain("no buffer");
     flush_flows("no buffer");
     check_counters_exact("before the write stall");
+    completion_room();
 
     note("phase: wr_ready low for 2 us with timeouts due (safety checks only)");
     read_counters(c0);
@@ -2265,7 +2477,7 @@ module rsc_tb;
       send(a.seg(100), 0);
     send(raw_frame(fid(12'h221, 2), 100), 0);
     send(raw_frame(fid(12'h222, 3), 20), 0);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= WAYS; i++) begin
       rsc_flow n = new_flow(fid(12'h230 + i, 4), 0, 0, 0);
       e.push_back(n);
     end
@@ -2323,6 +2535,93 @@ module rsc_tb;
     check_counters_exact("regs end");
   endtask
 
+  // Probe a flow after it must have timed out: the model closes it, so the
+  // segment opens a fresh buffer, and an append instead shows up at its completion
+  task automatic probe_expired(rsc_flow x, inout rsc_record r, input real deadline);
+    while ($realtime < deadline)
+      @(posedge core_clk);
+    if (r != null && !r.closed && !m.expire(r))
+      fail($sformatf("flow %06h has no open buffer to expire", x.id));
+    send(x.seg(30), 0);
+    wait_tx();
+    r = m.last_rec;
+  endtask
+
+  task automatic test_timeouts();
+    rsc_flow keep[$];
+    rsc_record recs[$];
+    int scan_cycles = 128;
+    start_bench(0);
+    reg_write(12'h004, 1);
+
+    note("phase: isolated pass-through");
+    send_isolated(raw_frame(fid(12'h300, 0), 100));
+
+    note("phase: flows touched within every tick period stay open");
+    reg_write(12'h00C, 2);
+    reg_write(12'h004, 3);
+    tick_period = 2.0 * 256.0 * core_period;
+
+    // Fill set 21 and leave one way of set 22 free
+    for (int i = 0; i < WAYS; i++)
+      keep.push_back(new_flow(fid(12'h310 + i, 21), i % 2, i % 3, i != 1));
+    for (int i = 0; i < WAYS - 1; i++)
+      keep.push_back(new_flow(fid(12'h318 + i, 22), 0, 2 - i, 1));
+    for (int r = 0; r < 12; r++) begin
+      if (r > 0)
+        #(0.6 * tick_period);
+      foreach (keep[i])
+        send(keep[i].seg(50 + r), 1);
+      wait_tx();
+    end
+
+    // Touch the flows an eighth of a tick period apart, so that one touch
+    // falls shortly before a tick and its flow expires after one period
+    foreach (keep[i]) begin
+      #(tick_period / 8.0);
+      send(keep[i].seg(40), 0);
+      wait_tx();
+      recs.push_back(m.last_rec);
+    end
+    if (m.cnt[C_TIMEOUTS] != 0 || m.open_flows() != keep.size())
+      fail("flows touched within every tick period were closed");
+    for (int r = 0; r < 2; r++) begin
+      note($sformatf("phase: idle flows expire within two tick periods and the scan, round %0d", r));
+      foreach (keep[i])
+        probe_expired(keep[i], recs[i], recs[i].t_touch + 2.0 * tick_period + (scan_cycles + 64) * core_period);
+
+      // Shift the touches by half a step against the ticks for the next round
+      if (r == 0) begin
+        foreach (keep[i]) begin
+          while ($realtime < recs[i].t_touch + 0.5625 * tick_period)
+            @(posedge core_clk);
+          send(keep[i].seg(40), 0);
+          wait_tx();
+          recs[i] = m.last_rec;
+        end
+      end
+    end
+    drain("idle flows");
+
+    // A flow whose long last frame sees two ticks expires while that frame is
+    // still being written; its close must follow the buffer's last write
+    note("phase: timeouts at the end of a long last frame");
+    reg_write(12'h00C, 1);
+    tick_period = 256.0 * core_period;
+    for (int k = 0; k < 64; k++) begin
+      rsc_flow j = new_flow(fid(12'h340 + k, (5 * k + 3) % 64), k % 2, k % 3, k % 4 != 3);
+      if (k % 4 != 3)
+        send(j.seg(200), 2);
+      send(j.seg(16800 + 32 * k), 1);
+      wait_tx();
+      #((100 + (k * 37) % 64) * core_period);
+    end
+    drain("long frames");
+    tick_period = 0.0;
+    flush_flows("timeouts");
+    check_counters_exact("timeouts end");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":
@@ -2345,6 +2644,8 @@ module rsc_tb;
         test_reset_min();
       "regs":
         test_regs();
+      "timeouts":
+        test_timeouts();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2356,6 +2657,8 @@ module rsc_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
     m = new();
+    while (m.problems.size() > 0)
+      fail($sformatf("model: %s", m.problems.pop_front()));
     fork
       begin
         #(limit);
