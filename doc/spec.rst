@@ -13,6 +13,10 @@ The port list and the rules that you see at each interface are in the
 interface specification. This document gives the function, the pipeline, the
 memories and the physical plan.
 
+The RTL is frozen at commit 5be3023, after the first pass through the back
+end. A later RTL change needs a reason from a report, a review or a failing
+test, which its commit message quotes.
+
 Clocks and resets
 -----------------
 
