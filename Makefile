@@ -4,15 +4,18 @@ DESIGN_JSON ?= design.json
 OUT ?= build/rsc
 SDC ?= constraints/func.sdc
 SIGNOFF ?= signoff
+SHIFT_SDC ?= constraints/shift.sdc
 
 export FLOW_OUT := $(OUT)
 export FLOW_SDC := $(SDC)
+export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 export TMPDIR ?= /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 
 SHELL := /bin/bash
 
-OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+OPENROAD_AT = openroad -no_init -no_splash -threads $(1) -exit
+OPENROAD := $(call OPENROAD_AT,4)
 YOSYS := yosys
 STAMP := flow/stamp.sh
 LOGS := $(OUT)/logs
@@ -22,7 +25,8 @@ RTL_FILES := $(shell python3 flow/design_info.py $(DESIGN_JSON) files)
 CORE_PERIOD_NS := $(shell python3 flow/design_info.py $(DESIGN_JSON) period_ns)
 
 .PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan test-flow \
-	image ci ci-bench ci-early clean-flow FORCE
+	image ci ci-bench ci-early clean-flow FORCE \
+	stitch cts repair shift_hold groute route fill final gds signoff own-checks
 
 all: place
 
@@ -43,7 +47,7 @@ $(OUT)/1_synth.v: $(OUT)/stamps/1_synth
 
 synth: $(OUT)/1_synth.v
 
-# OpenROAD stages: name, script, previous result, own result, other inputs
+# OpenROAD stages: name, script, previous result, own result, other inputs, threads (4 unless given)
 define stage
 $(OUT)/stamps/$(1): FORCE $(OUT)/$(3)
 	@$(STAMP) $$@ $(OUT)/$(3) flow/$(2).tcl $(COMMON) $(5)
@@ -52,7 +56,7 @@ $(OUT)/$(4): $(OUT)/stamps/$(1)
 	@mkdir -p $(LOGS) $(OUT)/reports
 	@echo "$(2): log in $(LOGS)/$(1).log"
 	@start=$$$$(date +%s); \
-	$(OPENROAD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	FLOW_THREADS=$(or $(6),4) $(call OPENROAD_AT,$(or $(6),4)) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
 	echo "$(2): $$$$(( $$$$(date +%s) - start )) s"
 
 $(2): $(OUT)/$(4)
@@ -68,6 +72,54 @@ $(eval $(call stage,4_place,place,3_5_pdn.odb,4_place.odb,$(SDC) /opt/signoff/sd
 
 flow: place
 	@cat $(OUT)/reports/4_place_summary.txt
+
+# Back end: scan chains, clock trees, repair in both modes, routing, fill and the final views
+LATE_INPUTS := flow/timing.tcl /opt/signoff/sdc.tcl
+$(eval $(call stage,5_stitch,stitch,4_place.odb,5_stitch.odb,$(SDC) /opt/signoff/sdc.tcl))
+$(eval $(call stage,6_cts,cts,5_stitch.odb,6_cts.odb,$(SDC) $(LATE_INPUTS),8))
+$(eval $(call stage,7_repair,repair,6_cts.odb,7_repair.odb,$(SDC) $(LATE_INPUTS)))
+$(eval $(call stage,7_2_shift,shift_hold,7_repair.odb,7_2_shift.odb,$(SHIFT_SDC) $(LATE_INPUTS)))
+$(eval $(call stage,8_1_groute,groute,7_2_shift.odb,8_1_groute.odb,$(SDC) $(LATE_INPUTS),8))
+$(eval $(call stage,8_2_route,route,8_1_groute.odb,8_2_route.odb,,8))
+$(eval $(call stage,8_3_fill,fill,8_2_route.odb,8_3_fill.odb,))
+$(eval $(call stage,9_final,final,8_3_fill.odb,final.odb,$(SDC) $(LATE_INPUTS)))
+
+# Stream the GDS with the kit's cell layouts; the macros have abstracts only
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
+GDS_CELLS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
+	@echo "gds: log in $(LOGS)/gds.log"
+	@klayout -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
+	  -rd def_file=$(OUT)/final.def -rd design=rsc -rd allow_empty='fake.*' -rd gds=$@ > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+gds: $(OUT)/final.gds
+
+# Picture of a later stage, for example make image-6_cts
+image-%: $(OUT)/%.odb
+	@IMAGE_STAGE=$* $(OPENROAD) flow/stage_image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail -20 $(LOGS)/image_$*.log; exit 1; }
+	@klayout -zz -r flow/image.py -rd shapes=$(OUT)/reports/$*_shapes.txt \
+	  -rd png=$(OUT)/reports/$*.png >> $(LOGS)/image_$*.log 2>&1 || { tail -20 $(LOGS)/image_$*.log; exit 1; }
+	@echo "image: $(OUT)/reports/$*.png"
+
+# Sign-off from a clean build, outside CI; the project's own checks are listed in OWN_CHECKS
+OWN_CHECKS ?= own-scan own-xprop own-clock own-hold own-vt own-utilization
+SIGNOFF_OUT ?= build/rsc/signoff_full
+include flow/own_checks.mk
+
+own-checks: $(OWN_CHECKS)
+
+signoff:
+	@$(MAKE) --no-print-directory clean-flow
+	@rm -f $(OUT)/final.gds $(OUT)/final.def $(OUT)/final.spef $(OUT)/scan_chains.def
+	@$(MAKE) --no-print-directory gds
+	@status=0; $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
 
 # Own floorplan check, and its test on a broken copy
 check-floorplan: $(OUT)/4_place.odb
@@ -105,7 +157,7 @@ ci: ci-bench place test-flow ci-early check-floorplan test-floorplan
 	@echo "ci: 6 passed, 0 failed"
 
 ci-bench:
-	$(SIGNOFF) run signoff/rsc.toml --only lock,design,bench --out build/ci/bench
+	$(SIGNOFF) run signoff/rsc.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 ci-early: $(OUT)/4_place.odb
 	$(SIGNOFF) run signoff/rsc.toml --early $(OUT)/4_place.odb --out build/ci/early

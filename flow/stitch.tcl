@@ -153,6 +153,24 @@ proc place_beside {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Drive a long hop from a buffer beside the flop, so that the chain wire does not load its functional output
+# A flop of the bypass logic lost 100 ps of setup to a 22 fF hop on its QN.
+set hop_limit [dbu 12.0]
+set hop_buffers 0
+proc hop_net {net from_inst distance} {
+  global block buffer_master hop_limit hop_buffers
+  if {$from_inst eq "" || $distance <= $hop_limit} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_hop_buffer_$hop_buffers]
+  place_beside $buffer {*}[$from_inst getLocation]
+  [$buffer findITerm A] connect $net
+  set hop [odb::dbNet_create $block scan_hop_$hop_buffers]
+  [$buffer findITerm Y] connect $hop
+  incr hop_buffers
+  return $hop
+}
+
 # Stitch each chain: port buffer, flops by domain with a lockup latch at each change of tree, port
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -178,6 +196,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set sections {}
   set previous_domain ""
   set previous_inst ""
+  set previous_flop ""
   set wire 0
   foreach domain $domain_order {
     set group {}
@@ -199,6 +218,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm D] connect $previous_net
       set previous_net [odb::dbNet_create $block scan_lockup_${chain}_$domain]
       [$latch findITerm Q] connect $previous_net
+      set previous_flop ""
       lappend lockups [$latch getName]
     }
 
@@ -211,9 +231,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict set tie_nets [$tie getName] 1
         $si disconnect
       }
-      $si connect $previous_net
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      $si connect [hop_net $previous_net $previous_flop $distance]
       set previous_net [output_net $inst QN]
-      set wire [expr {$wire + abs($fx - $x) + abs($fy - $y)}]
+      set previous_flop $inst
+      set wire [expr {$wire + $distance}]
       lassign [list $fx $fy] x y
       lappend names [$inst getName]
       set previous_inst $inst
@@ -231,7 +253,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set buffer_input [$out_buffer findITerm A]
   set old_net [$buffer_input getNet]
   $buffer_input disconnect
-  $buffer_input connect $previous_net
+  lassign [port_center $out_port] ox oy
+  $buffer_input connect [hop_net $previous_net $previous_flop [expr {abs($ox - $x) + abs($oy - $y)}]]
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
     set tie_inst [[$old_net getFirstOutput] getInst]
     if {[string match TIE* [[$tie_inst getMaster] getName]]} {
@@ -239,7 +262,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  lassign [port_center $out_port] ox oy
   set wire [expr {$wire + abs($ox - $x) + abs($oy - $y)}]
   set wire_total [expr {$wire_total + $wire}]
 
@@ -280,7 +302,7 @@ foreach name [dict keys $tie_nets] {
   odb::dbNet_destroy $net
   incr ties_removed
 }
-puts "lockup latches: [llength $lockups], tie cells removed: $ties_removed"
+puts "lockup latches: [llength $lockups], hop buffers: $hop_buffers, tie cells removed: $ties_removed"
 puts [format "chain lengths %d to %d flops, %.0f um of chain wire" \
   [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [um $wire_total]]
 

@@ -1,5 +1,6 @@
 include = "signoff/rsc.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/rsc/synth.v"
@@ -64,11 +65,21 @@ stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched in layout; scan_en low selects the functional data"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next; each opens on the low phase of the launching tree's clock, so the next tree captures half a cycle later"
+
+[[allow]]
 what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs are read only once the chains are stitched in layout"
+names = ["buf_addr[0]", "buf_addr[1]", "buf_addr[2]", "buf_addr[3]", "buf_addr[4]", "buf_addr[5]", "buf_addr[6]", "buf_addr[7]", "buf_addr[8]", "buf_addr[9]", "buf_addr[10]", "buf_addr[11]"]
+reason = "free buffers are 4 KB aligned, so the low 12 address bits carry no information"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 15"
 
 [[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the chains are stitched in layout"
+names = ["wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]"]
+reason = "host writes are 32-byte aligned, so the low five address bits are always zero"

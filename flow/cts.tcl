@@ -1,0 +1,183 @@
+# Rottnest-RSC clock trees
+
+source flow/common.tcl
+source flow/timing.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_db [stage_path 5_stitch.odb]
+read_kit_libs slow
+read_strict_sdc $::env(FLOW_SDC)
+set_flow_rc
+set_dont_use_cells
+set block [ord::get_db_block]
+
+# Find the tree and gating of a clock net: {domain gated}
+proc clock_source {net} {
+  set gated 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[regexp {^u_([a-z]+)_clk_mux\.u_mux$} [$inst getName] -> domain]} {
+      return [list $domain $gated]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return {}
+}
+
+# Take the macro clock pins off their nets; the tree builder would give the macros a tree of their own
+set macro_clocks {}
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || ![string match *clk [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    lassign [clock_source $net] domain gated
+    if {$domain eq "" || $gated} {
+      error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not on an ungated tree"
+    }
+    lappend macro_clocks [list $iterm $domain]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off before the tree: [llength $macro_clocks]"
+
+# Drive the wire from each clock pin to its mux, and from the mux to the tree, with a strong buffer
+# The port's modelled driver and the mux (an AO22x2) took 160 ps over these two wires before the first tree buffer.
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach domain {core dma cfg} {
+  set sum_x($domain) 0.0
+  set sum_y($domain) 0.0
+  set sinks($domain) 0
+}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [clock_source [$clock_pin getNet]] domain gated
+  if {$domain eq ""} continue
+  lassign [$inst getLocation] x y
+  set sum_x($domain) [expr {$sum_x($domain) + $x}]
+  set sum_y($domain) [expr {$sum_y($domain) + $y}]
+  incr sinks($domain)
+}
+foreach domain {core dma cfg} {
+  set mux [$block findInst u_${domain}_clk_mux.u_mux]
+
+  # Move the mux to the centre of its registers, where its tree starts
+  set centre_x [expr {round($sum_x($domain) / $sinks($domain))}]
+  set centre_y [expr {round($sum_y($domain) / $sinks($domain))}]
+  $mux setLocation $centre_x $centre_y
+  puts [format "%s mux moved to (%.1f, %.1f), the centre of %d registers" $domain [um $centre_x] [um $centre_y] $sinks($domain)]
+
+  set port_net [[$block findBTerm ${domain}_clk] getNet]
+  set box [lindex [[lindex [[$block findBTerm ${domain}_clk] getBPins] 0] getBoxes] 0]
+  set port_buffer [odb::dbInst_create $block $clock_buffer ${domain}_clk_port_buffer]
+  $port_buffer setLocation [$box xMin] [$box yMin]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $port_net
+  set buffered [odb::dbNet_create $block ${domain}_clk_buffered]
+  [$port_buffer findITerm Y] connect $buffered
+  [$mux findITerm A1] disconnect
+  [$mux findITerm A1] connect $buffered
+
+  set tree_net [[$mux findITerm Y] getNet]
+  set mux_buffer [odb::dbInst_create $block $clock_buffer u_${domain}_clk_mux_buffer]
+  $mux_buffer setLocation {*}[$mux getLocation]
+  $mux_buffer setPlacementStatus PLACED
+  set mux_net [odb::dbNet_create $block ${domain}_clk_mux_out]
+  [$mux findITerm Y] disconnect
+  [$mux findITerm Y] connect $mux_net
+  [$mux_buffer findITerm A] connect $mux_net
+  [$mux_buffer findITerm Y] connect $tree_net
+}
+
+# Build the trees from the muxes with SLVT buffers and clock wires estimated at M5
+step "clock tree synthesis"
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# Hang each macro clock pin on the nearest leaf of its own ungated register tree
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {!$registers} continue
+    lassign [clock_source $net] domain gated
+    if {$domain eq "" || $gated} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $domain $x $y]
+  }
+  return $leaves
+}
+set leaves [leaf_nets]
+foreach entry $macro_clocks {
+  lassign $entry iterm domain
+  set pin [$iterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance Inf
+  foreach leaf $leaves {
+    lassign $leaf net leaf_domain x y
+    if {$leaf_domain ne $domain} continue
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no $domain leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+}
+
+# Legalize the tree buffers
+step "detailed placement"
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply
+
+# Read the SDC again so that the port budgets follow the tree
+step "timing report"
+read_built_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_stage_timing 6_cts {slow}
+
+# Count the tree cells
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr tree_cells
+  }
+}
+puts "tree cells: $tree_cells"
+puts [flavour_share]
+
+step "done"
+save_stage 6_cts.odb

@@ -1,0 +1,52 @@
+# Rottnest-RSC global route
+
+source flow/common.tcl
+source flow/timing.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_db [stage_path 7_2_shift.odb]
+read_corner_libs {slow typical fast}
+read_built_sdc $::env(FLOW_SDC)
+set_flow_rc
+set_dont_use_cells
+set block [ord::get_db_block]
+
+# Route signals on M2 to M7, with M1 left to the cell pins and rails, and clocks from M4 up as estimated
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# Keep a quarter of each layer's tracks free, as the kit does, for pin access and vias in detailed routing
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+
+step "global route"
+set congestion [stage_path reports/8_1_groute_congestion.rpt]
+global_route -congestion_report_file $congestion -verbose
+
+# Report timing on the global routes
+step "timing on global routes"
+estimate_parasitics -global_routing
+report_stage_timing 8_1_groute {slow typical fast}
+
+# Repair hold and slew that the routed wires broke, then route the changed nets again
+# Setup is not repaired again: the tree stage's repair had already stopped at its best on the bypass paths.
+if {[sta::worst_slack_cmd min] < 0} {
+  step "repair on global routes"
+  set cell_area_start [cell_area]
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold -hold_margin 8 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+  report_stage_timing 8_1_groute_repaired {slow typical fast}
+  report_hold_cells 8_1_groute_repaired $cell_area_start
+}
+
+# Repair antennas by the technology's rules
+step "antennas"
+repair_antennas -iterations 3
+check_antennas -report_file [stage_path reports/8_1_groute_antennas.rpt]
+
+step "done"
+save_stage 8_1_groute.odb
