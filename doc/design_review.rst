@@ -240,3 +240,14 @@ by a second reading of the plan and while writing the specification.
        buffer.
      - Reasoning in the specification's Write budget; ``test=backpressure``
        shows counted drops without corruption.
+   * - R25
+     - medium
+     - ``wr_ready`` arrives 500 ps into the 1 ns ``dma_clk`` period and, as
+       the plan allows, drives the load enables of the host-side output
+       buffer: 353 flip-flops behind a buffer tree. After repair at SS the
+       path missed by 13.7 ps, with the capturing register clocked 38 ps
+       before the mean arrival that the budget counts from.
+     - Not made yet: register ``wr_ready`` (and ``cpl_ready``) first and give
+       the output buffer one more entry for the extra cycle, so that the
+       input goes to one flip-flop as the interface specification states.
+     - Run record r05; listed as open in the README.

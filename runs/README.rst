@@ -2,14 +2,16 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slacks are
-setup at SS unless stated, in ps. Area is the design area that the tool
-reports (cells and macros) after the stage.
+setup at SS unless stated, in ps, and hold is the worst at FF. Area is the
+design area that the tool reports (cells and macros) after the stage.
 
-======  =====  ==========  ===============  ==============  =====  ========  ===  ==============  ================================================
-Run     Ways   Stage       WNS core / dma   TNS core / dma  Hold   Overflow  DRC  Area (um2)      Decided
-======  =====  ==========  ===============  ==============  =====  ========  ===  ==============  ================================================
-r01     4      synthesis   n/a              n/a             n/a    n/a       n/a  16,872          three ways, nearer the planned cell count
-r01     3      synthesis   n/a              n/a             n/a    n/a       n/a  14,961
-r02     4      placement   -2.9 / +14.0     -2.9 / 0        n/a    n/a       n/a  not recorded    the floorplan and pipeline meet the placed goal
-r03     3      placement   +1.5 / +0.6      0 / 0           n/a    n/a       n/a  16,359          the three-way floorplan goes on to the back end
-======  =====  ==========  ===============  ==============  =====  ========  ===  ==============  ================================================
+===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
+Run  Ways  Stage      WNS core / dma  TNS core / dma  Hold  Overflow  DRC  Area (um2)    Decided
+===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
+r01  4     synthesis  n/a             n/a             n/a   n/a       n/a  16,872        three ways, nearer the planned cell count
+r01  3     synthesis  n/a             n/a             n/a   n/a       n/a  14,961
+r02  4     placement  -2.9 / +14.0    -2.9 / 0        n/a   n/a       n/a  not recorded  the floorplan and pipeline meet the placed goal
+r03  3     placement  +1.5 / +0.6     0 / 0           n/a   n/a       n/a  16,359        the three-way floorplan goes on to the back end
+r04  3     repair     +10.5 / +11.4   0 / 0           +8.1  n/a       n/a  not recorded  the clock plan and the hold budget hold
+r05  3     groute     -75.0 / -34.8   -56135 / -3546  +8.1  0         n/a  not recorded  routes globally; setup short after routing estimates
+===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
