@@ -59,7 +59,7 @@ set markers [stage_path reports/8_2_route_drc.rpt]
 if {[string match 8_2* $stage] && [file exists $markers]} {
   set report [open $markers]
   foreach line [split [read $report] "\n"] {
-    if {[regexp {bounds\s*:\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-?\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+    if {[regexp {(?:bbox|bounds)\s*[=:]\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-?\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
       puts $fd "drc [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]"
     }
   }

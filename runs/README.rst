@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are
 setup at SS unless stated, in ps, and hold is the worst at FF. Area is the
-design area that the tool reports (cells and macros) after the stage.
+design area that the tool reports (cells and macros) after the stage. DRC is
+the detailed router's own marker count.
 
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
 Run  Ways  Stage      WNS core / dma  TNS core / dma  Hold  Overflow  DRC  Area (um2)    Decided
@@ -14,4 +15,5 @@ r02  4     placement  -2.9 / +14.0    -2.9 / 0        n/a   n/a       n/a  not r
 r03  3     placement  +1.5 / +0.6     0 / 0           n/a   n/a       n/a  16,359        the three-way floorplan goes on to the back end
 r04  3     repair     +10.5 / +11.4   0 / 0           +8.1  n/a       n/a  not recorded  the clock plan and the hold budget hold
 r05  3     groute     -75.0 / -34.8   -56135 / -3546  +8.1  0         n/a  not recorded  routes globally; setup short after routing estimates
+r06  3     droute     not timed       not timed       n/a   0         159  not recorded  tag macros must stand upright for pin access
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
