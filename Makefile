@@ -92,7 +92,7 @@ GDS_CELLS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_22012
 
 $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 	@echo "gds: log in $(LOGS)/gds.log"
-	@klayout -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(OUT)/final_vias.lef" -rd gds_files="$(GDS_CELLS)" \
+	@klayout -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(abspath $(OUT)/final_vias.lef)" -rd gds_files="$(GDS_CELLS)" \
 	  -rd def_file=$(OUT)/final.def -rd design=rsc -rd allow_empty='fake.*' -rd gds=$@ > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log

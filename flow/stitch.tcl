@@ -327,6 +327,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give every constant input a tie cell of its own beside it
+# Synthesis ties each constant to one cell for the whole die, and sign-off measured 10.9 ns of slew on those nets.
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout -separation 1.0 "[lindex $tie 0]/[lindex $tie 1]"
+}
+
 # Buffer the enable and the new chain nets, which case analysis hid from placement's repair
 global_connect
 unset_case_analysis [get_ports $scan_enable_port]

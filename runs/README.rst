@@ -16,4 +16,5 @@ r03  3     placement  +1.5 / +0.6     0 / 0           n/a   n/a       n/a  16,35
 r04  3     repair     +10.5 / +11.4   0 / 0           +8.1  n/a       n/a  not recorded  the clock plan and the hold budget hold
 r05  3     groute     -75.0 / -34.8   -56135 / -3546  +8.1  0         n/a  not recorded  routes globally; setup short after routing estimates
 r06  3     droute     not timed       not timed       n/a   0         159  not recorded  tag macros must stand upright for pin access
+r07  3     sign-off   -86.9 (SS)      -43741 / -2579  -3.0  0         159  32,414 (die)  first verdict: FAIL, ten checks listed in signoff/pending
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
