@@ -326,7 +326,9 @@ module rsc_tb;
       cfg_low_edges++;
     else
       cfg_low_edges = 0;
-    if (mon_en && cfg_low_edges >= 3 && reg_ack === 1'b1)
+    // The reset synchronizer clears at once and two plain stages follow it, so the register file's synchronous
+    // reset clears reg_ack at the third low edge; this block samples before that edge's update, so judge from the fourth
+    if (mon_en && cfg_low_edges >= 4 && reg_ack === 1'b1)
       fail("reg_ack high while cfg_rst_n is low");
 
     // Follow reg_rdata: zero after a cfg reset of legal length, then the value of the last acknowledge
