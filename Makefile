@@ -84,7 +84,7 @@ $(eval $(call stage,8_2_route,route,8_1_groute.odb,8_2_route.odb,,8))
 $(eval $(call stage,8_3_fill,fill,8_2_route.odb,8_3_fill.odb,))
 $(eval $(call stage,9_final,final,8_3_fill.odb,final.odb,$(SDC) $(LATE_INPUTS)))
 
-# Stream the GDS with the kit's cell layouts and the route stage's own via; the macros have abstracts only
+# Stream the GDS with the kit's cell layouts; the macros have abstracts only
 KIT := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
@@ -92,7 +92,7 @@ GDS_CELLS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_22012
 
 $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 	@echo "gds: log in $(LOGS)/gds.log"
-	@klayout -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(abspath $(OUT)/final_vias.lef)" -rd gds_files="$(GDS_CELLS)" \
+	@klayout -zz -r flow/gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
 	  -rd def_file=$(OUT)/final.def -rd design=rsc -rd allow_empty='fake.*' -rd gds=$@ > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log

@@ -49,6 +49,19 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_
 set_output_delay {*}$cfg_outside -max 3600 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
+# Scan ports, which only the shift mode uses; each meets the domain at its end of the chain, with half a period
+# each side. Chain 0 starts in cfg_clk and ends in dma_clk, chain 1 starts in dma_clk, the rest are core_clk alone.
+set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$dma_outside -max 500 [get_ports {scan_in[1]}]
+set_input_delay {*}$dma_outside -min 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$core_outside -max 530 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay {*}$dma_outside -max 500 [get_ports {scan_out[0]}]
+set_output_delay {*}$dma_outside -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_outside -max 530 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
 # Resets
 set reset_ports [get_ports {core_rst_n dma_rst_n cfg_rst_n}]
 # Resets assert asynchronously, so bound each one into its synchronizer and drop the hold check

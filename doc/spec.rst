@@ -624,10 +624,13 @@ after the scan swap: 154.5 x 200.9 um of core in a 158.8 x 205.2 um die
 
 - West strip: port registers beside the ``rx_`` pins, which cover the middle of
   the west edge. Header extraction lies north, the payload delay line south.
-- North: the state block. The tag macros sit at the channel's north and south
-  ends, turned so that their pins face into it (two at the north end, one at
-  the south). The channel holds tag compare, way select, bypass and the
-  segment checker.
+- North: the state block. The tag macros stand upright in the middle of the
+  channel, two stacked at its north end and one beside the south state row,
+  their pin edges facing the channel logic on either side (the first and
+  third west, the second east). Turned by 90 degrees, a tag's pins would lie
+  48 nm apart along a horizontal edge, which the router could reach only with
+  vias that break the V4 cut spacing rule (run record r06). The channel holds
+  tag compare, way select, bypass and the segment checker.
 - South half, west to east: delay line, rotator and stitch, the elastic stage,
   then the flush unit and completion build in the south-east.
 - East: the six two-clock macros in one column 12 um inside the east edge,

@@ -83,7 +83,8 @@ set west_strip 18.0
 set central_channel 30.0
 set crossing_inset 12.0
 set state_row_gap 3.6
-set tag_gap 3.0
+# Space between the halos of the two stacked tag macros
+set tag_gap 0.0
 
 # Pins
 set pin_layer_vertical M5

@@ -101,6 +101,9 @@ foreach domain {core dma cfg} {
 
 # Build the trees from the muxes with SLVT buffers and clock wires estimated at M5
 step "clock tree synthesis"
+# Build and repair the tree to 45 ps of slew at the slow corner: routing loaded one leaf 5 ps past the 60 ps clock pin
+# limit at the typical corner in run record r07, against the tree's own estimate
+set_max_transition 45 -clock_path [get_clocks {core_clk dma_clk cfg_clk}]
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \

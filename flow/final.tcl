@@ -15,21 +15,6 @@ write_def [stage_path final.def]
 write_db [stage_path final.odb]
 puts "wrote [stage_path final.odb], final.v and final.def"
 
-# Write the route stage's own via as LEF, so that the GDS gets its shapes
-set fd [open [stage_path final_vias.lef] w]
-puts $fd "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-foreach via [[ord::get_db_tech] getVias] {
-  if {[$via getName] ne "VIA45_V"} continue
-  puts $fd "VIA [$via getName] DEFAULT"
-  foreach box [$via getBoxes] {
-    puts $fd [format "  LAYER %s ;\n    RECT %.3f %.3f %.3f %.3f ;" [[$box getTechLayer] getName] \
-      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  }
-  puts $fd "END [$via getName]\n"
-}
-puts $fd "END LIBRARY"
-close $fd
-
 # Extract the routed wires and read them at every corner
 step "extraction"
 define_process_corner -ext_model_index 0 X

@@ -27,21 +27,19 @@ estimate_parasitics -global_routing
 report_stage_timing 8_1_groute {slow typical fast}
 
 # Repair hold and slew that the routed wires broke, then route the changed nets again
-# Setup is not repaired again: the tree stage's repair had already stopped at its best on the bypass paths.
-if {[sta::worst_slack_cmd min] < 0} {
-  step "repair on global routes"
-  set cell_area_start [cell_area]
-  global_route -start_incremental
-  repair_design
-  repair_timing -hold -hold_margin 8 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
-  check_placement -verbose
-  global_connect
-  estimate_parasitics -global_routing
-  report_stage_timing 8_1_groute_repaired {slow typical fast}
-  report_hold_cells 8_1_groute_repaired $cell_area_start
-}
+# Run it in every case, since the margin asks for more than a met check. Setup is not repaired again: the tree stage's repair had already stopped at its best on the bypass paths.
+step "repair on global routes"
+set cell_area_start [cell_area]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 15 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_stage_timing 8_1_groute_repaired {slow typical fast}
+report_hold_cells 8_1_groute_repaired $cell_area_start
 
 # Repair antennas by the technology's rules
 step "antennas"

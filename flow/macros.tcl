@@ -104,15 +104,16 @@ foreach inst $states slot [lrange $slots 0 [expr {[llength $states] - 1}]] {
   place_on_grid $inst {*}$slot
 }
 
-# Tag macros at the channel ends, turned so that their pins face into the channel
-lassign [macro_size [lindex $tags 0]] tag_long tag_short
+# Tag macros upright in the channel, centred, with their pin edges (west for R0, east for MY) facing the channel logic
+# Turned by 90 degrees, a tag's M4 pins lie 48 nm apart along a horizontal edge, and the router reached them only with a
+# via whose cuts broke the V4 spacing rule (run record r06). Two stand stacked at the north end, one at the south row.
+lassign [macro_size [lindex $tags 0]] tag_width tag_height
 set channel_centre [expr {($channel_west + $channel_east) / 2.0}]
-set tag_west [snap_x [expr {$channel_centre - $tag_gap / 2.0 - $tag_short}]]
-set tag_east [snap_x [expr {$channel_centre + $tag_gap / 2.0}]]
-set tag_north [snap_y [expr {$core_north - $tag_long}]]
-set tag_south $south_row
-set slots [list [list $tag_west $tag_north R90] [list $tag_east $tag_north R90] \
-  [list $tag_west $tag_south R270] [list $tag_east $tag_south R270]]
+set tag_x [snap_x [expr {$channel_centre - $tag_width / 2.0}]]
+set tag_top [snap_y [expr {$core_north - $tag_height}]]
+set tag_second [snap_y [expr {$tag_top - $tag_gap - 2 * $macro_halo - $tag_height}]]
+set tag_south [snap_y [expr {$south_row + ($tag_width - $tag_height) / 2.0}]]
+set slots [list [list $tag_x $tag_top R0] [list $tag_x $tag_second MY] [list $tag_x $tag_south R0]]
 foreach inst $tags slot [lrange $slots 0 [expr {[llength $tags] - 1}]] {
   place_on_grid $inst {*}$slot
 }

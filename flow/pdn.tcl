@@ -32,13 +32,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the macros' M4 supply pins: M5 straps cross them, M6 straps cross those of turned macros
+# Join the macros' M4 supply pins, which run east to west on every upright macro: M5 straps cross them
 define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 R180 MX MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
-define_pdn_grid -name turned_macros -macro -cells $macro_masters -orient {R90 R270 MXR90 MYR90} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
-add_pdn_connect -grid turned_macros -layers {M4 M6}
 
 pdngen
 

@@ -223,16 +223,18 @@ check macro_orientation {
     set wanted [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x ? "east" : "west"}]
     if {[pin_side $inst] ne $wanted} { lappend bad "[$inst getName] pins [pin_side $inst], not $wanted" }
   }
+  # Tags stand upright in the channel, so that their pins lie on a vertical edge facing the channel logic
   foreach inst [dict get $macros fakeram7_64x28] {
     set box [$inst getBBox]
-    set wanted [expr {([$box yMin] + [$box yMax]) / 2 > $centre_y ? "south" : "north"}]
     set in_channel [expr {[$box xMin] > $block_west && [$box xMax] < $block_east}]
-    if {[pin_side $inst] ne $wanted || !$in_channel} { lappend bad "[$inst getName] pins [pin_side $inst], not $wanted, in the channel $in_channel" }
+    if {[pin_side $inst] ni {west east} || [$inst getOrient] ni {R0 MY} || !$in_channel} {
+      lappend bad "[$inst getName] [$inst getOrient] pins [pin_side $inst], not upright with pins west or east, in the channel $in_channel"
+    }
   }
   foreach inst [dict get $macros fakeregfile_64x64] {
     if {[pin_side $inst] ne "west"} { lappend bad "[$inst getName] pins [pin_side $inst], not west" }
   }
-  report macro_orientation [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "state pins face the channel, tag pins face into it, crossing pins face west"}]
+  report macro_orientation [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "state pins face the channel, tags stand upright in it, crossing pins face west"}]
 }
 
 # Pins by interface
