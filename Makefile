@@ -26,7 +26,7 @@ CORE_PERIOD_NS := $(shell python3 flow/design_info.py $(DESIGN_JSON) period_ns)
 
 .PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan test-flow \
 	image ci ci-bench ci-early clean-flow FORCE \
-	stitch cts repair shift_hold groute route fill final gds signoff own-checks
+	stitch cts repair shift_hold groute route fill final gds signoff own-checks views test-views
 
 all: place
 
@@ -99,6 +99,51 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 
 gds: $(OUT)/final.gds
 
+# Hand-off views from the final database: LEF, Liberty for each corner (a session each), both modes' SDC with the
+# budgets resolved, and copies of the GDS, netlist, SPEF and scan chain definition
+VIEWS := $(OUT)/views
+VIEW_FILES := $(VIEWS)/rsc.lef $(foreach corner,slow typical fast,$(VIEWS)/rsc_$(corner).lib) \
+	$(VIEWS)/rsc_func.sdc $(VIEWS)/rsc_shift.sdc $(VIEWS)/rsc.gds $(VIEWS)/rsc.v $(VIEWS)/rsc.spef $(VIEWS)/rsc_scan_chains.def
+
+$(VIEWS)/rsc.lef: $(OUT)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	@VIEW_KIND=lef $(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
+	@echo "views: $@"
+
+$(VIEWS)/rsc_%.lib: $(OUT)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(VIEWS) $(LOGS)
+	@VIEW_KIND=lib VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_lib_$*.log 2>&1 || { tail -20 $(LOGS)/views_lib_$*.log; exit 1; }
+	@echo "views: $@"
+
+$(VIEWS)/rsc_%.sdc: $(OUT)/final.odb flow/views.tcl $(SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS) $(LOGS)
+	@VIEW_KIND=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
+	@echo "views: $@"
+
+$(VIEWS)/rsc.gds: $(OUT)/final.gds
+	@mkdir -p $(VIEWS) && cp $< $@
+$(VIEWS)/rsc.v: $(OUT)/final.odb
+	@mkdir -p $(VIEWS) && cp $(OUT)/final.v $@
+$(VIEWS)/rsc.spef: $(OUT)/final.odb
+	@mkdir -p $(VIEWS) && cp $(OUT)/final.spef $@
+$(VIEWS)/rsc_scan_chains.def: $(OUT)/final.odb
+	@mkdir -p $(VIEWS) && cp $(OUT)/scan_chains.def $@
+
+views: $(VIEW_FILES)
+	@python3 flow/check_views.py $(VIEWS)
+
+# The view check on a broken set: the fast Liberty view replaced by the slow one, as a session with both loaded gives
+test-views: views
+	@rm -rf $(OUT)/tests/views_slow_as_fast && mkdir -p $(OUT)/tests/views_slow_as_fast
+	@cp $(VIEWS)/* $(OUT)/tests/views_slow_as_fast/
+	@cp $(VIEWS)/rsc_slow.lib $(OUT)/tests/views_slow_as_fast/rsc_fast.lib
+	@echo "test-views: the fast view replaced by the slow one"
+	@if python3 flow/check_views.py $(OUT)/tests/views_slow_as_fast > $(LOGS)/test_views.log 2>&1; then \
+	  cat $(LOGS)/test_views.log; echo "test-views: the check passed a broken set"; exit 1; fi
+	@grep -q "do not get faster" $(LOGS)/test_views.log || { cat $(LOGS)/test_views.log; echo "test-views: failed for another reason"; exit 1; }
+	@grep FAIL $(LOGS)/test_views.log
+	@echo "test-views: the check failed as it should"
+
 # Picture of a later stage, for example make image-6_cts
 image-%: $(OUT)/%.odb
 	@IMAGE_STAGE=$* $(OPENROAD) flow/stage_image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail -20 $(LOGS)/image_$*.log; exit 1; }
@@ -106,7 +151,7 @@ image-%: $(OUT)/%.odb
 	  -rd png=$(OUT)/reports/$*.png >> $(LOGS)/image_$*.log 2>&1 || { tail -20 $(LOGS)/image_$*.log; exit 1; }
 	@echo "image: $(OUT)/reports/$*.png"
 
-# Sign-off from a clean build, outside CI; the project's own checks are listed in OWN_CHECKS
+# Sign-off from a clean build, outside CI, then the project's own checks (OWN_CHECKS) and the hand-off views
 OWN_CHECKS ?= own-scan own-xprop own-clock own-hold own-vt own-utilization
 SIGNOFF_OUT ?= build/rsc/signoff_full
 include flow/own_checks.mk
@@ -119,6 +164,7 @@ signoff:
 	@$(MAKE) --no-print-directory gds
 	@status=0; $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory views test-views || status=1; \
 	  exit $$status
 
 # Own floorplan check, and its test on a broken copy

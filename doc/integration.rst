@@ -9,12 +9,23 @@ budgets are in the interface specification.
 Views
 -----
 
-``make views`` builds the hand-off views from the final database: GDS, LEF,
-Liberty timing models (one session for each corner, so that the fast view
-carries fast clock-to-output times), the netlist, SPEF for each corner, the
-SDC of both modes and the scan chain definition. Views are written from an SDC
-without driving cells, because a driving cell would be counted into every arc
-of the Liberty model.
+``make views`` builds the hand-off views from the final database into
+``build/rsc/views``: the GDS (``rsc.gds``), an abstract LEF (``rsc.lef``),
+Liberty timing models for the slow, typical and fast corners
+(``rsc_slow.lib`` and the others, each written in an OpenROAD session that
+loads only that corner, so that the fast view carries fast clock-to-output
+times), the netlist (``rsc.v``), the SPEF (``rsc.spef``; the kit has one set
+of extraction rules, so one SPEF serves every corner), the SDC of both modes
+with the port budgets resolved against the layout's clock arrival
+(``rsc_func.sdc``, ``rsc_shift.sdc``) and the scan chain definition
+(``rsc_scan_chains.def``). The Liberty views are written from a copy of the
+functional SDC without ``set_driving_cell``, because a driving cell would be
+counted into every arc of the model. ``make views`` ends with a check that every
+view is there, that the LEF has a pin for every port of the netlist, that each
+mode's SDC creates its clocks and that every clocked output gets faster from
+the slow to the fast view; ``make test-views`` shows it failing on a set whose
+fast view is the slow one. ``make signoff`` builds the views after the sign-off
+run.
 
 Clocks
 ------
