@@ -154,6 +154,8 @@ image-%: $(OUT)/%.odb
 # Sign-off from a clean build, outside CI, then the project's own checks (OWN_CHECKS) and the hand-off views
 OWN_CHECKS ?= own-scan own-xprop own-clock own-hold own-vt own-utilization
 SIGNOFF_OUT ?= build/rsc/signoff_full
+# For example SIGNOFF_ARGS=--record, to write runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 include flow/own_checks.mk
 
 own-checks: $(OWN_CHECKS)
@@ -162,7 +164,7 @@ signoff:
 	@$(MAKE) --no-print-directory clean-flow
 	@rm -f $(OUT)/final.gds $(OUT)/final.def $(OUT)/final.spef $(OUT)/scan_chains.def
 	@$(MAKE) --no-print-directory gds
-	@status=0; $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) || status=$$?; \
+	@status=0; $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views test-views || status=1; \
 	  exit $$status
