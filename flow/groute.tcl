@@ -26,12 +26,13 @@ step "timing on global routes"
 estimate_parasitics -global_routing
 report_stage_timing 8_1_groute {slow typical fast}
 
-# Repair hold and slew that the routed wires broke, then route the changed nets again
-# Run it in every case, since the margin asks for more than a met check. Setup is not repaired again: the tree stage's repair had already stopped at its best on the bypass paths.
+# Repair slew, setup and hold on the global routes, then route the changed nets again
+# Setup is repaired here too: the routes cost the core paths about 90 ps against the tree stage's placement estimate.
 step "repair on global routes"
 set cell_area_start [cell_area]
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 0 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
