@@ -251,3 +251,21 @@ by a second reading of the plan and while writing the specification.
        the output buffer one more entry for the extra cycle, so that the
        input goes to one flip-flop as the interface specification states.
      - Run record r05; listed as open in the README.
+   * - R26
+     - low
+     - Two reads in the context store take a way index that can be 3 with
+       three ways: the age of the context way (``ctx_age``) and the flush
+       way in the SEL stage's way select. Out of range they read x, which
+       synthesis resolves, so the layout's next-state functions differ from
+       the RTL's in states that the design never reaches. The sign-off
+       comparison with the RTL also leaves free the registers that synthesis
+       merged into a twin (``u_rx_parse`` ``end_ok`` into ``bt_ok``,
+       ``lk_first_q`` into ``s1_seg``) or kept as constants (two bits of
+       ``mid_l4``).
+     - Not made yet: guard both reads so that an index past the last way
+       reads as age 0 and falls through to the normal way choice. A formal
+       comparison of ``rsc_ctx`` alone against its own synthesized netlist,
+       run by hand and not kept in the repository, found no difference with
+       that change, and the bench passed with it.
+       The merged and constant registers need no design change.
+     - Run record r10; ``signoff/pending`` rows for rtl.
