@@ -619,8 +619,10 @@ total                               149.5 um
 A core of about 150 um gives a height of 195 um, which the six crossing macros
 (28 um each, 168 um in one column) fit with 27 um for halos. The first
 synthesis sets the final size at 52% utilization, counted from the netlist
-after the scan swap: 154.5 x 200.9 um of core in a 158.8 x 205.2 um die
-(run record r03), which keeps the budget above.
+after the scan swap: 154.1 x 200.3 um of core (30,865 um2) in a
+158.4 x 204.7 um die (32,414 um2) for the frozen RTL (run records r09 and
+r10; r03, before the RTL freeze, had 154.5 x 200.9 um), which keeps the
+budget above.
 
 - West strip: port registers beside the ``rx_`` pins, which cover the middle of
   the west edge. Header extraction lies north, the payload delay line south.
