@@ -112,7 +112,8 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# Hang each macro clock pin on the nearest leaf of its own ungated register tree
+# Hang each macro clock pin on the nearest leaf of its own ungated register tree, one macro to a leaf
+# Two macros on one leaf left ten register clock pins at 68 ps of slew at TT after routing (run record r10).
 proc leaf_nets {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -144,7 +145,7 @@ foreach entry $macro_clocks {
   set best_distance Inf
   foreach leaf $leaves {
     lassign $leaf net leaf_domain x y
-    if {$leaf_domain ne $domain} continue
+    if {$leaf_domain ne $domain || [info exists macro_leaf([$net getName])]} continue
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $best_distance} {
       set best $net
@@ -155,8 +156,13 @@ foreach entry $macro_clocks {
     error "no $domain leaf for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  set macro_leaf([$best getName]) 1
   puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
 }
+
+# Repair the slew of the leaves that took a macro clock pin
+estimate_parasitics -placement
+repair_clock_nets
 
 # Legalize the tree buffers
 step "detailed placement"

@@ -28,11 +28,12 @@ report_stage_timing 8_1_groute {slow typical fast}
 
 # Repair slew, setup and hold on the global routes, then route the changed nets again
 # Setup is repaired here too: the routes cost the core paths about 90 ps against the tree stage's placement estimate.
+# The margins cover detailed routing, after which r10 lost 1.5 ps of setup and 12 data pins passed the 320 ps slew limit.
 step "repair on global routes"
 set cell_area_start [cell_area]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 0 -verbose
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 0 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

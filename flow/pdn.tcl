@@ -20,8 +20,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Keep the M7 straps in the free part of each reserved period
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch $reserve_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+# The mesh pitch is 10.8 um: at 21.6 um the drop reached 5.0% under the tag macro at the north edge (run record r10)
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
