@@ -20,4 +20,5 @@ r07  3     sign-off   -86.9 (SS)      -43741 / -2579  -3.0  0         159  32,41
 r08  3     ECO trial  not timed       not timed       -9.3  n/a       n/a  not recorded  hold ECO on the routed database breaks the router; not adopted
 r09  3     sign-off   -73.1 / -12.5   -18061 / -52    +0.9  0         0    32,414 (die)  make signoff from a clean checkout: FAIL, no router marker
 r10  3     sign-off   -18.0 / +10.7   -358 / 0        +0.7  0         0    32,414 (die)  setup repair on global routes; five misses left
+r11  3     sign-off   -6.2 / +11.3    -26 / 0         +0.8  0         0    32,414 (die)  denser mesh, one macro to a leaf: setup and rtl left
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
