@@ -62,3 +62,13 @@ Picture
 
 .. image:: img/r11_route.png
    :width: 50%
+
+Confirmation run
+----------------
+
+The sign-off command ran again on the same build with the updated
+``signoff/pending`` and ``runs/signoff.csv`` (``--out
+build/rsc/signoff_confirm``)::
+
+    SIGNOFF OPEN rsc (not signed off): 27 passed; open: rtl, slack; not
+    applicable: frozen, antenna, rebuilt, levels, faults
