@@ -67,12 +67,18 @@ set sync_modules {rsc_sync rsc_rst_sync}
 set scan_enable_port scan_en
 set scan_tie_fanout 16
 
-# Floorplan
+# Floorplan. The die is fixed at 158.382 x 204.66 um (32,414 um2, inside the
+# specification's 32,000 to 32,500 um2): a core of 2,853 sites by 742 rows
+# with a margin of 2.16 um. It is the outline that the three-way design got at
+# 52% start utilization (runs r09 to r11); the start utilization is now a
+# result of the netlist, which the floorplan check reports against the plan.
 set start_utilization 0.52
 set aspect_ratio 1.3
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
+set core_sites 2853
+set core_rows 742
 
 # Ways of the context store, as rsc's WAYS; the macro scripts expect this many tag and state macros
 set ways 3

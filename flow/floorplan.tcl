@@ -19,14 +19,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "start area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core for the start utilization, 1.3 times as tall as wide
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {sqrt($core_target / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
-
-# Snap the width to the site and the height to whole rows
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+# The core is fixed in sites and rows; the die adds the margin on each side
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \

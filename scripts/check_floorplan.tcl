@@ -106,6 +106,11 @@ check aspect {
   report aspect [expr {[near $ratio 1.3 0.01] && $core_height > $core_width}] \
     [format "core %.2f x %.2f um, height/width %.3f, long edges west and east" $core_width $core_height $ratio]
 }
+check die_area {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  report die_area [expr {$die_area >= 32000.0 && $die_area <= 32500.0}] \
+    [format "die %.3f x %.3f um, %.0f um2 (specification: 32,000 to 32,500 um2)" [um [$die dx]] [um [$die dy]] $die_area]
+}
 check core_in_die {
   set ok [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
   report core_in_die $ok [format "die %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]

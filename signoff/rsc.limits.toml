@@ -80,3 +80,9 @@ macro_mw.fakeregfile_64x64 = 2.5
 [[goal]]
 figure = "bench_rx_gbps"
 min = 239.5
+
+# outline: 1.3:1, long edges west and east, at 52% start utilization of the three-way design (158.38 x 204.66 um)
+[[goal]]
+figure = "die_area_um2"
+min = 32000
+max = 32500

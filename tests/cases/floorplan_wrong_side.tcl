@@ -1,4 +1,4 @@
-# Floorplan check case: crossing macro and MAC pin on the wrong side
+# Floorplan check case: crossing macro and MAC pin on the wrong side, die too wide
 
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
@@ -20,5 +20,10 @@ set x [expr {double([$die xMax]) / [$block getDbUnitsPerMicron]}]
 set y [expr {double([$die yMax]) / [$block getDbUnitsPerMicron] / 2}]
 place_pin -pin_name rx_tvalid -layer M4 -location [list $x $y] -pin_size {0.024 0.024} -force_to_die_boundary
 puts "moved rx_tvalid to the east edge"
+
+# Widen the die by 10 um, past the specification's area
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * [$block getDbUnitsPerMicron]}] [$die yMax]]
+puts "widened the die by 10 um"
 
 write_db $::env(CASE_OUT)
