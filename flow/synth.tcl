@@ -32,6 +32,14 @@ yosys read_slang -G WAYS=$ways --top $design_top --keep-hierarchy --ignore-asser
 yosys setattr -unset init
 yosys hierarchy -check -top $design_top
 
+# Map register arrays to one flip-flop word per array element before any
+# optimization can merge or widen the words, so that each flip-flop keeps the
+# name of its RTL element (array[index][bit]) through to the final netlist
+yosys proc
+yosys opt_clean
+yosys memory_collect
+yosys memory_map
+
 # Map generic logic with the hierarchy kept, so that cells count per unit
 yosys synth -top $design_top -noabc -run :check
 yosys chformal -remove

@@ -69,6 +69,10 @@ module rsc_ctx
   logic [1:0]  s2_way;
   logic [WAYS-1:0] s2_tag_match;
   logic [17:0] s2_way_tag [WAYS];
+  // Write-back entry i is valid and holds the set of the SEL stage
+  logic        s2_wb_live   [2];
+  // Write-back entry i holds the tag of the SEL stage
+  logic        s2_wb_tag_eq [2];
 
   logic        ctx_seg;
   logic        ctx_flush;
@@ -231,12 +235,15 @@ module rsc_ctx
   logic [1:0]         sel_victim;
   logic [1:0]         sel_way;
 
+  // The set and tag compares against the write-back entries are registered
+  // one stage early (s2_wb_live, s2_wb_tag_eq), so that the SEL stage starts
+  // from flip-flops: only the way compare and the select remain in it.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       sel_match[w] = s2_tag_match[w];
       for (int i = 0; i < 2; i++) begin
-        if (wb_valid[i] && wb_set[i] == s2_set && wb_way[i] == 2'(w)) begin
-          sel_match[w] = wb_tag[i] == s2_tag;
+        if (s2_wb_live[i] && wb_way[i] == 2'(w)) begin
+          sel_match[w] = s2_wb_tag_eq[i];
         end
       end
     end
@@ -260,7 +267,9 @@ module rsc_ctx
         sel_free_way = 2'(w);
       end
     end
-    if (s2_flush) begin
+    // A flush names a way below WAYS; the guard keeps an index past the last
+    // way, which has no entry, out of the way select from any state.
+    if (s2_flush && 32'(s2_way) < WAYS) begin
       sel_way = s2_way;
     end else if (sel_hit) begin
       sel_way = sel_hit_way;
@@ -277,7 +286,7 @@ module rsc_ctx
     sel_tag   = s2_way_tag[sel_way];
     sel_state = state_rdata[sel_way][STATE_W-1:0];
     for (int i = 0; i < 2; i++) begin
-      if (wb_valid[i] && wb_set[i] == s2_set && wb_way[i] == sel_way) begin
+      if (s2_wb_live[i] && wb_way[i] == sel_way) begin
         sel_tag   = wb_tag[i];
         sel_state = wb_state[i];
       end
@@ -336,7 +345,9 @@ module rsc_ctx
   assign chk_segment       = ctx_seg && hdr_valid;
   assign integrity_bad     = hdr.ended ? !hdr.end_ok : (end_valid && !end_ok);
   assign integrity_pending = !hdr.ended && !end_valid;
-  assign ctx_age           = age_q[ctx_set][ctx_way];
+  // A way index past the last way has no entry: read its age as 0 rather
+  // than as an out-of-range x.
+  assign ctx_age           = 32'(ctx_way) < WAYS ? age_q[ctx_set][ctx_way] : 2'd0;
 
   // Test expiry again, because a segment may have touched or closed the flow
   // after the scan chose it, and an undo at the context edge leaves the
@@ -525,6 +536,14 @@ module rsc_ctx
   logic [STATE_W-1:0] next_wb_state  [2];
   logic               push_slot;
   logic               overflow;
+  // The same update applied to the compares with the next SEL stage's set and
+  // tag, for s2_wb_live and s2_wb_tag_eq
+  logic               wb_set_eq      [2];
+  logic               wb_tag_eq      [2];
+  logic               push_set_eq;
+  logic               push_tag_eq;
+  logic               next_set_eq    [2];
+  logic               next_tag_eq    [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -535,10 +554,18 @@ module rsc_ctx
       next_way[i]         = wb_way[i];
       next_tag[i]         = wb_tag[i];
       next_wb_state[i]    = wb_state[i];
+      wb_set_eq[i]        = wb_set[i] == s1_set;
+      wb_tag_eq[i]        = wb_tag[i] == s1_tag;
+      next_set_eq[i]      = wb_set_eq[i];
+      next_tag_eq[i]      = wb_tag_eq[i];
     end
+    push_set_eq = touch ? ctx_set == s1_set : undo_set == s1_set;
+    push_tag_eq = touch ? ctx_tag == s1_tag : undo_tag == s1_tag;
 
     // Retire entry 0 once its state is written
     if (state_drain) begin
+      next_set_eq[0]      = wb_set_eq[1];
+      next_tag_eq[0]      = wb_tag_eq[1];
       next_valid[0]       = wb_valid[1];
       next_tag_pending[0] = keep_tag_pending[1];
       next_set[0]         = wb_set[1];
@@ -558,6 +585,8 @@ module rsc_ctx
       next_way[push_slot]         = push_way;
       next_tag[push_slot]         = push_tag_value;
       next_wb_state[push_slot]    = push_state;
+      next_set_eq[push_slot]      = push_set_eq;
+      next_tag_eq[push_slot]      = push_tag_eq;
     end
   end
 
@@ -576,11 +605,35 @@ module rsc_ctx
     end
   end
 
+  // SEL-stage compares with the write-back entries, taken one edge early
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (rst) begin
+        s2_wb_live[i] <= 1'b0;
+      end else begin
+        s2_wb_live[i] <= next_valid[i] && next_set_eq[i];
+      end
+      s2_wb_tag_eq[i] <= next_tag_eq[i];
+    end
+  end
+
   // The buffer never holds more than two entries, because every macro is
   // free at least every other edge and at most one entry arrives per edge.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!overflow && !(touch && restore));
+    end
+  end
+
+  // The early compares equal the ones they replace from the first edge on
+  logic sel_compares_seen;
+  always_ff @(posedge clk) begin
+    sel_compares_seen <= 1'b1;
+    if (sel_compares_seen) begin
+      for (int i = 0; i < 2; i++) begin
+        assert (s2_wb_live[i] == (wb_valid[i] && wb_set[i] == s2_set));
+        assert (s2_wb_tag_eq[i] == (wb_tag[i] == s2_tag));
+      end
     end
   end
 

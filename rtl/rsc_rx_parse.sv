@@ -403,7 +403,9 @@ module rsc_rx_parse
       hdr.ip_len      <= head_ip_length;
       hdr.ip_csum     <= head_layout[2] ? {bt_data[7:0], bt_data[15:8]} : head_checksum;
       hdr.tcp_hdr_len <= {tcp_offset[7:4], 2'b00};
-      hdr.hdr_len     <= mid_l4 + {1'b0, tcp_offset[7:4], 2'b00};
+      // Every layout starts the TCP header at 2 modulo 4, so the low two
+      // bits of the header length load a constant.
+      hdr.hdr_len     <= {mid_l4[6:2] + {1'b0, tcp_offset[7:4]}, 2'b10};
       hdr.payload_len <= tcp_stamped ? mid_payload_32 : mid_payload_20;
       hdr.frame_len   <= mid_frame_length;
     end
