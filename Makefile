@@ -26,7 +26,7 @@ CORE_PERIOD_NS := $(shell python3 flow/design_info.py $(DESIGN_JSON) period_ns)
 
 .PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan test-flow \
 	image ci ci-bench ci-early clean-flow FORCE \
-	stitch cts repair shift_hold groute route fill final gds signoff own-checks views test-views
+	stitch cts restitch repair shift_hold groute route eco fill final gds signoff own-checks views test-views
 
 all: place
 
@@ -73,16 +73,18 @@ $(eval $(call stage,4_place,place,3_5_pdn.odb,4_place.odb,$(SDC) /opt/signoff/sd
 flow: place
 	@cat $(OUT)/reports/4_place_summary.txt
 
-# Back end: scan chains, clock trees, repair in both modes, routing, fill and the final views
+# Back end: scan chains, clock trees, chains regrouped by clock leaf, repair in both modes, routing, the ECO on the routed wires, fill and the final views
 LATE_INPUTS := flow/timing.tcl /opt/signoff/sdc.tcl
 $(eval $(call stage,5_stitch,stitch,4_place.odb,5_stitch.odb,$(SDC) /opt/signoff/sdc.tcl))
 $(eval $(call stage,6_cts,cts,5_stitch.odb,6_cts.odb,$(SDC) $(LATE_INPUTS),8))
-$(eval $(call stage,7_repair,repair,6_cts.odb,7_repair.odb,$(SDC) $(LATE_INPUTS)))
+$(eval $(call stage,6_2_restitch,restitch,6_cts.odb,6_2_restitch.odb,))
+$(eval $(call stage,7_repair,repair,6_2_restitch.odb,7_repair.odb,$(SDC) $(LATE_INPUTS)))
 $(eval $(call stage,7_2_shift,shift_hold,7_repair.odb,7_2_shift.odb,$(SHIFT_SDC) $(LATE_INPUTS)))
 $(eval $(call stage,8_1_groute,groute,7_2_shift.odb,8_1_groute.odb,$(SDC) $(LATE_INPUTS),8))
 $(eval $(call stage,8_2_route,route,8_1_groute.odb,8_2_route.odb,,8))
-$(eval $(call stage,8_3_fill,fill,8_2_route.odb,8_3_fill.odb,))
-$(eval $(call stage,9_final,final,8_3_fill.odb,final.odb,$(SDC) $(LATE_INPUTS)))
+$(eval $(call stage,8_3_eco,eco,8_2_route.odb,8_3_eco.odb,flow/extract.tcl $(SDC) $(LATE_INPUTS),8))
+$(eval $(call stage,8_4_fill,fill,8_3_eco.odb,8_4_fill.odb,))
+$(eval $(call stage,9_final,final,8_4_fill.odb,final.odb,$(SDC) $(LATE_INPUTS)))
 
 # Stream the GDS with the kit's cell layouts; the macros have abstracts only
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -176,7 +178,7 @@ check-floorplan: $(OUT)/4_place.odb
 
 test-floorplan: $(OUT)/4_place.odb
 	@mkdir -p $(OUT)/tests
-	@echo "test-floorplan: moving a macro and a pin to the wrong side"
+	@echo "test-floorplan: moving a macro and a pin to the wrong side and widening the die"
 	@CASE_IN=$(OUT)/4_place.odb CASE_OUT=$(OUT)/tests/wrong_side.odb $(OPENROAD) tests/cases/floorplan_wrong_side.tcl > $(LOGS)/test_floorplan_case.log 2>&1 \
 	  || { tail -20 $(LOGS)/test_floorplan_case.log; exit 1; }
 	@if CHECK_DB=$(OUT)/tests/wrong_side.odb CHECK_START_DB=$(OUT)/3_1_floorplan.odb CHECK_SYNC=$(OUT)/sync_instances.txt \
@@ -184,6 +186,7 @@ test-floorplan: $(OUT)/4_place.odb
 	  echo "test-floorplan: the check passed a broken floorplan"; exit 1; fi
 	@grep -E '^FAIL' $(LOGS)/test_floorplan.log
 	@grep -q '^FAIL  macro_orientation' $(LOGS)/test_floorplan.log && grep -q '^FAIL  pin_sides' $(LOGS)/test_floorplan.log \
+	  && grep -q '^FAIL  die_area' $(LOGS)/test_floorplan.log \
 	  || { echo "test-floorplan: the check failed for another reason"; exit 1; }
 	@echo "test-floorplan: the check failed as it should"
 

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db [stage_path 8_2_route.odb]
+read_db [stage_path 8_3_eco.odb]
 
 # Fill every gap in the rows with plain filler cells of each flavour, so that the implants match their neighbours
 # Decap is left out because it would sit beside routed wires.
@@ -15,4 +15,4 @@ check_placement -verbose
 global_connect
 check_supply
 
-save_stage 8_3_fill.odb
+save_stage 8_4_fill.odb

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 
-read_db [stage_path 8_3_fill.odb]
+read_db [stage_path 8_4_fill.odb]
 read_corner_libs {slow typical fast}
 read_built_sdc $::env(FLOW_SDC)
 set_flow_rc

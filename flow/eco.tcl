@@ -1,0 +1,170 @@
+# Rottnest-RSC ECO on the routed database
+
+source flow/common.tcl
+source flow/timing.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_db [stage_path 8_2_route.odb]
+read_corner_libs {slow typical fast}
+read_built_sdc $::env(FLOW_SDC)
+set_flow_rc
+set_dont_use_cells
+set block [ord::get_db_block]
+
+# Use the global route stage's layers and track reserve for the nets routed again
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+
+# Extract the routed wires in a session of its own and time them at every corner
+# Extraction drops the router's min-area patches from the wires it reads (124,886 on r11's routed database), and a
+# detailed route of that database then sees every dropped patch as a violation, as the r08 trial did.
+step "extraction"
+set spef [stage_path 8_3_eco_before.spef]
+set ::env(EXTRACT_DB) [stage_path 8_2_route.odb]
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > [stage_path logs/8_3_eco_extract.log] 2>@1
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $spef
+}
+report_stage_timing 8_3_eco_before {slow typical fast} 0
+
+# Repair only where the routed wires miss a margin
+# The margins cover the difference between this extraction and sign-off's.
+set setup_margin 5
+set hold_margin 5
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $setup_worst $hold_worst]
+set cell_area_start [cell_area]
+if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
+  step "repair"
+
+  # Note each cell's place and master, so that only new and changed cells move
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  if {$setup_worst < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -verbose
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  }
+
+  # Legalize the new and resized cells around locked unchanged ones
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Drop the wires of every net on a new, resized or moved cell, and of the nets on the cells beside one
+  # A neighbour's pin whose net keeps its wires gets no new access point, and the router stops on it (DRT-1231).
+  set touched {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    lappend changed $inst
+  }
+  set reach [dbu 2.0]
+  set rows {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach y [list [$box yMin] [expr {[$box yMin] - [$box dy]}] [expr {[$box yMin] + [$box dy]}]] {
+      if {![dict exists $rows $y]} continue
+      foreach span [dict get $rows $y] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+          lappend neighbours $inst
+          break
+        }
+      }
+    }
+  }
+  foreach inst [concat $changed $neighbours] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set changed [llength $changed]
+  puts "ECO: $changed new, resized or moved cells, [llength [lsort -unique $neighbours]] cells beside them, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
+  global_connect
+
+  # Route the dropped nets again
+  step "detailed route"
+  set violations [stage_path reports/8_3_eco_drc.rpt]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $violations -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+
+    # Drop the wires of a pin's net that the router found without an access point, and route again
+    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "ECO detailed route failed: $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: cannot find the instance of $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: $pin_name has no access point, so net [$net getName] loses its wires and the route runs again"
+  }
+  set markers 0
+  if {[file exists $violations]} {
+    set fd [open $violations]
+    foreach line [split [read $fd] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $fd
+  }
+  puts "ECO: detailed route violations: $markers"
+  if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+  }
+  check_antennas -report_file [stage_path reports/8_3_eco_antennas.rpt]
+
+  set fd [open [stage_path reports/8_3_eco_changes.txt] w]
+  puts $fd "ECO: $changed new, resized or moved cells, [dict size $touched] nets routed again, $markers detailed route violations"
+  close $fd
+} else {
+  puts "ECO: no miss on the routed wires, the database passes on unchanged"
+  set fd [open [stage_path reports/8_3_eco_changes.txt] w]
+  puts $fd "ECO: no miss on the routed wires, nothing changed"
+  close $fd
+}
+report_hold_cells 8_3_eco $cell_area_start
+
+step "done"
+save_stage 8_3_eco.odb
