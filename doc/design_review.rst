@@ -6,8 +6,10 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix now in the
 specification (or why there is none) and the test or run that covers it.
-Bench runs are named by their plusargs. Rows R19 onwards were found later,
-by a second reading of the plan and while writing the specification.
+Bench runs are named by their plusargs, and each runs in CI (``make ci``)
+and in ``make signoff``. Sign-off checks are named as the sign-off tool names
+them, and own checks by their ``make`` targets. Rows R19 onwards were found
+later, by a second reading of the plan and while writing the specification.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +30,10 @@ by a second reading of the plan and while writing the specification.
        set replaces its way's tag, valid bit and state before the hit
        decision. Tags are read one edge ahead of the state, so SEL stays one
        mux deep behind the state macro.
-     - ``test=flows``: one flow more than the ways, round robin in one set,
-       with 2- and 3-beat frames; a flow returning right after its timeout
-       close.
+     - Bench run ``test=flows`` (CI, ``make signoff``): one flow more than the
+       ways, round robin in one set, with 2- and 3-beat frames; an evicted
+       flow returning two cycles later; a flow returning right after its
+       timeout close.
    * - R2
      - high
      - Back-to-back 1,514-byte frames use every write slot, so a close's
@@ -42,8 +45,9 @@ by a second reading of the plan and while writing the specification.
        The close entry of an operation precedes the frame's writes, and a
        completion is released only after its marker has left. An elastic
        stage takes collisions, and the first write is due at cycle 7.
-     - Completion order and the first-write bound checked in every run; a
-       64 KB close followed by a pure ACK in ``test=workload``.
+     - Every bench run (CI, ``make signoff``): completion order and the
+       first-write bound. Bench run ``test=workload`` (CI, ``make signoff``):
+       a 64 KB close followed by a pure ACK.
    * - R3
      - high
      - ``wr_ready`` low for 1 us fills the write FIFO. A timeout close then
@@ -53,7 +57,9 @@ by a second reading of the plan and while writing the specification.
        CHK, counting entries in flight. A frame whose reservation fails is
        dropped whole. A payload write without room is dropped and flags its
        buffer's completion.
-     - ``test=backpressure``: ``wr_ready`` low for 2 us with timeouts due.
+     - Bench run ``test=backpressure`` (CI, ``make signoff``): ``wr_ready``
+       low for 2 us with timeouts due, every completion rebuilt from the sent
+       frames and the counters added up.
    * - R4
      - high
      - A timeout flush one edge after a lookup of the same flow reads state
@@ -62,7 +68,9 @@ by a second reading of the plan and while writing the specification.
      - Flushes keep the two-edge spacing of segment lookups, are cancelled
        when a first beat follows at once, and CHK tests expiry again on the
        bypassed valid bit and age.
-     - ``test=flows``: segments timed around a flow's expiry.
+     - Bench run ``test=flows`` (CI, ``make signoff``): segments timed around
+       a flow's expiry, and a close and a segment of one flow in adjacent
+       lookups.
    * - R5
      - high
      - ``dma_rst_n`` alone clears a Gray write pointer from 0111 to 0000, and
@@ -71,8 +79,11 @@ by a second reading of the plan and while writing the specification.
        only while both sides are in crossing reset, and each side leaves only
        after both pointers are zero. Hold flags stretch short pulses over the
        exchange.
-     - ``test=reset_min``: each reset alone and all together at the minimum
-       length, swept over the cycles of a transfer between clocks.
+     - Bench runs ``test=reset_min,seed=1`` and ``test=reset_min,seed=2`` (CI,
+       ``make signoff``): each reset alone and all together at the minimum
+       length, swept over the cycles of a transfer between clocks. Sign-off
+       check ``crossings`` (``make signoff``): the synchronizers of the reset
+       exchange.
    * - R6
      - high
      - An in-sequence segment claims an IP length of 1,500 but ends at byte
@@ -81,38 +92,43 @@ by a second reading of the plan and while writing the specification.
        holds the L3 offset plus the IP length. This is known at the last
        beat. A failing frame is dropped, its open or append is undone, and no
        completion covers its bytes.
-     - ``test=errors``: short frame with a long IP length, ``rx_tkeep``
-       holes; ``test=closes``: 60-byte padded frames.
+     - Bench run ``test=errors`` (CI, ``make signoff``): short frame with a
+       long IP length, ``rx_tkeep`` holes. Bench run ``test=closes`` (CI,
+       ``make signoff``): 60-byte padded frames.
    * - R7
      - high
      - Segments of 1,000 and 1,448 bytes: at close the incremental checksum
        needs the first total length, which the state no longer holds.
      - At open the state keeps ``~HC + ~m``. At close the new checksum is
        ``~(stored + m')``.
-     - ``test=closes``: unequal segment sizes against a full checksum
-       recomputation by the model.
+     - Bench run ``test=closes`` (CI, ``make signoff``): unequal segment sizes
+       against a full checksum recomputation by the model.
    * - R8
      - high
      - A two-entry host-side skid behind the macros' synchronous read
        sustains two writes in three dma cycles, 667 M/s against 937.5 M/s.
      - A three-entry host-side output buffer sustains one write per dma
        cycle.
-     - ``test=workload`` (``FIGURE rx_gbps``); ``test=backpressure`` with
-       ``wr_ready`` toggling.
+     - Bench run ``test=workload`` (CI, ``make signoff``): back-to-back
+       1,514-byte frames at 239.5 Gb/s or more (``FIGURE rx_gbps``). No run
+       toggles ``wr_ready``.
    * - R9
      - medium
      - 44 x 1,460 + 1,291 payload bytes make an IPv4 total length of 65,571,
        which wraps to 35 in the rewritten header.
      - Append only while the rewritten length stays at most 65,535.
-     - ``test=closes``: flows ending at 65,535 and 65,536, IPv4 and IPv6.
+     - Bench run ``test=closes`` (CI, ``make signoff``): appends to an IP
+       length of 65,535 (closed as full) and 65,536 (closed as length), IPv4
+       and IPv6.
    * - R10
      - medium
      - Two-beat pass frames every two cycles hold a completion entry for
        about 14 core cycles, so an 8-entry FIFO drops frames after a 3-cycle
        ``cpl_ready`` stall.
      - 16-entry completion and free-buffer FIFOs.
-     - ``test=backpressure``: pass frames at the two-cycle rate with short
-       ``cpl_ready`` stalls and no loss.
+     - Bench run ``test=backpressure`` (CI, ``make signoff``): pass frames at
+       the two-cycle rate with short ``cpl_ready`` stalls and no loss, and at
+       least 16 passes taken with ``cpl_ready`` low.
    * - R11
      - medium
      - An in-sequence segment with a SACK option passes through at once while
@@ -120,14 +136,17 @@ by a second reading of the plan and while writing the specification.
        of order.
      - A frame that matches an open flow and is not appended closes the flow
        first, and that completion goes first.
-     - ``test=pass``: ineligible segment in mid-flow, completion order.
+     - Bench run ``test=pass`` (CI, ``make signoff``): ineligible segment in
+       mid-flow (FIN), completion order.
    * - R12
      - medium
      - Root mux, clock gate and five or six LVT buffer levels give 370 to
        400 ps of ``core_clk`` insertion at SS.
      - SLVT clock muxes, gates and tree buffers inside the 25% cap, clock
        wires estimated at M5, root at the core domain's centre.
-     - Insertion and skew per domain from the first clock tree run.
+     - Own check ``own-clock`` (``make signoff``): insertion of at most 350 ps
+       and skew of at most 80 ps per domain at SS. Own check ``own-vt``
+       (``make signoff``): SLVT share. First measured in run record r04.
    * - R13
      - medium
      - Two-beat frames of new flows, each evicting a flow, need 1.5 write
@@ -135,8 +154,8 @@ by a second reading of the plan and while writing the specification.
      - The specification derives the write budget at the 200 Gb/s line rate.
        Above it, reservation drops frames whole and counts them, never
        corrupting a buffer.
-     - ``test=smallseg`` at line rate; ``test=backpressure`` for counted
-       drops.
+     - Bench run ``test=smallseg`` (CI, ``make signoff``) at line rate; bench
+       run ``test=backpressure`` (CI, ``make signoff``) for counted drops.
    * - R14
      - low
      - A 96.5 um state block centred in a 150 um core leaves 3.4 um before
@@ -144,36 +163,47 @@ by a second reading of the plan and while writing the specification.
        logic.
      - State block against the west strip, flush unit south-east, tag macros
        at the channel's ends, the x budget derived in the specification.
-     - Floorplan picture and the floorplan check in CI.
+     - ``make check-floorplan`` (CI): state block against the west strip,
+       crossing column and tag macros upright in the channel;
+       ``make test-floorplan`` (CI) on a broken copy. The place of the flush
+       unit is not checked.
    * - R15
      - medium
      - After coalescing, the TCP checksum is the first segment's, and no unit
        verifies segment checksums.
      - No block change: TCP checksum checks are outside the checker by the
        requirements. The interface specification gives the host's duty.
-     - None in the block; stated in the interface specification.
+     - No test: a host duty, stated in the interface specification. Every
+       coalescing bench run, for example ``test=closes`` (CI,
+       ``make signoff``), compares the buffer with the model, which keeps the
+       first segment's TCP checksum.
    * - R16
      - low
      - A CE-marked segment merged behind an ECT(0) first header loses its
        congestion mark.
      - The state keeps the first header's ECN bits. A segment with other ECN
        bits closes the flow and opens a new one.
-     - ``test=pass``: CE-marked segment in mid-flow.
+     - Bench run ``test=pass`` (CI, ``make signoff``): CE-marked segment in
+       mid-flow. Bench run ``test=closes`` (CI, ``make signoff``): ECN changes
+       in mid-flow.
    * - R17
      - low
      - ``rx_tvalid`` low inside a frame makes the check run before the header
        fields are captured.
      - Contiguous beats are the steering stage's duty. A frame with a gap is
        dropped and counted with all its beats.
-     - ``test=errors``: a frame with a gap.
+     - Bench run ``test=errors`` (CI, ``make signoff``): frames with gaps of
+       one and two cycles.
    * - R18
      - low
      - The buffer size is never stated, and the marker rule assumes that the
        fabric keeps ``wr_`` ahead of ``cpl_``.
      - A buffer-size register (4 KB to 64 KB, powers of two). The interface
        specification states the fabric's ordering duty.
-     - ``test=regs`` over the buffer sizes; buffer-full closes at 4 KB in
-       ``test=closes``.
+     - Bench run ``test=regs`` (CI, ``make signoff``) over the buffer sizes;
+       bench run ``test=closes`` (CI, ``make signoff``): buffer-full closes at
+       4 KB. Every bench run checks that a completion follows its buffer's
+       last write.
    * - R19
      - high
      - A 9,014-byte TCP frame of a new flow arrives with 4 KB buffers. Only an
@@ -184,7 +214,11 @@ by a second reading of the plan and while writing the specification.
        candidate. A pass writes nothing at or beyond the buffer's end and
        completes with the buffer size as length and the error flag. No flow
        is left open on it.
-     - ``test=pass``: jumbo frame into 4 KB buffers.
+     - Bench run ``test=pass`` (CI, ``make signoff``): a 9,000-byte segment
+       of an open flow and pass frames of up to 9,018 bytes into 4 KB
+       buffers. Bench run ``test=regs`` (CI, ``make signoff``): a pass one
+       byte over each buffer size. No run sends a long segment of a new
+       flow.
    * - R20
      - high
      - A miss evicts flow V and V's completion leaves at once. The frame then
@@ -194,7 +228,8 @@ by a second reading of the plan and while writing the specification.
      - Closes and evictions issued at CHK are final. A failed frame undoes
        only its own open or append, and a buffer left unused is kept for the
        next open or pass.
-     - ``test=errors``: a bad frame that evicted a flow.
+     - Bench run ``test=errors`` (CI, ``make signoff``): a bad frame that
+       evicted a flow.
    * - R21
      - high
      - ``core_rst_n`` falls just before a ``dma_clk`` edge. The dma-domain
@@ -205,8 +240,10 @@ by a second reading of the plan and while writing the specification.
      - Each reset synchronizer is followed by two plain flip-flops of its
        domain, and only the second drives synchronous resets, so assertion
        arrives on a clock edge as a timed path.
-     - Structure of ``rsc_rst_sync``; timed by sign-off as an ordinary
-       synchronous path; the crossings check of the reset.
+     - Structure of ``rsc_rst_sync``, which no check tests. Sign-off check
+       ``slack`` (``make signoff``) times the synchronous resets as ordinary
+       paths; sign-off check ``crossings`` (``make signoff``): the raw resets
+       reach only the synchronizers.
    * - R22
      - high
      - 65-byte segments round robin over far more than 256 flows: each misses,
@@ -215,7 +252,9 @@ by a second reading of the plan and while writing the specification.
        so frames are lost with the host always ready.
      - A marker-only close rides on the next write entry as its second
        marker, and goes alone only when no write follows.
-     - ``test=smallseg``.
+     - Bench run ``test=smallseg`` (CI, ``make signoff``): 65-byte segments
+       over five flows a set at the 200 Gb/s frame rate, with evictions and no
+       drop.
    * - R23
      - high
      - ``core_rst_n`` ends at beat 20 of a 48-beat frame. With no
@@ -225,8 +264,9 @@ by a second reading of the plan and while writing the specification.
      - The frame tracker keeps watching ``rx_tvalid`` and ``rx_tlast`` during
        reset and learns the next frame start from an idle cycle or a last
        beat. A frame starting in the first cycle after reset is still taken.
-     - ``test=resets``: a reset that ends in mid-frame, and a frame in the
-       first cycle after reset.
+     - Bench run ``test=resets`` (CI, ``make signoff``): a reset that ends in
+       mid-frame, and frames from the release on, the first of which must be
+       taken once the core is ready.
    * - R24
      - medium
      - Even with second markers, a run of 65- to 96-byte frames that each
@@ -238,8 +278,11 @@ by a second reading of the plan and while writing the specification.
        macros. The specification's Write budget states the mixes that fit,
        and such runs lose frames whole and count them, never corrupting a
        buffer.
-     - Reasoning in the specification's Write budget; ``test=backpressure``
-       shows counted drops without corruption.
+     - Reasoning in the specification's Write budget. Bench run
+       ``test=backpressure`` (CI, ``make signoff``): frames dropped for write
+       room while ``wr_ready`` is low are counted in ``DROP_NOROOM``, and
+       every completion is rebuilt from the sent frames. No run sends this
+       row's mix.
    * - R25
      - medium
      - ``wr_ready`` arrives 500 ps into the 1 ns ``dma_clk`` period and, as
@@ -247,10 +290,24 @@ by a second reading of the plan and while writing the specification.
        buffer: 353 flip-flops behind a buffer tree. After repair at SS the
        path missed by 13.7 ps, with the capturing register clocked 38 ps
        before the mean arrival that the budget counts from.
-     - Not made yet: register ``wr_ready`` (and ``cpl_ready``) first and give
-       the output buffer one more entry for the extra cycle, so that the
-       input goes to one flip-flop as the interface specification states.
-     - Run record r05; listed as open in the README.
+     - Not made, because it cannot meet the interface specification. A
+       transfer happens at the edge at which valid and ready are both high,
+       and the output flip-flops must then show the next write (or a low
+       ``wr_valid``) in the very next cycle, or they show the same write
+       again and the host takes it twice. Those flip-flops therefore load a
+       value that depends on ``wr_ready`` at that edge. A ``wr_ready`` that
+       only went to one flip-flop would be seen a cycle late, and the block
+       could then keep its outputs straight from flip-flops only by changing
+       the protocol to a ready latency of one. The RTL instead keeps
+       ``wr_ready`` and ``cpl_ready`` at the last mux in front of the output
+       buffer's flip-flops, with the outcomes of both cases precomputed, and
+       the interface specification states that form.
+     - Run record r05. Sign-off checks ``slack`` and ``clocks``
+       (``make signoff``) judge the ``wr_ready`` path and its capturing
+       register. Bench run ``test=backpressure`` (CI, ``make signoff``):
+       ``wr_ready`` and ``cpl_ready`` dropped and raised in consecutive
+       cycles at full rate, every write and completion checked against the
+       model for loss, doubling and order.
    * - R26
      - low
      - Two reads in the context store take a way index that can be 3 with
@@ -262,10 +319,12 @@ by a second reading of the plan and while writing the specification.
        merged into a twin (``u_rx_parse`` ``end_ok`` into ``bt_ok``,
        ``lk_first_q`` into ``s1_seg``) or kept as constants (two bits of
        ``mid_l4``).
-     - Not made yet: guard both reads so that an index past the last way
-       reads as age 0 and falls through to the normal way choice. A formal
-       comparison of ``rsc_ctx`` alone against its own synthesized netlist,
-       run by hand and not kept in the repository, found no difference with
-       that change, and the bench passed with it.
-       The merged and constant registers need no design change.
-     - Run record r10; ``signoff/pending`` rows for rtl.
+     - Made: both reads are guarded, so that an index past the last way
+       reads as age 0 and falls through to the normal way choice. The
+       synthesis script now maps register arrays to one flip-flop word per
+       element before optimization, so that the layout's flip-flops keep the
+       RTL's element names (r10's layout had merged the two 251-bit
+       write-back state words into one 502-bit word, which the comparison
+       could not pair). The merged and constant registers need no design
+       change.
+     - Sign-off check ``rtl`` (``make signoff``).

@@ -89,8 +89,12 @@ high with its data unchanged until the transfer, unless a reset of the core
 or the host fabric domain asserts, which withdraws it. ``buf_ready`` is low
 while the free-buffer FIFO is full and while the host side is in crossing
 reset. A buffer offered while ``buf_ready`` is low is not taken, and you must
-keep offering it. Every output comes from a flip-flop, and every input goes
-to a flip-flop.
+keep offering it. Every output comes straight from a flip-flop, and every
+input ends at flip-flops without reaching an output in the same cycle. Because
+a transfer must advance the outputs at the very next edge, ``wr_ready`` and
+``cpl_ready`` act as the select of the last mux in front of the output
+flip-flops, which choose between contents worked out beforehand for a
+transfer and for none.
 
 Register port (``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

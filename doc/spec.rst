@@ -594,8 +594,34 @@ Floorplan
 ---------
 
 The block is a rectangle with its long edges west and east, 1.3 times as tall
-as it is wide, at 52% starting utilization counted over the core with
-macros. Data flows from west to east.
+as it is wide. The die is 158.382 x 204.66 um (32,414 um2, within the limit of
+32,000 to 32,500 um2) around a core of 154.062 x 200.34 um (30,865 um2). That
+outline is the one that the three-way design got at 52% starting
+utilization, counted over the core with macros, and it is now fixed, so
+that RTL changes keep it. Data flows from west to east.
+
+The planned size of about 48,000 cells was an estimate made before any RTL
+existed. The first synthesis of the complete RTL (run record r01) counted
+66,544 cells at three ways, with nothing padded or cut, and that count
+replaces the estimate as the planned size:
+
+=================  ===============
+Unit               Cells (flops)
+=================  ===============
+``u_packer``       21,574 (4,377)
+``u_ctx``          19,583 (2,760)
+``u_wr_cdc``       8,063 (1,617)
+``u_cpl_fifo``     7,153 (2,231)
+``u_rx_parse``     4,034 (1,006)
+``u_buf_fifo``     3,094 (939)
+``u_cfg_cdc``      2,598 (512)
+``u_regs``         371 (91)
+resets and muxes   73
+total              66,544 (13,561)
+=================  ===============
+
+The packer and the context store came out at about twice the estimate's
+share. The limits' ceiling of 96,000 cells still holds with margin.
 
 The macros set the width. The state macros (33.25 x 46.8 um each) sit in two
 columns against the west strip, the west column mirrored so that both
@@ -617,12 +643,10 @@ total                               149.5 um
 ==================================  ========
 
 A core of about 150 um gives a height of 195 um, which the six crossing macros
-(28 um each, 168 um in one column) fit with 27 um for halos. The first
-synthesis sets the final size at 52% utilization, counted from the netlist
-after the scan swap: 154.1 x 200.3 um of core (30,865 um2) in a
-158.4 x 204.7 um die (32,414 um2) for the frozen RTL (run records r09 and
-r10; r03, before the RTL freeze, had 154.5 x 200.9 um), which keeps the
-budget above.
+(28 um each, 168 um in one column) fit with 27 um for halos. The fixed core of
+154.1 x 200.3 um keeps the budget above. The starting utilization that
+follows from the netlist after the scan swap is reported by the floorplan
+check against the planned 52%, within one point.
 
 - West strip: port registers beside the ``rx_`` pins, which cover the middle of
   the west edge. Header extraction lies north, the payload delay line south.
