@@ -87,7 +87,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    foreach y [list [$box yMin] [expr {[$box yMin] - [$box dy]}] [expr {[$box yMin] + [$box dy]}]] {
+    foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
       if {![dict exists $rows $y]} continue
       foreach span [dict get $rows $y] {
         if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
