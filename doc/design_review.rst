@@ -276,13 +276,21 @@ later, by a second reading of the plan and while writing the specification.
        worst mix fits is wrong for such runs.
      - None in hardware: the write FIFO has one write port, fixed by the six
        macros. The specification's Write budget states the mixes that fit,
-       and such runs lose frames whole and count them, never corrupting a
-       buffer.
+       and such runs lose frames whole and count them. Where the host side
+       is the limit rather than the write port (timestamped closes, frames
+       near 96 bytes), payload writes are dropped before whole frames, and
+       their buffers complete with the error flag, as the specification's
+       Losses section allows. This is a listed limitation.
      - Reasoning in the specification's Write budget. Bench run
-       ``test=backpressure`` (CI, ``make signoff``): frames dropped for write
-       room while ``wr_ready`` is low are counted in ``DROP_NOROOM``, and
-       every completion is rebuilt from the sent frames. No run sends this
-       row's mix.
+       ``test=smallseg`` (CI, ``make signoff``): a burst of 192 such 65-byte
+       frames over 192 open flows at one frame every 3.1875 cycles, every
+       frame either coalesced as the model says or dropped and counted in
+       ``DROP_NOROOM``, at least one drop required, and a second burst of
+       the measured length (``FIGURE r24_burst_frames``, 4 frames) taken
+       without a drop. Bench run ``test=backpressure`` (CI,
+       ``make signoff``): frames dropped for write room while ``wr_ready``
+       is low are counted, and every completion is rebuilt from the sent
+       frames.
    * - R25
      - medium
      - ``wr_ready`` arrives 500 ps into the 1 ns ``dma_clk`` period and, as

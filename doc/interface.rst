@@ -96,6 +96,12 @@ a transfer must advance the outputs at the very next edge, ``wr_ready`` and
 flip-flops, which choose between contents worked out beforehand for a
 transfer and for none.
 
+The block writes at most one write FIFO entry per core cycle. A burst of
+short frames that each close a buffer of two or more segments and open a new
+one needs 4 entries every 3.19 cycles at line rate: the block takes the first
+4 frames of such a burst and then drops and counts some of the rest
+(``DROP_NOROOM``).
+
 Register port (``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -547,7 +547,10 @@ cycles, 87 bytes 4 in 4.01, and above 200 bytes ``L/32 + 2`` stays below
 ``L/26.7 + 0.75``. The bound holds on average only. A run of frames of 65 to 96
 bytes that each close a buffer of two or more segments and open a new one costs
 4 entries every 3.19 cycles, and after the elastic stage is full such frames
-are dropped and counted. The same holds at the peak rate of one segment every
+are dropped and counted. The write FIFO's single write port sets that limit,
+not its depth. Of 65-byte frames without timestamps, each closing a buffer of
+two segments out of order, the block takes the first 4 of a burst and then 10
+of every 16 (bench run ``test=smallseg``, ``FIGURE r24_burst_frames``). The same holds at the peak rate of one segment every
 two cycles. The bulk workload (mostly 1,514-byte segments) needs 47 or 48
 entries in 57.5 cycles.
 
@@ -556,7 +559,10 @@ so a rewrite costs two host writes more than its entry. The 64-entry FIFO
 takes bursts. A sustained mix in which most frames are under 200 bytes and
 every other frame closes a timestamped buffer of two or more segments needs
 more than one host write per ns and fills the FIFO, after which frames are
-dropped and counted.
+dropped and counted. Where the host side is the limit (timestamped closes, or
+such frames of about 96 bytes), payload writes that find no room are dropped
+first, as Losses describes, and the completions of their buffers carry the
+error flag.
 
 Registers
 ---------

@@ -1401,6 +1401,142 @@ module rsc_tb;
     check_counters_exact("smallseg");
     if (m.cnt[C_DROP_NOROOM] != 0 || m.cnt[C_EVICTIONS] == 0)
       fail("smallseg expects evictions and no loss");
+    budget_runs();
+  endtask
+
+  // Send a run of 65-byte segments at the 200 Gb/s frame rate, each closing a buffer of
+  // two segments out of order and opening a new one. Completions are held until the run
+  // has drained, and the flows whose buffers closed tell which frames were taken.
+  task automatic budget_burst(rsc_flow flows[$], int count, string where, output int first_drop,
+                              output int drops);
+    rsc_frame burst[$];
+    bit closed[int unsigned];
+    string pattern = "";
+    int unsigned noroom_before;
+    int unsigned noroom_after;
+    int writes_before;
+    int writes_expected = 0;
+    int held_last = -1;
+    longint prev_start = 0;
+    real t_end;
+    first_drop = -1;
+    drops = 0;
+
+    // Open a buffer of two segments in every flow
+    for (int k = 0; k < count; k++) begin
+      send(flows[k].seg(11), 4);
+      send(flows[k].seg(11), 4);
+    end
+    wait_tx();
+    #(300.0);
+    if (!wr_ready || !cpl_ready)
+      fail($sformatf("%s: host not ready before the run", where));
+    reg_read(12'h11C, noroom_before);
+    writes_before = wr_total;
+    hold_cpl = 1;
+
+    // Send out-of-order segments at the frame rate, 0.0375 cycles a byte with 20 bytes of gap
+    for (int k = 0; k < count; k++) begin
+      rsc_frame f;
+      longint start;
+      flows[k].seq += 32'd1000;
+      f = flows[k].seg(11);
+      f.defer = 1;
+      burst.push_back(f);
+      start = (longint'(k) * (f.data.size() + 20) * 3 + 79) / 80;
+      send(f, k == 0 ? 40 : int'(start - prev_start - f.beats()));
+      prev_start = start;
+    end
+    wait_tx();
+    note($sformatf("%s: %0d frames sent in %0.1f ns", where, count,
+                   burst[$].t_capture - burst[0].t_capture + 3.0 * core_period));
+
+    // Wait until host writes and completions have stopped
+    t_end = $realtime + 20000.0;
+    while ((held_cpl.size() != held_last || $realtime - last_wr_valid_seen < 200.0) && $realtime < t_end) begin
+      held_last = held_cpl.size();
+      #(200.0);
+    end
+
+    // Model the taken frames in stream order and count the others
+    foreach (held_cpl[h])
+      closed[held_cpl[h].data[108:85]] = 1;
+    foreach (burst[k]) begin
+      if (closed.exists(burst[k].flow_id)) begin
+        int s = burst[k].flow_id & 63;
+        rsc_record old;
+        bit window[3];
+        old = null;
+        window = '{0, 0, 0};
+        for (int w = 0; w < WAYS; w++) begin
+          if (m.valid[s][w] && m.tag[s][w] == burst[k].flow_id >> 6)
+            old = m.way_rec[s][w];
+        end
+        if (old == null || old.segs < 2) begin
+          fail($sformatf("%s: frame %0d does not close a buffer of two or more segments", where, k));
+        end else begin
+          for (int pos = 0; pos < 96; pos++)
+            window[pos / 32] |= old.rewrite_byte(pos);
+        end
+        writes_expected += window[0] + window[1] + window[2] + (burst[k].data.size() + 31) / 32;
+        model_frame(burst[k], 0, 0);
+        pattern = {pattern, "+"};
+      end else begin
+        pattern = {pattern, "-"};
+        drops++;
+        if (first_drop < 0)
+          first_drop = k;
+        m.cnt[C_RX]++;
+        m.cnt[C_DROP_NOROOM]++;
+      end
+    end
+    hold_cpl = 0;
+    while (held_cpl.size() > 0) begin
+      held_cpl_t h = held_cpl.pop_front();
+      check_completion(h.idx, h.data);
+    end
+
+    // Dropped frames leave no write behind, taken ones write exactly their own
+    reg_read(12'h11C, noroom_after);
+    if (noroom_after - noroom_before != drops)
+      fail($sformatf("%s: %0d frames dropped but DROP_NOROOM rose by %0d", where, drops,
+                     noroom_after - noroom_before));
+    if (wr_total - writes_before != writes_expected)
+      fail($sformatf("%s: %0d host writes, %0d expected for %0d taken frames", where, wr_total - writes_before,
+                     writes_expected, count - drops));
+    note($sformatf("%s: %0d of %0d frames taken, %0d dropped%s, DROP_NOROOM %0d to %0d, %0d host writes", where,
+                   count - drops, count, drops, drops > 0 ? $sformatf(" (first at frame %0d)", first_drop) : "",
+                   noroom_before, noroom_after, wr_total - writes_before));
+    note($sformatf("%s: frames taken (+) and dropped (-) in order: %s", where, pattern));
+  endtask
+
+  // Find the longest run that the write budget absorbs, then repeat a run of exactly
+  // that length into the drained block
+  task automatic budget_runs();
+    rsc_flow flows[$];
+    int count = 64 * WAYS;
+    int first_drop;
+    int drops;
+    int again_first;
+    int again_drops;
+    note($sformatf("phase: %0d segments of 65 bytes, each closing a two-segment buffer and opening one", count));
+    for (int k = 0; k < count; k++)
+      flows.push_back(new_flow(fid(12'h3C0 + k / 64, k % 64), 0, 0, 0));
+    budget_burst(flows, count, "write budget run", first_drop, drops);
+    if (drops == 0)
+      fail("write budget run: no frame dropped, the run should exceed the write budget");
+    else
+      $display("FIGURE r24_burst_frames %0d", first_drop);
+    flush_flows("write budget run");
+    if (first_drop > 0) begin
+      note($sformatf("phase: repeated run of %0d frames", first_drop));
+      budget_burst(flows, first_drop, "repeated run", again_first, again_drops);
+      if (again_drops != 0)
+        fail($sformatf("repeated run: %0d of %0d frames dropped, first at frame %0d", again_drops, first_drop,
+                       again_first));
+      flush_flows("repeated run");
+    end
+    check_counters_exact("write budget");
   endtask
 
   task automatic test_flows();
