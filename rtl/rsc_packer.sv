@@ -166,6 +166,13 @@ module rsc_packer
   logic [12:0]  gen_last_slot;
   logic [31:0]  gen_first_mask;
   logic [31:0]  gen_last_mask;
+  logic [30:0]  gen_first_upper;
+  logic [30:0]  gen_last_lower;
+
+  // The top lane of a first mask and lane 0 of a last mask are always
+  // written, so only the other lanes are registered
+  assign gen_first_mask = {1'b1, gen_first_upper};
+  assign gen_last_mask  = {gen_last_lower, 1'b1};
   logic [12:0]  gen_word;
   logic         gen_done;
   logic         gen_ended;
@@ -229,10 +236,8 @@ module rsc_packer
       gen_slot       <= {10'b0, bind_tap};
       gen_first_slot <= bind_pass ? 3'd0 : bind_start_lane[7:5];
       gen_last_slot  <= bind_pass ? {1'b0, bound.buf_size[16:5]} - 13'd1 : {1'b0, bind_end_byte[16:5]} + 13'(bind_end_lane[5]);
-      // The top lane of a first mask and lane 0 of a last mask are always
-      // written, so those bits load a plain 1.
-      gen_first_mask <= bind_pass ? 32'hFFFF_FFFF : {1'b1, 31'h7FFF_FFFF << bind_start_lane[4:0]};
-      gen_last_mask  <= bind_pass ? 32'hFFFF_FFFF : {31'h7FFF_FFFF >> (5'd31 - bind_end_lane[4:0]), 1'b1};
+      gen_first_upper <= bind_pass ? 31'h7FFF_FFFF : 31'h7FFF_FFFF << bind_start_lane[4:0];
+      gen_last_lower  <= bind_pass ? 31'h7FFF_FFFF : 31'h7FFF_FFFF >> (5'd31 - bind_end_lane[4:0]);
       gen_word       <= bind_pass ? 13'd0 : bind_shift[17:5] + {11'b0, bind_tap};
       gen_ended      <= 1'b0;
       gen_cut        <= 1'b0;

@@ -382,32 +382,40 @@ module rsc_rx_parse
     end
   end
 
+  // Every layout starts the TCP header at 2 modulo 4, so only the header
+  // length's words are registered
+  hdr_t       header;
+  logic [4:0] header_words;
+
+  always_comb begin
+    hdr         = header;
+    hdr.hdr_len = {header_words, 2'b10};
+  end
+
   always_ff @(posedge clk) begin
     if (stage_two) begin
-      hdr.flow_id     <= head_flow_id;
-      hdr.candidate   <= cfg_coalesce && head_tcp && (tcp_plain || tcp_stamped) && flags_ok && payload_ok && size_ok;
-      hdr.is_ip       <= head_ip;
-      hdr.ended       <= early_end || late_end;
-      hdr.end_ok      <= early_end ? early_good : frame_good;
-      hdr.rx_len      <= early_end ? early_length : 17'd64 + {11'b0, keep_count};
-      hdr.vlans       <= head_vlans;
-      hdr.ipv6        <= |head_layout[5:3];
-      hdr.ts          <= tcp_stamped;
-      hdr.seq         <= tcp_seq;
-      hdr.ack         <= tcp_ack;
-      hdr.window      <= tcp_window;
-      hdr.tsval       <= tcp_tsval;
-      hdr.tsecr       <= tcp_tsecr;
-      hdr.psh         <= tcp_flags[3];
-      hdr.ecn         <= head_ecn;
-      hdr.ip_len      <= head_ip_length;
-      hdr.ip_csum     <= head_layout[2] ? {bt_data[7:0], bt_data[15:8]} : head_checksum;
-      hdr.tcp_hdr_len <= {tcp_offset[7:4], 2'b00};
-      // Every layout starts the TCP header at 2 modulo 4, so the low two
-      // bits of the header length load a constant.
-      hdr.hdr_len     <= {mid_l4[6:2] + {1'b0, tcp_offset[7:4]}, 2'b10};
-      hdr.payload_len <= tcp_stamped ? mid_payload_32 : mid_payload_20;
-      hdr.frame_len   <= mid_frame_length;
+      header.flow_id     <= head_flow_id;
+      header.candidate   <= cfg_coalesce && head_tcp && (tcp_plain || tcp_stamped) && flags_ok && payload_ok && size_ok;
+      header.is_ip       <= head_ip;
+      header.ended       <= early_end || late_end;
+      header.end_ok      <= early_end ? early_good : frame_good;
+      header.rx_len      <= early_end ? early_length : 17'd64 + {11'b0, keep_count};
+      header.vlans       <= head_vlans;
+      header.ipv6        <= |head_layout[5:3];
+      header.ts          <= tcp_stamped;
+      header.seq         <= tcp_seq;
+      header.ack         <= tcp_ack;
+      header.window      <= tcp_window;
+      header.tsval       <= tcp_tsval;
+      header.tsecr       <= tcp_tsecr;
+      header.psh         <= tcp_flags[3];
+      header.ecn         <= head_ecn;
+      header.ip_len      <= head_ip_length;
+      header.ip_csum     <= head_layout[2] ? {bt_data[7:0], bt_data[15:8]} : head_checksum;
+      header.tcp_hdr_len <= {tcp_offset[7:4], 2'b00};
+      header_words       <= mid_l4[6:2] + {1'b0, tcp_offset[7:4]};
+      header.payload_len <= tcp_stamped ? mid_payload_32 : mid_payload_20;
+      header.frame_len   <= mid_frame_length;
     end
   end
 
