@@ -16,7 +16,7 @@ fail() {
 
 [[ -f $database ]] || fail "- cannot run: $database is missing"
 mkdir -p "$work"
-rm -f "$work"/cells.txt "$work"/slack_*.log
+rm -f "$work"/cells.txt "$work"/slack_*.log "$work"/corners.tsv "$work"/hold_classes.txt "$work"/classes.tsv "$work"/hops.tsv "$work"/hold_cells.tsv
 echo "$name: $database"
 
 # Count the hold cells and write the netlist and parasitics for sta
@@ -68,7 +68,50 @@ echo "$name: the same ${cells[hold_count]} cells serve every corner and mode, so
   "${cells[shift_count]} of them ($shift_share%) sit on scan paths (SI pins), which carry data only in the shift mode"
 [[ -z $violated ]] || echo "$name: note: hold is violated in ${violated% }, which the sign-off timing check judges"
 
+# Print the cells that each corner and mode still needs, by path class
+classes="sram regfile scan_same_leaf scan_other_leaf scan_between rest"
+echo "$name: a hold cell is needed at a corner and mode when, at some pin it protects, the early (hold) slack" \
+  "less the summed delays of all hold cells on that pin's buffer chain is below 0 ps; a cell delay is the earliest" \
+  "arrival at its output less that at its input, with the early derate; worst is the lowest hold slack at the pins that the class's cells protect;" \
+  "a cell none of whose pins has a hold check there counts as untimed"
+printf '%s: %-6s %-4s %-16s %7s %7s %8s %12s\n' "$name" mode corner class cells needed untimed "worst ps"
+class_missing=0
+for mode in func shift; do
+  for corner in slow typical fast; do
+    tag=$(tr '[:lower:]' '[:upper:]' <<< "${corner:0:1}${corner:0:1}")
+    [[ $corner == typical ]] && tag=TT
+    for class in $classes; do
+      line=$(grep "^hold_class: $mode $corner $class " "$work/slack_${mode}_$corner.log")
+      if [[ -z $line ]]; then
+        printf '%s: %-6s %-4s %-16s %s\n' "$name" "$mode" "$tag" "$class" "missing"
+        class_missing=$(( class_missing + 1 ))
+        continue
+      fi
+      read -r _ _ _ _ _ count _ needed _ untimed _ worst <<< "$line"
+      printf '%s: %-6s %-4s %-16s %7d %7d %8d %12s\n' "$name" "$mode" "$tag" "$class" "$count" "$needed" "$untimed" "$worst"
+      printf 'corner\t%s\t%s\t%s\t%d\t%d\t%d\t%s\n' "$mode" "$corner" "$class" "$count" "$needed" "$untimed" "$worst" >> "$work/corners.tsv"
+    done
+  done
+done
+
+# Gather the table file
+table=$work/hold_cells.tsv
+if [[ -f $work/classes.tsv && -f $work/hops.tsv && -f $work/corners.tsv ]]; then
+  {
+    cat "$work/classes.tsv"
+    echo
+    cat "$work/hops.tsv"
+    echo
+    printf 'section\tmode\tcorner\tclass\tcells\tneeded\tuntimed\tworst_slack_ps\n'
+    cat "$work/corners.tsv"
+  } > "$table"
+  echo "$name: table in $table"
+else
+  class_missing=$(( class_missing + 1 ))
+fi
+
 figure="$share% (${cells[hold_area]} of ${cells[cell_area]} um2, ${cells[hold_count]} cells), worst hold slack ps ${worst_line%, }"
 (( missing == 0 )) || fail "$figure - $missing hold slack figures are missing"
+(( class_missing == 0 )) || fail "$figure - $class_missing class figures or tables are missing"
 awk -v share="$share" -v limit=$limit_pct 'BEGIN {exit !(share > limit)}' && fail "$figure - over $limit_pct% of standard-cell area"
 echo "PASS $name $figure"
