@@ -105,7 +105,8 @@ gds: $(OUT)/final.gds
 # budgets resolved, and copies of the GDS, netlist, SPEF and scan chain definition
 VIEWS := $(OUT)/views
 VIEW_FILES := $(VIEWS)/rsc.lef $(foreach corner,slow typical fast,$(VIEWS)/rsc_$(corner).lib) \
-	$(VIEWS)/rsc_func.sdc $(VIEWS)/rsc_shift.sdc $(VIEWS)/rsc.gds $(VIEWS)/rsc.v $(VIEWS)/rsc.spef $(VIEWS)/rsc_scan_chains.def
+	$(VIEWS)/rsc_func.sdc $(VIEWS)/rsc_shift.sdc $(VIEWS)/rsc.gds $(VIEWS)/rsc.v $(VIEWS)/rsc.spef $(VIEWS)/rsc_scan_chains.def \
+	$(VIEWS)/rsc_hold_cells.tsv
 
 $(VIEWS)/rsc.lef: $(OUT)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
@@ -130,6 +131,12 @@ $(VIEWS)/rsc.spef: $(OUT)/final.odb
 	@mkdir -p $(VIEWS) && cp $(OUT)/final.spef $@
 $(VIEWS)/rsc_scan_chains.def: $(OUT)/final.odb
 	@mkdir -p $(VIEWS) && cp $(OUT)/scan_chains.def $@
+
+# The hold-fix area report by corner, mode and path class, from the own hold check
+$(VIEWS)/rsc_hold_cells.tsv: $(OUT)/final.odb
+	@test -f $(OWN_WORK)/hold/hold_cells.tsv -a $(OWN_WORK)/hold/hold_cells.tsv -nt $(OUT)/final.odb \
+	  || { echo "views: run make own-hold first, its report is missing or older than final.odb"; exit 1; }
+	@mkdir -p $(VIEWS) && cp $(OWN_WORK)/hold/hold_cells.tsv $@
 
 views: $(VIEW_FILES)
 	@python3 flow/check_views.py $(VIEWS)

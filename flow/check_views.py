@@ -58,6 +58,12 @@ def main():
     lef = read(os.path.join(views, "rsc.lef"))
     for name in ("rsc.gds", "rsc.spef", "rsc_scan_chains.def"):
         read(os.path.join(views, name))
+    hold = read(os.path.join(views, "rsc_hold_cells.tsv"))
+    for mode in ("func", "shift"):
+        for corner in ("slow", "typical", "fast"):
+            if not re.search(rf"^corner\t{mode}\t{corner}\t", hold, re.M):
+                fail(f"the hold-fix report has no rows for {mode} at {corner}")
+    print("views: the hold-fix report has rows for both modes at every corner")
     if not re.search(r"^MACRO rsc\b", lef, re.M):
         fail("the LEF has no MACRO rsc")
     pins = set(re.findall(r"^\s*PIN\s+(\S+)", lef, re.M))
