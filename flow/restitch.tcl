@@ -248,6 +248,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend new_chains $sections
 }
 
+# Remove the repeaters that repair put on a hop, from its end pin back to the previous element
+# They drive only the hop, which gets a new source; a hop buffer of the stitch stage goes later.
+set hop_repeaters 0
+proc drop_repeaters {iterm} {
+  global hop_repeaters
+  set net [$iterm getNet]
+  $iterm disconnect
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^scan_(in|hop)_buffer_} [$driver getName]] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr hop_repeaters
+    set net $upstream
+  }
+}
+
 # Take the chains apart: SI pins, lockup latch inputs, scan output buffers and every hop buffer
 set in_nets {}
 set out_entries {}
@@ -263,18 +283,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach section [lindex $chains $chain] {
     lassign $section domain latch flops
     if {$latch ne ""} {
-      if {[entry_pin [$latch findITerm D]] ne [$latch findITerm D]} {
-        error "the hop to [$latch getName] has repeaters"
-      }
-      [$latch findITerm D] disconnect
+      drop_repeaters [$latch findITerm D]
       [$latch findITerm CLK] disconnect
     }
     foreach inst $flops {
-      set si [$inst findITerm SI]
-      if {[entry_pin $si] ne $si} {
-        error "the hop to [$inst getName] has repeaters"
-      }
-      $si disconnect
+      drop_repeaters [$inst findITerm SI]
     }
   }
 }
@@ -291,7 +304,7 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   incr old_hop_buffers
 }
-puts "hop buffers removed: $old_hop_buffers"
+puts "hop buffers removed: $old_hop_buffers, repeaters removed from hops: $hop_repeaters"
 
 # Drive a long hop from a buffer beside the flop, so that the chain wire does not load its functional output
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
