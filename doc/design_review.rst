@@ -110,8 +110,9 @@ later, by a second reading of the plan and while writing the specification.
      - A three-entry host-side output buffer sustains one write per dma
        cycle.
      - Bench run ``test=workload`` (CI, ``make signoff``): back-to-back
-       1,514-byte frames at 239.5 Gb/s or more (``FIGURE rx_gbps``). No run
-       toggles ``wr_ready``.
+       1,514-byte frames at 239.5 Gb/s or more (``FIGURE rx_gbps``). Bench run
+       ``test=backpressure`` (CI, ``make signoff``): ``wr_ready`` and
+       ``cpl_ready`` toggled per cycle in bursts of back-to-back frames.
    * - R9
      - medium
      - 44 x 1,460 + 1,291 payload bytes make an IPv4 total length of 65,571,
@@ -336,3 +337,49 @@ later, by a second reading of the plan and while writing the specification.
        could not pair). The merged and constant registers need no design
        change.
      - Sign-off check ``rtl`` (``make signoff``).
+   * - R27
+     - low
+     - Control-draw mutant 91 (``rsc_cfg_cdc``, ``!core_cross_reset`` stuck
+       at 1 in the logic of ``count_asked``) survives every bench run. It
+       acts only while the core side is in crossing reset and not yet
+       cleared, which follows a core reset. The counters were cleared at the
+       same edge, so a snapshot taken then reads 0, the value that the
+       offline path returns. The acknowledge passes the same two-flop
+       synchronizer and one more register as the hold flag, so the access
+       never completes earlier, and ``core_clear`` clears the stray toggle
+       before the request flag clears.
+     - None: the mutant changes no port. A sweep of a counter read against
+       a core reset placed 0 to 40 ns after it, in 0.2 ns steps, gave the
+       same ``reg_rdata``, ``reg_ack`` time and ``CORE_READY`` time with and
+       without it at all 200 offsets (a scratch bench, not kept).
+     - Sign-off check ``mutants`` (CI, ``make signoff``) lists it as a
+       survivor within the control draw's bar.
+   * - R28
+     - low
+     - Control-draw mutant 99 (``rsc_packer``, ``!close_conflict ||
+       write_finish`` stuck at 1 in the logic of ``close_go``) survives. It
+       differs only when a close of another frame arrives while a buffer is
+       still being written and that cycle is not its last write. A frame
+       close from the next frame reaches the close register six cycles after
+       the last beat at the earliest, when an open's last write is due and
+       an append's is past, and a flush cannot take the way before the
+       frame's integrity is known and then needs six more cycles. The case
+       cannot arise, and neither can the specification's example of a
+       timeout in the middle of a long last frame.
+     - None: unreachable. A probe over all twelve bench runs counted no
+       cycle waiting on a conflict, and eight cycles in which a close and
+       its last write meet, which the mutant handles alike.
+     - Bench run ``test=closes`` (CI, ``make signoff``): closes right behind
+       the flow's own long segment, checked by the rewrite-after-write and
+       byte checks.
+   * - R29
+     - low
+     - General-draw mutant 7 (``rsc_flush``, ``flush_way[1]`` stuck at 1 in
+       the branch that clears ``flush_request``) survives in some draws and
+       is proved equivalent or set aside in others. ``flush_way`` is read
+       only through the SEL stage's way select while ``s2_flush`` is set,
+       which needs a launch, which needs ``flush_request``. The only branch
+       that sets ``flush_request`` writes ``flush_way`` at the same edge, so
+       the mutated value is never read.
+     - None: equivalent.
+     - Sign-off check ``mutants`` (CI, ``make signoff``).

@@ -181,6 +181,10 @@ module rsc_tb;
     bit twice_reported;
     bit rewritten;
     bit late_reported;
+    int last_write_no = -1;
+    real t_first_write = -1.0;
+    real t_second_write = -1.0;
+    longint unsigned top_address;
     byte unsigned d[];
     bit w[];
 
@@ -217,6 +221,8 @@ module rsc_tb;
   real last_timeout_cpl[int unsigned];
   int wr_total = 0;
   int unsigned watch_flow = 32'hFFFF_FFFF;
+  bit order_check = 0;
+  int marker_write_no = -1;
 
   function automatic longint unsigned buf_base(int i);
     return (64'hF0E1_D2C3_0000_0000 ^ (64'(i) << 40)) + 64'(i) * 64'h1_0000;
@@ -449,6 +455,20 @@ module rsc_tb;
     r = record_of(idx);
     b.ensure(off + 32);
 
+    // Check that the payload writes of a buffer come in address order
+    if (order_check && r != null && !held_buffer(idx)) begin
+      bit header_only = !r.pass && r.segs >= 2;
+      for (int i = 0; i < 32; i++) begin
+        if (ws[i] && !r.rewrite_byte(off + i))
+          header_only = 0;
+      end
+      if (!header_only) begin
+        if (wa < b.top_address)
+          fail($sformatf("host write to %016h in buffer %0d after a write to %016h", wa, idx, b.top_address));
+        b.top_address = wa;
+      end
+    end
+
     // The close rewrite follows every payload write of its buffer
     if (r != null && !r.pass && r.segs >= 2 && !r.rewrite_exempt) begin
       bit header_again = 0;
@@ -486,8 +506,13 @@ module rsc_tb;
         end
       end
     end
+    if (b.writes == 0)
+      b.t_first_write = now;
+    if (b.writes == 1)
+      b.t_second_write = now;
     b.writes++;
     b.t_last_write = now;
+    b.last_write_no = wr_total;
 
     foreach (fw_q[k]) begin
       if (!fw_q[k].done && now > fw_q[k].t0 &&
@@ -531,6 +556,18 @@ module rsc_tb;
       fail($sformatf("completion of buffer %0d presented at %0.3f ns, not after its last write at %0.3f ns",
                      idx, present, b.t_last_write));
     b.completed = 1;
+
+    // Check that passes and rewrite closes complete in the order of their last host writes, which carry the markers
+    if (order_check) begin
+      rsc_record r = record_of(idx);
+      if (r != null && (r.pass || r.segs >= 2)) begin
+        if (b.last_write_no <= marker_write_no)
+          fail($sformatf("completion of buffer %0d (last host write %0d) after one whose last host write is %0d: %s",
+                         idx, b.last_write_no, marker_write_no, cpl_text(cd)));
+        else
+          marker_write_no = b.last_write_no;
+      end
+    end
     if (hold_cpl) begin
       held_cpl_t h;
       h.idx = idx;
@@ -1820,9 +1857,77 @@ module rsc_tb;
     send(big[3].seg(104), 3);
     foreach (big[i])
       send(big[i].seg(20), 3);
+
+    // Close each flow right behind its own long segment, so that the close
+    // meets that segment's last writes
+    note("phase: closes right behind the flow's own long segment");
+    for (int k = 0; k < 16; k++) begin
+      rsc_flow cf = new_flow(fid(12'h0C0 + k, 40 + k % 8), k % 2, k % 3, k % 4 != 0);
+      send(cf.seg(300 + 97 * k), 3);
+      send(cf.seg(200 + 131 * k), 0);
+      case (k % 4)
+        0: begin
+          cf.seq += 50;
+          send(cf.seg(20), 0);
+        end
+        1:
+          send(cf.pure_ack(), 0);
+        2:
+          send(cf.seg(20, 8'h11), 0);
+        default: begin
+          cf.ecn = 3;
+          send(cf.seg(20), 0);
+          cf.ecn = 2;
+        end
+      endcase
+    end
     drain("closes");
     resync("closes");
     check_counters_exact("closes");
+
+    // Let the write FIFO run empty behind a timeout rewrite, then send a pass.
+    // Its entries arrive one per core cycle, so most of its first two host
+    // writes must leave in consecutive dma cycles.
+    note("phase: back-to-back host writes after a timeout rewrite");
+    reg_write(12'h00C, 1);
+    reg_write(12'h004, 3);
+    begin
+      int close_trials = 8;
+      int back_to_back = 0;
+      for (int k = 0; k < close_trials; k++) begin
+        rsc_flow tf = new_flow(fid(12'h0B0 + k, 56 + k % 4), k % 2, k % 3, 1);
+        rsc_frame pf = raw_frame(fid(12'h0B8 + k, 60 + k % 4), 320);
+        real t_end;
+        int idx;
+        send(tf.seg(100), 2);
+        send(tf.seg(100), 2);
+        wait_tx();
+        last_timeout_cpl[tf.id] = 0.0;
+        t_end = $realtime + 3000.0;
+        while (last_timeout_cpl[tf.id] == 0.0 && $realtime < t_end)
+          #(5.0);
+        if (last_timeout_cpl[tf.id] == 0.0)
+          fail($sformatf("flow %06h never timed out", tf.id));
+        #(40.0 + 1.0667 * k);
+        send(pf, 0);
+        wait_tx();
+        #(60.0);
+        idx = index_of(m.last_rec);
+        if (idx < 0 || !hb.exists(idx) || hb[idx].t_second_write < 0.0) begin
+          fail($sformatf("trial %0d: no host writes seen for the pass frame", k));
+        end else begin
+          real gap = hb[idx].t_second_write - hb[idx].t_first_write;
+          note($sformatf("trial %0d: first two host writes %0.3f ns apart", k, gap));
+          if (gap < 1.5 * DMA_PERIOD)
+            back_to_back++;
+        end
+      end
+      if (2 * back_to_back < close_trials)
+        fail($sformatf("host writes back to back in only %0d of %0d frames after a timeout rewrite", back_to_back,
+                       close_trials));
+    end
+    reg_write(12'h004, 1);
+    reg_write(12'h00C, 16'h80);
 
     note("phase: buffer-full closes at 4 KB");
     reg_write(12'h008, 12);
@@ -2176,6 +2281,156 @@ module rsc_tb;
     check_counters_exact("completion room");
   endtask
 
+  // Host ready levels, one value per dma_clk cycle
+  bit pattern_run = 0;
+  string pattern_name[4] = '{"high", "1,0,1,0", "0,1,1,0", "random"};
+
+  function automatic bit pattern_level(int pattern, int k);
+    case (pattern)
+      1: return k % 2 == 0;
+      2: return k % 4 == 1 || k % 4 == 2;
+      3: return rng.next() % 2 == 1;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic ready_patterns(int wr_pattern, int cpl_pattern);
+    int k = 0;
+    while (pattern_run) begin
+      @(posedge dma_clk);
+      #(DRIVE);
+      wr_ready = pattern_level(wr_pattern, k);
+      cpl_ready = pattern_level(cpl_pattern, k);
+      k++;
+    end
+    @(posedge dma_clk);
+    #(DRIVE);
+    wr_ready = 1;
+    cpl_ready = 1;
+  endtask
+
+  // Bursts of back-to-back frames at line rate, each followed by a pause in
+  // which the host side catches up at half rate. Flows 5 to 7 share the set of
+  // flow 0, so that some opens evict.
+  task automatic line_rate_bursts(int unsigned tag_base, int bursts);
+    rsc_flow fl[8];
+    int n = 0;
+    for (int i = 0; i < 8; i++) begin
+      int set_index = i < 5 ? (tag_base + 13 * i) % 64 : tag_base % 64;
+      fl[i] = new_flow(fid(tag_base + i, set_index), i % 2, i % 3, i != 3);
+    end
+    for (int b = 0; b < bursts; b++) begin
+      for (int k = 0; k < 9; k++) begin
+        rsc_flow x = fl[(3 * b + k) % 8];
+        case (n % 13)
+          2, 9:
+            send(raw_frame(fid(tag_base + 16 + n, n % 64), 64 + 29 * (n % 7)), 0);
+          5:
+            send(x.pure_ack(), 0);
+          11: begin
+            x.seq += 7;
+            send(x.seg(30 + n % 50), 0);
+          end
+          12:
+            send(x.seg_len(b % 3 == 0 ? 1514 : 600), 0);
+          default:
+            send(x.seg(1 + (37 * n) % 160), 0);
+        endcase
+        n++;
+      end
+
+      // Two-beat passes back to back, one completion every two cycles
+      if (b % 2 == 1) begin
+        for (int k = 0; k < 6; k++)
+          send(raw_frame(fid(tag_base + 40 + n + k, (n + k) % 64), 64), 0);
+        n += 6;
+      end
+      wait_tx();
+      #(90.0);
+    end
+
+    // Close every flow with a pure ACK, spaced so that the closes never
+    // outrun the write FIFO input
+    foreach (fl[i])
+      send(fl[i].pure_ack(), 4);
+  endtask
+
+  // Drop and raise wr_ready and cpl_ready in consecutive dma_clk cycles while
+  // frames arrive at line rate
+  task automatic ready_toggling();
+    int wr_patterns[7] = '{1, 2, 3, 0, 0, 0, 3};
+    int cpl_patterns[7] = '{0, 0, 0, 1, 2, 3, 3};
+    int wr0;
+    int cpl0;
+    bit saved_fw = fw_enable;
+
+    // The first-write bound assumes a host that takes every write
+    fw_enable = 0;
+    order_check = 1;
+    foreach (wr_patterns[p]) begin
+      string where = $sformatf("wr_ready %s, cpl_ready %s", pattern_name[wr_patterns[p]],
+                               pattern_name[cpl_patterns[p]]);
+      note($sformatf("phase: %s under bursts at line rate", where));
+      wr0 = wr_total;
+      cpl0 = cpl_total;
+      pattern_run = 1;
+      fork
+        ready_patterns(wr_patterns[p], cpl_patterns[p]);
+      join_none
+      line_rate_bursts(12'h5C0 + 16 * p, 6);
+      drain(where);
+      pattern_run = 0;
+      #(10.0);
+      if (m.open_flows() != 0)
+        fail($sformatf("%s: %0d flows left open", where, m.open_flows()));
+      note($sformatf("%s: %0d host writes, %0d completions", where, wr_total - wr0, cpl_total - cpl0));
+    end
+    order_check = 0;
+    fw_enable = saved_fw;
+    check_counters_exact("ready toggling");
+  endtask
+
+  // Evict a single-segment buffer while wr_ready is low. Its marker-only close
+  // rides on the first write of the opening frame, so the completion must wait
+  // until that write is accepted.
+  task automatic eviction_under_stall();
+    note("phase: evictions of single-segment buffers with wr_ready low");
+    for (int trial = 0; trial < 6; trial++) begin
+      rsc_flow ev[$];
+      rsc_record victim;
+      int set_index = 20 + 7 * trial;
+      int idx;
+      for (int i = 0; i <= WAYS; i++)
+        ev.push_back(new_flow(fid(12'h3C0 + 8 * trial + i, set_index), (i + trial) % 2, (i + trial) % 3, i != 1));
+      for (int i = 0; i < WAYS; i++)
+        send(ev[i].seg(20 + 30 * i + trial), 1);
+      wait_tx();
+      #(100.0);
+      victim = m.way_rec[set_index][m.victim(set_index)];
+      idx = victim == null ? -1 : index_of(victim);
+      if (idx < 0 || !hb.exists(idx) || victim.segs != 1) begin
+        fail($sformatf("trial %0d: no single-segment victim in set %0d", trial, set_index));
+        continue;
+      end
+      @(posedge dma_clk);
+      #(DRIVE);
+      wr_ready = 0;
+      send(ev[WAYS].seg(40 + 50 * trial), 0);
+      wait_tx();
+      #(80.0);
+      if (hb[idx].completed)
+        fail($sformatf("trial %0d: completion of evicted buffer %0d before the write it rides on was accepted",
+                       trial, idx));
+      @(posedge dma_clk);
+      #(DRIVE);
+      wr_ready = 1;
+      foreach (ev[i])
+        send(ev[i].pure_ack(), 1);
+      drain($sformatf("eviction trial %0d", trial));
+    end
+    check_counters_exact("evictions with wr_ready low");
+  endtask
+
   task automatic test_backpressure();
     rsc_flow z;
     rsc_flow sf[$];
@@ -2238,6 +2493,8 @@ module rsc_tb;
     flush_flows("no buffer");
     check_counters_exact("before the write stall");
     completion_room();
+    ready_toggling();
+    eviction_under_stall();
 
     note("phase: wr_ready low for 2 us with timeouts due (safety checks only)");
     read_counters(c0);
