@@ -23,7 +23,7 @@ puts "moved rx_tvalid to the east edge"
 
 # Widen the die by 10 um, past the specification's area
 set die [$block getDieArea]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * [$block getDbUnitsPerMicron]}] [$die yMax]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * [$block getDbUnitsPerMicron]}] [$die yMax]]
 puts "widened the die by 10 um"
 
 write_db $::env(CASE_OUT)
