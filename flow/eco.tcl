@@ -28,7 +28,7 @@ foreach corner {slow typical fast} {
 }
 report_stage_timing 8_3_eco_before {slow typical fast} 0
 
-# Repair only where the routed wires miss a margin
+# Repair only where the routed wires miss a margin, every failing endpoint for setup
 # The margins cover the difference between this extraction and sign-off's.
 set setup_margin 5
 set hold_margin 5
@@ -46,7 +46,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   }
   global_route -start_incremental
   if {$setup_worst < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   }
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
@@ -68,77 +68,30 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   }
   check_placement -verbose
 
-  # Drop the wires of every net on a new, resized or moved cell, and of the nets on the cells beside one
-  # A neighbour's pin whose net keeps its wires gets no new access point, and the router stops on it (DRT-1231).
-  set touched {}
-  set changed {}
+  # Route every net again on its global route
+  # Dropping only the wires of the changed nets left pins of untouched neighbours without an access point, and
+  # the detailed router stopped on each of them (DRT-1231, twice in one trial on r11's database).
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    lappend changed $inst
+    incr changed
   }
-  set reach [dbu 2.0]
-  set rows {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-  }
-  set neighbours {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
-      if {![dict exists $rows $y]} continue
-      foreach span [dict get $rows $y] {
-        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-          lappend neighbours $inst
-          break
-        }
-      }
-    }
-  }
-  foreach inst [concat $changed $neighbours] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set changed [llength $changed]
-  puts "ECO: $changed new, resized or moved cells, [llength [lsort -unique $neighbours]] cells beside them, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
   global_connect
-
-  # Route the dropped nets again
-  step "detailed route"
-  set violations [stage_path reports/8_3_eco_drc.rpt]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $violations -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-
-    # Drop the wires of a pin's net that the router found without an access point, and route again
-    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "ECO detailed route failed: $message"
-    }
-    set pin_name [string map {\\ {}} $pin_name]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO: cannot find the instance of $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
-    puts "ECO: $pin_name has no access point, so net [$net getName] loses its wires and the route runs again"
   }
+  puts "ECO: $changed new, resized or moved cells; $rerouted nets lose their wires and keep their global routes"
+
+  step "detailed route"
+  set violations [stage_path reports/8_3_eco_drc.rpt]
+  detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1
   set markers 0
   if {[file exists $violations]} {
     set fd [open $violations]
@@ -156,7 +109,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   check_antennas -report_file [stage_path reports/8_3_eco_antennas.rpt]
 
   set fd [open [stage_path reports/8_3_eco_changes.txt] w]
-  puts $fd "ECO: $changed new, resized or moved cells, [dict size $touched] nets routed again, $markers detailed route violations"
+  puts $fd "ECO: $changed new, resized or moved cells, $rerouted nets routed again, $markers detailed route violations"
   close $fd
 } else {
   puts "ECO: no miss on the routed wires, the database passes on unchanged"
