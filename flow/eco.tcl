@@ -44,8 +44,11 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  # Repair on the extracted wires; new nets count without wires until they are routed
-  # An incremental global route here stopped the repair on a net whose stored route did not reach its pins (RSZ-0074).
+  # Route globally afresh and repair on the extracted wires, with the changed nets estimated on their new routes
+  # The global routes stored with the routed database did not reach every pin (RSZ-0074 in run E), and a repair
+  # without an incremental global route crashed in the router's callback.
+  global_route -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
+  global_route -start_incremental
   if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   }
@@ -69,7 +72,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   }
   check_placement -verbose
 
-  # Route every net again, globally and then in detail
+  # Route every net again on its global route
   # Dropping only the wires of the changed nets left pins of untouched neighbours without an access point, and
   # the detailed router stopped on each of them (DRT-1231, twice in one trial on r11's database).
   set changed 0
@@ -78,6 +81,9 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     incr changed
   }
+  global_route -end_incremental -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
+  repair_antennas -iterations 3
+  check_placement -verbose
   global_connect
   set rerouted 0
   foreach net [$block getNets] {
@@ -87,10 +93,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
       incr rerouted
     }
   }
-  puts "ECO: $changed new, resized or moved cells; $rerouted nets lose their wires"
-  global_route -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt] -verbose
-  repair_antennas -iterations 3
-  check_placement -verbose
+  puts "ECO: $changed new, resized or moved cells; $rerouted nets lose their wires and keep their global routes"
 
   step "detailed route"
   set violations [stage_path reports/8_3_eco_drc.rpt]
