@@ -36,6 +36,7 @@ set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $setup_worst $hold_worst]
 set cell_area_start [cell_area]
+set repaired 0
 if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   step "repair"
 
@@ -44,18 +45,33 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  # Route globally afresh and repair on the extracted wires, with the changed nets estimated on their new routes
-  # The global routes stored with the routed database did not reach every pin (RSZ-0074 in run E), and a repair
-  # without an incremental global route crashed in the router's callback.
+
+  # Repair on placement estimates, under an incremental global route
+  # Estimates from the global routes stopped the repair on a net whose route missed three of its pins (RSZ-0074 in run
+  # E, with the stored and with fresh routes), and a repair without an incremental route crashed in the router's
+  # callback. A repair that fails leaves the routed database unchanged.
   global_route -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
   global_route -start_incremental
-  if {$setup_worst < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  estimate_parasitics -placement
+  set failed [catch {
+    if {$setup_worst < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+      repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+    }
+  } message]
+  if {$failed} {
+    puts "ECO: the repair failed ($message), so the routed database passes on unchanged"
+    set fd [open [stage_path reports/8_3_eco_changes.txt] w]
+    puts $fd "ECO: the repair failed ($message); the routed database passes on unchanged"
+    close $fd
+    file copy -force [stage_path 8_2_route.odb] [stage_path 8_3_eco.odb]
+    exit 0
   }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-  }
-
+  set repaired 1
+}
+if {$repaired} {
   # Legalize the new and resized cells around locked unchanged ones
   set locked {}
   foreach inst [$block getInsts] {
