@@ -36,102 +36,134 @@ set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $setup_worst $hold_worst]
 set cell_area_start [cell_area]
+# Swap threshold-voltage flavours on the failing paths: the flavours share their layout, so no wire changes
+# The resizer's repair with new buffers stopped on a net whose global route missed three of its pins (RSZ-0074 in
+# run D, with stored routes, fresh routes and placement estimates alike), so the stage keeps to swaps.
+proc flavour_twin {inst faster} {
+  global dont_use_cells
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} {
+    return ""
+  }
+  if {[regexp {^(SDF|DFF|DLL|ICG|TAPCELL|FILLER|DECAP|TIE)} $name]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavour] + ($faster ? 1 : -1)}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set twin "$stem[lindex $order $index]"
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr cells
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+
+# Cells on a path, launching register and endpoint aside
+proc path_insts {path_end} {
+  set insts {}
+  set pins [[$path_end path] pins]
+  foreach pin [lrange $pins 1 end-1] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && $inst ne "" && [lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+set slvt_limit 0.24
+set swaps_setup 0
+set swaps_hold 0
 set repaired 0
 if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
-  step "repair"
+  step "flavour swaps"
+  set repaired 1
 
-  # Note each cell's place and master, so that only new and changed cells move
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
-  # Repair on placement estimates, under an incremental global route
-  # Estimates from the global routes stopped the repair on a net whose route missed three of its pins (RSZ-0074 in run
-  # E, with the stored and with fresh routes), and a repair without an incremental route crashed in the router's
-  # callback. A repair that fails leaves the routed database unchanged.
+  # Give the router its routes, which the database's callbacks expect once cells change
   global_route -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
   global_route -start_incremental
-  estimate_parasitics -placement
-  set failed [catch {
-    if {$setup_worst < $setup_margin} {
-      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    }
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-      repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-    }
-  } message]
-  if {$failed} {
-    puts "ECO: the repair failed ($message), so the routed database passes on unchanged"
-    set fd [open [stage_path reports/8_3_eco_changes.txt] w]
-    puts $fd "ECO: the repair failed ($message); the routed database passes on unchanged"
-    close $fd
-    file copy -force [stage_path 8_2_route.odb] [stage_path 8_3_eco.odb]
-    exit 0
-  }
-  set repaired 1
-}
-if {$repaired} {
-  # Legalize the new and resized cells around locked unchanged ones
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
-  # Route every net again on its global route
-  # Dropping only the wires of the changed nets left pins of untouched neighbours without an access point, and
-  # the detailed router stopped on each of them (DRT-1231, twice in one trial on r11's database).
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr changed
-  }
-  global_route -end_incremental -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
-  repair_antennas -iterations 3
-  check_placement -verbose
-  global_connect
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "ECO: $changed new, resized or moved cells; $rerouted nets lose their wires and keep their global routes"
-
-  step "detailed route"
-  set violations [stage_path reports/8_3_eco_drc.rpt]
-  detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1
-  set markers 0
-  if {[file exists $violations]} {
-    set fd [open $violations]
-    foreach line [split [read $fd] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr markers
+  # Speed up the cells of the failing setup paths, worst first, inside the SLVT limit
+  for {set round 1} {$round <= 30} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    if {![llength $ends]} break
+    set swapped 0
+    foreach path_end $ends {
+      foreach inst [path_insts $path_end] {
+        if {[on_clock_net $inst]} continue
+        set twin [flavour_twin $inst 1]
+        if {$twin eq "" || $twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr swapped
       }
     }
-    close $fd
+    set share [slvt_share]
+    incr swaps_setup $swapped
+    puts [format "ECO: setup round %d, %d paths below the margin, %d cells made faster, worst %.1f ps, SLVT %.1f%%" \
+      $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]] [expr {100 * $share}]]
+    if {!$swapped || $share > $slvt_limit} break
   }
-  puts "ECO: detailed route violations: $markers"
-  if {![design_is_routed]} {
-    error "the ECO left unrouted nets"
-  }
-  check_antennas -report_file [stage_path reports/8_3_eco_antennas.rpt]
 
+  # Slow down a cell of each failing hold path where setup keeps its margin
+  for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $hold_margin]
+    if {![llength $ends]} break
+    set swapped 0
+    foreach path_end $ends {
+      foreach inst [lreverse [path_insts $path_end]] {
+        if {[on_clock_net $inst]} continue
+        set twin [flavour_twin $inst 0]
+        if {$twin eq "" || $twin eq "NULL"} continue
+        set setup_before [sta::worst_slack_cmd max]
+        set master [$inst getMaster]
+        $inst swapMaster $twin
+        if {[sta::worst_slack_cmd max] < $setup_before} {
+          $inst swapMaster $master
+          continue
+        }
+        incr swapped
+        break
+      }
+    }
+    incr swaps_hold $swapped
+    puts [format "ECO: hold round %d, %d paths below the margin, %d cells made slower, worst hold %.1f ps" \
+      $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {!$swapped} break
+  }
+  report_stage_timing 8_3_eco_swapped {slow typical fast} 0
   set fd [open [stage_path reports/8_3_eco_changes.txt] w]
-  puts $fd "ECO: $changed new, resized or moved cells, $rerouted nets routed again, $markers detailed route violations"
+  puts $fd "ECO: $swaps_setup flavour swaps for setup, $swaps_hold for hold, no wire changed"
   close $fd
 } else {
   puts "ECO: no miss on the routed wires, the database passes on unchanged"
