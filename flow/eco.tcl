@@ -4,37 +4,50 @@ source flow/common.tcl
 source flow/timing.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-read_db [stage_path 8_2_route.odb]
+# Work in the functional mode on the routed database, then in the shift mode on the result
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set spef [stage_path 8_3_eco_before.spef]
+if {$mode eq "func"} {
+  read_db [stage_path 8_2_route.odb]
+  set sdc $::env(FLOW_SDC)
+} else {
+  read_db [stage_path 8_3_eco.odb]
+  set sdc $::env(FLOW_SHIFT_SDC)
+  set clock_names {scan_clk}
+}
 read_corner_libs {slow typical fast}
-read_built_sdc $::env(FLOW_SDC)
+read_built_sdc $sdc
 set_flow_rc
 set_dont_use_cells
 set block [ord::get_db_block]
 
-# Use the global route stage's layers and track reserve for the nets routed again
+# Use the global route stage's layers and track reserve
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 
 # Extract the routed wires in a session of its own and time them at every corner
 # Extraction drops the router's min-area patches from the wires it reads (124,886 on r11's routed database), and a
-# detailed route of that database then sees every dropped patch as a violation, as the r08 trial did.
-step "extraction"
-set spef [stage_path 8_3_eco_before.spef]
-set ::env(EXTRACT_DB) [stage_path 8_2_route.odb]
-set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > [stage_path logs/8_3_eco_extract.log] 2>@1
+# detailed route of that database then sees every dropped patch as a violation, as the r08 trial did. Flavour swaps
+# change no wire, so the shift-mode pass reads the same parasitics.
+if {$mode eq "func"} {
+  step "extraction"
+  set ::env(EXTRACT_DB) [stage_path 8_2_route.odb]
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > [stage_path logs/8_3_eco_extract.log] 2>@1
+}
 foreach corner {slow typical fast} {
   read_spef -corner $corner $spef
 }
-report_stage_timing 8_3_eco_before {slow typical fast} 0
+report_stage_timing 8_3_eco_${mode}_before {slow typical fast} 0
 
 # Repair only where the routed wires miss a margin, every failing endpoint for setup
 # The margins cover the difference between this extraction and sign-off's.
 set setup_margin 5
 set hold_margin 5
-set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+# Shift-mode setup at the scan clock's 10 ns is left to sign-off
+set setup_worst [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : 1e6}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $setup_worst $hold_worst]
+puts [format "ECO, %s mode: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $mode $setup_worst $hold_worst]
 set cell_area_start [cell_area]
 # Swap threshold-voltage flavours on the failing paths: the flavours share their layout, so no wire changes
 # The resizer's repair with new buffers stopped on a net whose global route missed three of its pins (RSZ-0074 in
@@ -161,17 +174,24 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
       $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {!$swapped} break
   }
-  report_stage_timing 8_3_eco_swapped {slow typical fast} 0
-  set fd [open [stage_path reports/8_3_eco_changes.txt] w]
-  puts $fd "ECO: $swaps_setup flavour swaps for setup, $swaps_hold for hold, no wire changed"
+  report_stage_timing 8_3_eco_${mode}_swapped {slow typical fast} 0
+  set fd [open [stage_path reports/8_3_eco_${mode}_changes.txt] w]
+  puts $fd "ECO, $mode mode: $swaps_setup flavour swaps for setup, $swaps_hold for hold, no wire changed"
   close $fd
 } else {
-  puts "ECO: no miss on the routed wires, the database passes on unchanged"
-  set fd [open [stage_path reports/8_3_eco_changes.txt] w]
-  puts $fd "ECO: no miss on the routed wires, nothing changed"
+  puts "ECO, $mode mode: no miss on the routed wires, the database passes on unchanged"
+  set fd [open [stage_path reports/8_3_eco_${mode}_changes.txt] w]
+  puts $fd "ECO, $mode mode: no miss on the routed wires, nothing changed"
   close $fd
 }
-report_hold_cells 8_3_eco $cell_area_start
+report_hold_cells 8_3_eco_$mode $cell_area_start
 
 step "done"
 save_stage 8_3_eco.odb
+
+# Repeat for hold in the shift mode, in a session of its own
+if {$mode eq "func"} {
+  set ::env(ECO_MODE) shift
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco.tcl > [stage_path logs/8_3_eco_shift.log] 2>@1
+  puts "ECO: shift mode done, log in [stage_path logs/8_3_eco_shift.log]"
+}
