@@ -334,8 +334,10 @@ later, by a second reading of the plan and while writing the specification.
        element before optimization, so that the layout's flip-flops keep the
        RTL's element names (r10's layout had merged the two 251-bit
        write-back state words into one 502-bit word, which the comparison
-       could not pair). The merged and constant registers need no design
-       change.
+       could not pair). Register bits that only ever load 1 (a lane of each
+       packer mask, bit 1 of the header length) are constants outside the
+       registers, since synthesis removes them and the comparison leaves
+       the RTL's copies free. The comparison passes (run r12).
      - Sign-off check ``rtl`` (``make signoff``).
    * - R27
      - low

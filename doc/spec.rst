@@ -13,9 +13,12 @@ The port list and the rules that you see at each interface are in the
 interface specification. This document gives the function, the pipeline, the
 memories and the physical plan.
 
-The RTL is frozen at commit 5be3023, after the first pass through the back
-end. A later RTL change needs a reason from a report, a review or a failing
-test, which its commit message quotes.
+The RTL was frozen at commit 5be3023, after the first pass through the back
+end, and changed since at 865b7da and 75e0503: the SEL stage's registered
+compares (a setup report), the guarded way reads (review row R26) and the
+always-1 register bits (the rtl comparison). A later RTL change needs a
+reason from a report, a review or a failing test, which its commit message
+quotes.
 
 Clocks and resets
 -----------------

@@ -17,8 +17,9 @@ r04  3     repair     +10.5 / +11.4   0 / 0           +8.1  n/a       n/a  not r
 r05  3     groute     -75.0 / -34.8   -56135 / -3546  +8.1  0         n/a  not recorded  routes globally; setup short after routing estimates
 r06  3     droute     not timed       not timed       n/a   0         159  not recorded  tag macros must stand upright for pin access
 r07  3     sign-off   -86.9 (SS)      -43741 / -2579  -3.0  0         159  32,414 (die)  first verdict: FAIL, ten checks listed in signoff/pending
-r08  3     ECO trial  not timed       not timed       -9.3  n/a       n/a  not recorded  hold ECO on the routed database breaks the router; not adopted
+r08  3     ECO trial  not timed       not timed       -9.3  n/a       n/a  not recorded  same-session extraction broke the router (found in r12)
 r09  3     sign-off   -73.1 / -12.5   -18061 / -52    +0.9  0         0    32,414 (die)  make signoff from a clean checkout: FAIL, no router marker
 r10  3     sign-off   -18.0 / +10.7   -358 / 0        +0.7  0         0    32,414 (die)  setup repair on global routes; five misses left
 r11  3     sign-off   -6.2 / +11.3    -26 / 0         +0.8  0         0    32,414 (die)  denser mesh, one macro to a leaf: setup and rtl left
+r12  3     sign-off   -21.7 / +12.2   -976 / 0        -1.1  0         0    32,414 (die)  rtl passes, hold cells 5.83%; ECO by flavour swaps
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================

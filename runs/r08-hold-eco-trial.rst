@@ -32,3 +32,19 @@ for the turned tag macros, which the router read back from the database and
 not from its own session, and this may be involved. The trial script was not
 committed. Hold misses after routing are met instead by a larger margin in
 the repair on global routes (15 ps, from 8).
+
+Cause, found in r12
+-------------------
+
+The trial extracted the routed wires in the same session as the repair and the
+detailed route. Extraction re-encodes every wire and drops the router's
+rectangular patches: on r11's routed database, a count of the wire encodings
+before and after ``extract_parasitics`` found 124,886 patch rectangles before
+and none after. The detailed router then read a die full of minimum-area
+violations. The ECO stage of r12 therefore extracts in a session of its own
+and only reads the SPEF. With that change alone, the same kind of repair on
+r11's routed database (74 new, resized or moved cells) left 332 markers at
+70% of the router's first pass, where the same-session trial reached over a
+million. Whether r07's turned tag macros added to r08's count was not
+tested.
+
