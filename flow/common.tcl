@@ -31,6 +31,29 @@ proc set_dont_use_cells {} {
   set_dont_use $dont_use_cells
 }
 
+# Give each cut layer the kit's resistance per cut before extraction
+# The technology LEF has none, so the extractor would count the vias as free; the kit's RC script gives them in
+# kilohm for estimates, and the extractor takes ohm.
+proc set_cut_resistances {} {
+  global platform_dir
+  set fd [open $platform_dir/setRC.tcl]
+  set text [read $fd]
+  close $fd
+  set count 0
+  foreach {line layer kilohm} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      utl::error FLW 31 "the kit's RC script names cut layer $layer, which the technology lacks"
+    }
+    $tech_layer setResistance [expr {$kilohm * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 32 "no cut resistance found in $platform_dir/setRC.tcl"
+  }
+  puts "cut resistances: $count layers from the kit's RC script"
+}
+
 # Estimate parasitics with the kit's layer values and clock wires at M5
 # The kit gives M8 and M9 no resistance, so take the extraction rules' values to avoid PSM-0021.
 proc set_flow_rc {} {

@@ -24,7 +24,60 @@ proc flavour_libs {corner flavour} {
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib]
+    [seq_lib asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib]]
+}
+
+# A run-time copy of a sequential Liberty file, written once under the build folder
+# The kit gives each clock gate's CLK-to-GCLK arcs the condition "(ENA) + (!ENA * SE)". OpenSTA drops an arc whose
+# condition it cannot evaluate under case analysis, so in the shift mode, with SE held at 1, no clock edge passed
+# the gates and every register behind one went untimed: r12's shift-mode hold misses on the free-buffer FIFO's
+# words (behind a gate each) were invisible to the flow. Sign-off times those arcs unconditionally; the copy drops
+# the condition on the gates' CLK-to-GCLK timing arcs only; their power tables and other arcs keep theirs.
+proc seq_lib {name} {
+  global lib_dir
+  set dir [expr {[info exists ::env(FLOW_OUT)] ? [file join $::env(FLOW_OUT) kit_libs] : "build/kit_libs"}]
+  set copy [file join $dir $name]
+  # Written again in every session, so that a build folder kept from an earlier flow never holds a stale copy
+  file mkdir $dir
+  set fd [open [file join $lib_dir $name]]
+  set lines [split [read $fd] "\n"]
+  close $fd
+  set kept {}
+  set cell ""
+  set pin ""
+  set depth 0
+  set timing_depth -1
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name_seen]} {
+      set cell $name_seen
+    }
+    if {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name_seen]} {
+      set pin $name_seen
+    }
+    if {$timing_depth < 0 && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set timing_depth $depth
+    }
+    if {$timing_depth >= 0 && [string match ICG* $cell] && $pin eq "GCLK" && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"} $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$timing_depth >= 0 && $depth <= $timing_depth} {
+      set timing_depth -1
+    }
+  }
+  if {$dropped == 0} {
+    error "seq_lib: no clock-gate arc condition found in $name"
+  }
+  set temp "$copy.[pid]"
+  set fd [open $temp w]
+  puts -nonewline $fd [join $kept "\n"]
+  close $fd
+  file rename -force $temp $copy
+  puts "seq_lib: $copy written, $dropped clock-gate arc conditions dropped"
+  return $copy
 }
 
 proc corner_libs {corner} {

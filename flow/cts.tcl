@@ -173,8 +173,8 @@ check_supply
 
 # Read the SDC again so that the port budgets follow the tree
 step "timing report"
-read_built_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+read_built_sdc $::env(FLOW_SDC)
 report_clock_skew -digits 1
 report_stage_timing 6_cts {slow}
 

@@ -4,19 +4,25 @@ source flow/common.tcl
 source flow/timing.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-# Work in the functional mode on the routed database, then in the shift mode on the result
+# Work in the functional mode on the routed database at every corner, then in the shift mode on the result, one corner
+# a session. The shift mode's port budgets count from the scan clock's mean arrival, and the register that the SDC
+# takes as its reference depends on the corners loaded: with all three, r12's shift-mode hold read +2.9 ps where
+# sign-off, one corner at a time, read -5.6 ps at SS on the same wires.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set spef [stage_path 8_3_eco_before.spef]
 if {$mode eq "func"} {
   read_db [stage_path 8_2_route.odb]
   set sdc $::env(FLOW_SDC)
+  set corners {slow typical fast}
+  set tag func
 } else {
   read_db [stage_path 8_3_eco.odb]
   set sdc $::env(FLOW_SHIFT_SDC)
   set clock_names {scan_clk}
+  set corners [list $::env(ECO_CORNER)]
+  set tag shift_$::env(ECO_CORNER)
 }
-read_corner_libs {slow typical fast}
-read_built_sdc $sdc
+read_corner_libs $corners
 set_flow_rc
 set_dont_use_cells
 set block [ord::get_db_block]
@@ -35,10 +41,13 @@ if {$mode eq "func"} {
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > [stage_path logs/8_3_eco_extract.log] 2>@1
 }
-foreach corner {slow typical fast} {
+foreach corner $corners {
   read_spef -corner $corner $spef
 }
-report_stage_timing 8_3_eco_${mode}_before {slow typical fast} 0
+# The SDC goes in after the parasitics: its port budgets take the register nearest the mean clock arrival as
+# reference, and chosen on wireless timing that register sat 11.5 ps off sign-off's in r12's shift mode at SS.
+read_built_sdc $sdc
+report_stage_timing 8_3_eco_${tag}_before $corners 0
 
 # Repair only where the routed wires miss a margin, every failing endpoint for setup
 # The margins cover the difference between this extraction and sign-off's.
@@ -47,7 +56,7 @@ set hold_margin 5
 # Shift-mode setup at the scan clock's 10 ns is left to sign-off
 set setup_worst [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : 1e6}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO, %s mode: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $mode $setup_worst $hold_worst]
+puts [format "ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $tag $setup_worst $hold_worst]
 set cell_area_start [cell_area]
 # Swap threshold-voltage flavours on the failing paths: the flavours share their layout, so no wire changes
 # The resizer's repair with new buffers stopped on a net whose global route missed three of its pins (RSZ-0074 in
@@ -131,8 +140,10 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
       -slack_max $setup_margin]
     if {![llength $ends]} break
     set swapped 0
-    foreach path_end $ends {
-      foreach inst [path_insts $path_end] {
+    # Take every path's cells before the first swap, which clears the timer's paths
+    set cell_lists [lmap path_end $ends {path_insts $path_end}]
+    foreach insts $cell_lists {
+      foreach inst $insts {
         if {[on_clock_net $inst]} continue
         set twin [flavour_twin $inst 1]
         if {$twin eq "" || $twin eq "NULL"} continue
@@ -153,15 +164,22 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
       -slack_max $hold_margin]
     if {![llength $ends]} break
     set swapped 0
-    foreach path_end $ends {
-      foreach inst [lreverse [path_insts $path_end]] {
+    # Take every path's cells before the first swap: a swap and the setup test after it clear the timer's paths, and
+    # reading a cleared path crashed the session (r12's shift mode at SS, sta::Path::vertex)
+    set cell_lists [lmap path_end $ends {path_insts $path_end}]
+    foreach insts $cell_lists {
+      foreach inst [lreverse $insts] {
         if {[on_clock_net $inst]} continue
         set twin [flavour_twin $inst 0]
         if {$twin eq "" || $twin eq "NULL"} continue
         set setup_before [sta::worst_slack_cmd max]
         set master [$inst getMaster]
         $inst swapMaster $twin
-        if {[sta::worst_slack_cmd max] < $setup_before} {
+        # Keep the swap if setup keeps its margin or gets no worse. In the shift mode the worst setup path, from a port
+        # at 3 ns of the scan clock's 10 ns, runs through the same port buffers as the hold misses, so a test for any
+        # loss at all rejected every swap there (r12's buf_addr paths).
+        set setup_after [sta::worst_slack_cmd max]
+        if {$setup_after < $setup_before && [sta::time_sta_ui $setup_after] < $setup_margin} {
           $inst swapMaster $master
           continue
         }
@@ -174,24 +192,28 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
       $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {!$swapped} break
   }
-  report_stage_timing 8_3_eco_${mode}_swapped {slow typical fast} 0
-  set fd [open [stage_path reports/8_3_eco_${mode}_changes.txt] w]
-  puts $fd "ECO, $mode mode: $swaps_setup flavour swaps for setup, $swaps_hold for hold, no wire changed"
+  report_stage_timing 8_3_eco_${tag}_swapped $corners 0
+  set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] w]
+  puts $fd "ECO, $tag: $swaps_setup flavour swaps for setup, $swaps_hold for hold, no wire changed"
   close $fd
 } else {
-  puts "ECO, $mode mode: no miss on the routed wires, the database passes on unchanged"
-  set fd [open [stage_path reports/8_3_eco_${mode}_changes.txt] w]
-  puts $fd "ECO, $mode mode: no miss on the routed wires, nothing changed"
+  puts "ECO, $tag: no miss on the routed wires, the database passes on unchanged"
+  set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] w]
+  puts $fd "ECO, $tag: no miss on the routed wires, nothing changed"
   close $fd
 }
-report_hold_cells 8_3_eco_$mode $cell_area_start
+report_hold_cells 8_3_eco_$tag $cell_area_start
 
 step "done"
 save_stage 8_3_eco.odb
 
-# Repeat for hold in the shift mode, in a session of its own
+# Repeat for hold in the shift mode, in a session of its own for each corner
 if {$mode eq "func"} {
   set ::env(ECO_MODE) shift
-  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco.tcl > [stage_path logs/8_3_eco_shift.log] 2>@1
-  puts "ECO: shift mode done, log in [stage_path logs/8_3_eco_shift.log]"
+  foreach corner {slow typical fast} {
+    set ::env(ECO_CORNER) $corner
+    set log [stage_path logs/8_3_eco_shift_$corner.log]
+    exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco.tcl > $log 2>@1
+    puts "ECO: shift mode at the $corner corner done, log in $log"
+  }
 }

@@ -5,7 +5,6 @@ source flow/timing.tcl
 
 read_db [stage_path 8_4_fill.odb]
 read_corner_libs {slow typical fast}
-read_built_sdc $::env(FLOW_SDC)
 set_flow_rc
 set block [ord::get_db_block]
 
@@ -17,6 +16,7 @@ puts "wrote [stage_path final.odb], final.v and final.def"
 
 # Extract the routed wires and read them at every corner
 step "extraction"
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [stage_path final.spef]
@@ -24,6 +24,9 @@ write_spef $spef
 foreach corner {slow typical fast} {
   read_spef -corner $corner $spef
 }
+# The SDC goes in after the parasitics: its port budgets take the register nearest the mean clock arrival as
+# reference, and chosen on wireless timing that register sat 11.5 ps off sign-off's in r12's shift mode at SS.
+read_built_sdc $::env(FLOW_SDC)
 
 step "timing report"
 report_stage_timing 9_final {slow typical fast}

@@ -6,7 +6,6 @@ set_thread_count $::env(FLOW_THREADS)
 
 read_db [stage_path 7_2_shift.odb]
 read_corner_libs {slow typical fast}
-read_built_sdc $::env(FLOW_SDC)
 set_flow_rc
 set_dont_use_cells
 set block [ord::get_db_block]
@@ -24,6 +23,9 @@ global_route -congestion_report_file $congestion -verbose
 # Report timing on the global routes
 step "timing on global routes"
 estimate_parasitics -global_routing
+# The SDC goes in after the parasitics: its port budgets take the register nearest the mean clock arrival as
+# reference, and chosen on wireless timing that register sat 11.5 ps off sign-off's in r12's shift mode at SS.
+read_built_sdc $::env(FLOW_SDC)
 report_stage_timing 8_1_groute {slow typical fast}
 
 # Repair slew, setup and hold on the global routes, then route the changed nets again

@@ -5,7 +5,6 @@ source flow/timing.tcl
 
 read_db [stage_path 6_2_restitch.odb]
 read_corner_libs {slow typical fast}
-read_built_sdc $::env(FLOW_SDC)
 set_flow_rc
 set_dont_use_cells
 set block [ord::get_db_block]
@@ -14,6 +13,9 @@ set cell_area_start [cell_area]
 # Report the tree at every corner before repair
 step "timing after the tree"
 estimate_parasitics -placement
+# The SDC goes in after the parasitics: its port budgets take the register nearest the mean clock arrival as
+# reference, and chosen on wireless timing that register sat 11.5 ps off sign-off's in r12's shift mode at SS.
+read_built_sdc $::env(FLOW_SDC)
 report_stage_timing 6_cts_corners {slow typical fast}
 
 # Repair slew and capacitance on the tree's loads, then setup with a margin for routing

@@ -5,7 +5,6 @@ source flow/timing.tcl
 
 read_db [stage_path 7_repair.odb]
 read_corner_libs {slow typical fast}
-read_built_sdc $::env(FLOW_SHIFT_SDC)
 set_flow_rc
 set_dont_use_cells
 set cell_area_start [cell_area]
@@ -14,6 +13,9 @@ set cell_area_start [cell_area]
 set clock_names {scan_clk}
 step "timing before repair"
 estimate_parasitics -placement
+# The SDC goes in after the parasitics: its port budgets take the register nearest the mean clock arrival as
+# reference, and chosen on wireless timing that register sat 11.5 ps off sign-off's in r12's shift mode at SS.
+read_built_sdc $::env(FLOW_SHIFT_SDC)
 report_stage_timing 7_2_shift_before {slow typical fast}
 
 # Repair hold at every corner with the functional margin

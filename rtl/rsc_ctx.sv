@@ -73,6 +73,9 @@ module rsc_ctx
   logic        s2_wb_live   [2];
   // Write-back entry i holds the tag of the SEL stage
   logic        s2_wb_tag_eq [2];
+  // Valid and pseudo-LRU flags of the SEL stage's set, read one edge early
+  logic [WAYS-1:0]   s2_valid;
+  logic [PLRU_W-1:0] s2_tree;
 
   logic        ctx_seg;
   logic        ctx_flush;
@@ -249,11 +252,11 @@ module rsc_ctx
     end
   end
 
-  assign sel_valid = valid_q[s2_set];
+  assign sel_valid = s2_valid;
   assign sel_hits  = sel_valid & sel_match;
   assign sel_hit   = |sel_hits;
   assign sel_full  = &sel_valid;
-  assign sel_tree  = plru_q[s2_set];
+  assign sel_tree  = s2_tree;
 
   // Pick the hit way, else the lowest invalid way, else the pseudo-LRU victim
   always_comb begin
@@ -544,6 +547,18 @@ module rsc_ctx
   logic               push_tag_eq;
   logic               next_set_eq    [2];
   logic               next_tag_eq    [2];
+  // The compares of both candidates for a new entry, kept as nets so that
+  // synthesis does not move the late choice between them (touch) ahead of
+  // the compare
+  (* keep *) logic    ctx_set_eq;
+  (* keep *) logic    ctx_tag_eq;
+  (* keep *) logic    undo_set_eq;
+  (* keep *) logic    undo_tag_eq;
+
+  assign ctx_set_eq  = ctx_set == s1_set;
+  assign ctx_tag_eq  = ctx_tag == s1_tag;
+  assign undo_set_eq = undo_set == s1_set;
+  assign undo_tag_eq = undo_tag == s1_tag;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -559,8 +574,8 @@ module rsc_ctx
       next_set_eq[i]      = wb_set_eq[i];
       next_tag_eq[i]      = wb_tag_eq[i];
     end
-    push_set_eq = touch ? ctx_set == s1_set : undo_set == s1_set;
-    push_tag_eq = touch ? ctx_tag == s1_tag : undo_tag == s1_tag;
+    push_set_eq = touch ? ctx_set_eq : undo_set_eq;
+    push_tag_eq = touch ? ctx_tag_eq : undo_tag_eq;
 
     // Retire entry 0 once its state is written
     if (state_drain) begin
@@ -639,6 +654,63 @@ module rsc_ctx
 
   // Pseudo-LRU victim and the path update that points away from a touched way
   logic [PLRU_W-1:0] path_tree;
+
+  // The SEL stage's valid and pseudo-LRU flags, taken at the edge that starts
+  // it: the flags of the next SEL stage's set with this edge's updates to
+  // them applied, in the order of the flag registers below. The SEL stage
+  // then starts from flip-flops instead of a 64-way select.
+  logic [WAYS-1:0]   next_s2_valid;
+  logic [PLRU_W-1:0] next_s2_tree;
+  logic              undo_set_match;
+  logic              ctx_set_match;
+
+  assign undo_set_match = undo_set == s1_set;
+  assign ctx_set_match  = ctx_set == s1_set;
+
+  always_comb begin
+    next_s2_valid = valid_q[s1_set];
+    for (int w = 0; w < WAYS; w++) begin
+      if (undo_fire && undo_open && undo_set_match && undo_way == 2'(w)) begin
+        next_s2_valid[w] = 1'b0;
+      end
+      if (release_way && ctx_set_match && ctx_way == 2'(w)) begin
+        next_s2_valid[w] = 1'b0;
+      end
+      if (claim && ctx_set_match && ctx_way == 2'(w)) begin
+        next_s2_valid[w] = 1'b1;
+      end
+    end
+    next_s2_tree = (touch && ctx_set_match) ? path_tree : plru_q[s1_set];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= '0;
+      s2_tree  <= '0;
+    end else begin
+      s2_valid <= next_s2_valid;
+      s2_tree  <= next_s2_tree;
+    end
+  end
+
+  // The early flags equal the registers they replace whenever a lookup is in
+  // the SEL stage
+  always_ff @(posedge clk) begin
+    if (!rst && (s2_seg || s2_flush)) begin
+      assert (s2_valid == valid_q[s2_set]);
+      assert (s2_tree == plru_q[s2_set]);
+    end
+  end
+
+  // The length identities that the segment checker's limits rest on, for
+  // every candidate segment at CHK
+  always_ff @(posedge clk) begin
+    if (!rst && chk_segment && hdr.candidate) begin
+      assert ({2'd0, hdr.payload_len} + {12'd0, hdr.tcp_hdr_len} + (hdr.ipv6 ? 18'd0 : 18'd20)
+              == {2'd0, hdr.ip_len});
+      assert ({1'b0, hdr.payload_len} + {10'd0, hdr.hdr_len} == hdr.frame_len);
+    end
+  end
 
   if (WAYS == 4) begin : g_plru4
     assign sel_victim = sel_tree[0] ? {1'b1, sel_tree[2]} : {1'b0, sel_tree[1]};

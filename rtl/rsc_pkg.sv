@@ -57,6 +57,7 @@ package rsc_pkg;
     logic [6:0]  hdr_len;
     logic [15:0] payload_len;
     logic [16:0] frame_len;
+    logic [16:0] buf_room;     // buffer size less frame_len, at the size check's setting
   } hdr_t;
 
   // decision handed from CHK to the packer

@@ -416,6 +416,9 @@ module rsc_rx_parse
       header_words       <= mid_l4[6:2] + {1'b0, tcp_offset[7:4]};
       header.payload_len <= tcp_stamped ? mid_payload_32 : mid_payload_20;
       header.frame_len   <= mid_frame_length;
+      // For a candidate, size_ok holds, so the room is not negative. The CHK
+      // stage tests the flow's bytes against it with one compare.
+      header.buf_room    <= cfg_buf_size - mid_frame_length;
     end
   end
 

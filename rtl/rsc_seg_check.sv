@@ -67,8 +67,6 @@ module rsc_seg_check
   logic        ts_ok;
   logic signed [31:0] ts_delta;
   logic [16:0] new_bytes;
-  logic [17:0] new_ip_len;
-  logic [17:0] new_buf_len;
   logic        len_ok;
   logic        fits;
   logic        can_append;
@@ -81,10 +79,13 @@ module rsc_seg_check
   assign ts_delta    = hdr.tsval - old_state.tsval;
   assign ts_ok       = !hdr.ts || ts_delta >= 0;
   assign new_bytes   = {1'b0, old_state.byte_count} + {1'b0, hdr.payload_len};
-  assign new_ip_len  = {1'b0, new_bytes} + {12'd0, hdr.tcp_hdr_len} + (hdr.ipv6 ? 18'd0 : 18'd20);
-  assign new_buf_len = {1'b0, new_bytes} + {11'd0, hdr.hdr_len};
-  assign len_ok      = new_ip_len <= 18'd65535;
-  assign fits        = new_buf_len <= {1'b0, buf_size};
+  // The coalesced IP length is the flow's bytes plus this frame's IP length,
+  // and the buffer takes the flow's bytes plus this frame's length: for a
+  // candidate, payload plus TCP header plus the IPv4 header is the IP length,
+  // and payload plus header length is the frame length (asserted in the
+  // context store). Each limit is then one compare against a register.
+  assign len_ok      = old_state.byte_count <= ~hdr.ip_len;
+  assign fits        = {1'b0, old_state.byte_count} <= hdr.buf_room;
   assign can_append  = hit && hdr.candidate && in_order && same_layout && ts_ok && len_ok && fits;
 
   // Close cause of a segment that is not appended
@@ -112,7 +113,11 @@ module rsc_seg_check
   logic [1:0] need_entries;
   logic       short_room;
 
-  assign want_close   = chk_flush || (!can_append && (hit || (hdr.candidate && evict)));
+  // A close is wanted by a flush, and by a segment that is not appended while
+  // its flow is open or it evicts one. The room test below is used only where
+  // the segment is not appended, so it leaves the append test out and does not
+  // wait for it.
+  assign want_close   = chk_flush || hit || (hdr.candidate && evict);
   assign want_pass    = !hdr.candidate;
   assign need_entries = {1'b0, want_close} + {1'b0, want_pass && chk_segment};
   assign short_room   = room_wr < {5'd0, need_entries}
