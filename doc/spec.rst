@@ -14,9 +14,11 @@ interface specification. This document gives the function, the pipeline, the
 memories and the physical plan.
 
 The RTL was frozen at commit 5be3023, after the first pass through the back
-end, and changed since at 865b7da and 75e0503: the SEL stage's registered
-compares (a setup report), the guarded way reads (review row R26) and the
-always-1 register bits (the rtl comparison). A later RTL change needs a
+end, and changed since at 865b7da, 75e0503 and a393f80: the SEL stage's
+registered compares (a setup report), the guarded way reads (review row R26),
+the always-1 register bits (the rtl comparison), and the CHK stage's append
+limits as single compares with the SEL stage's flags taken one edge early (a
+setup report: run r12 missed by 21.7 ps at SS on 143 endpoints). A later RTL change needs a
 reason from a report, a review or a failing test, which its commit message
 quotes.
 
@@ -278,7 +280,10 @@ In SEL, every write-back entry of the same set replaces its way's tag, valid
 bit and state before the hit decision, youngest last. The bypass works by set
 and way, never by flow ID, so a way that was just given to another flow is never
 hit with its old tag. Tag compares are registered before the state arrives, so
-SEL is one override and one way mux behind the state macro's output.
+SEL is one override and one way mux behind the state macro's output. The set's
+valid and pseudo-LRU flags are registered at the edge that starts SEL, with
+that edge's updates to them applied, so no 64-way select of the flag registers
+stands in SEL either.
 
 An entry drains its tag and its state separately, each in entry order, and
 its state is never written before its tag. It leaves the buffer when its state
@@ -365,6 +370,14 @@ Limits on an append:
   the new byte count;
 - the buffer's new length (header length plus new byte count) stays at most
   the buffer size.
+
+For a candidate, 20 (IPv4) plus the TCP header length plus the frame's payload
+is the frame's IP length, and the header length plus the payload is the frame
+length. So the first limit holds when the stored byte count is at most 65,535
+less the IP length, and the second when it is at most the buffer room: the
+buffer size less the frame length, which the parser registers with the header
+one cycle before CHK, at the setting that its size check uses. Each limit is
+one compare of two registers.
 
 When several causes apply to a candidate that hits, the first of out of
 order, ineligible, length and full is reported. A non-candidate that hits is
@@ -597,7 +610,10 @@ Counters are 32 bits, wrap, live in the core domain and clear with
 ``core_rst_n``. Settings take effect in the core domain when the write
 completes. A change of ``BUF_SIZE`` applies to every later check, including
 those of flows already open, so you should change it only while no flow is
-open.
+open. The buffer room of the append limit is taken one core cycle before CHK;
+a write completes only after the core domain has taken the setting and its
+acknowledge has passed a synchronizer into the register port's domain, so every
+frame whose CHK follows the completion uses the new size.
 
 Floorplan
 ---------
