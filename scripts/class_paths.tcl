@@ -67,5 +67,7 @@ foreach {label pin} $worst_paths {
   report_checks -path_delay max -through [get_pins $pin] -fields {slew cap fanout} -digits 1 >> $::env(CLASS_OUT)
   set fd [open $::env(CLASS_OUT) a]
 }
+puts $fd "\n## Worst setup paths of the design, whatever their class"
 close $fd
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(CLASS_OUT)
 puts "class_paths: wrote $::env(CLASS_OUT)"
