@@ -694,8 +694,9 @@ Macros sit on the placement grid with 1.8 um halos, and gaps narrower than
 is reserved in vertical stripes 5 um wide on a 15 um pitch, one third of the
 core width, for the NIC top's host interface buses, so long west-to-east
 routes use M4 and M6. The ``rx_`` pins take the middle half of the west edge
-on M4, the host fabric pins the east edge on M4, and the register, scan, clock
-and reset pins the south edge on M5. M8 and M9 carry
+on M4, the host fabric pins with ``dma_clk`` and ``dma_rst_n`` the east edge on
+M4, and the register and scan pins with the other clocks and resets the south
+edge on M5. M8 and M9 carry
 the power mesh.
 
 Power and clocks

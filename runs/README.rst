@@ -22,4 +22,5 @@ r09  3     sign-off   -73.1 / -12.5   -18061 / -52    +0.9  0         0    32,41
 r10  3     sign-off   -18.0 / +10.7   -358 / 0        +0.7  0         0    32,414 (die)  setup repair on global routes; five misses left
 r11  3     sign-off   -6.2 / +11.3    -26 / 0         +0.8  0         0    32,414 (die)  denser mesh, one macro to a leaf: setup and rtl left
 r12  3     sign-off   -21.7 / +12.2   -976 / 0        -1.1  0         0    32,414 (die)  rtl passes, hold cells 5.83%; ECO by flavour swaps
+r13  3     sign-off   +5.2 / +10.5    0 / 0           +0.2  0         0    32,414 (die)  CHK limits as single compares, early SEL flags: PASS
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
