@@ -147,6 +147,15 @@ cells after synthesis                       65,572              65,638
 router markers, DRC, LVS       none         none                none
 =============================  ===========  ==================  ==================
 
+The release bars (``signoff run signoff/rsc.toml --release``, a separate
+output folder, on run G's layout at commit 8acf92d, where
+``runs/signoff.csv`` holds run G's record) also passed::
+
+    SIGNOFF PASS rsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That run is not a release of the block: the hand-off views and integration
+notes that a release needs are not finished.
+
 The own checks passed: clock trees (core 288 ps mean, 326 ps max insertion,
 57 ps skew; dma 208, 231, 35 ps; cfg 141, 149, 15 ps), hold cells 6.09% with
 the class table below, scan shift through 8 chains of 1,670 to 1,671 flops,
