@@ -102,21 +102,40 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 gds: $(OUT)/final.gds
 
 # Hand-off views from the final database: LEF, Liberty for each corner (a session each), both modes' SDC with the
-# budgets resolved, and copies of the GDS, netlist, SPEF and scan chain definition
+# budgets resolved, the scan chains as DEF and as a table, and copies of the GDS, netlist and SPEF. The check tables
+# under checks/ compare the views with the database.
 VIEWS := $(OUT)/views
-VIEW_FILES := $(VIEWS)/rsc.lef $(foreach corner,slow typical fast,$(VIEWS)/rsc_$(corner).lib) \
-	$(VIEWS)/rsc_func.sdc $(VIEWS)/rsc_shift.sdc $(VIEWS)/rsc.gds $(VIEWS)/rsc.v $(VIEWS)/rsc.spef $(VIEWS)/rsc_scan_chains.def \
-	$(VIEWS)/rsc_hold_cells.tsv
+VIEW_CHECKS := $(VIEWS)/checks
+VIEW_CORNERS := slow typical fast
+OUTPUT_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' $(SDC))
+VIEW_FILES := $(VIEWS)/rsc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rsc_$(corner)_max.lib $(VIEWS)/rsc_$(corner)_min.lib) \
+	$(VIEWS)/rsc_func.sdc $(VIEWS)/rsc_shift.sdc $(VIEWS)/rsc.gds $(VIEWS)/rsc.v $(VIEWS)/rsc.spef \
+	$(VIEWS)/rsc_scan_chains.def $(VIEWS)/rsc_scan_chains.tsv $(VIEWS)/rsc_hold_cells.tsv
+VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/top_timing_$(corner).tsv) $(VIEW_CHECKS)/scan_chains_traced.txt
 
 $(VIEWS)/rsc.lef: $(OUT)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	@VIEW_KIND=lef $(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
 	@echo "views: $@"
 
-$(VIEWS)/rsc_%.lib: $(OUT)/final.odb flow/views.tcl $(SDC)
-	@mkdir -p $(VIEWS) $(LOGS)
+# The timing model and the database's port figures of one corner, with the derates and without
+$(VIEW_CHECKS)/rsc_%_model.lib: $(OUT)/final.odb flow/views.tcl flow/port_timing.tcl $(SDC)
+	@mkdir -p $(VIEW_CHECKS) $(LOGS)
+	@echo "views: $* model and port figures, log in $(LOGS)/views_lib_$*.log"
 	@VIEW_KIND=lib VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_lib_$*.log 2>&1 || { tail -20 $(LOGS)/views_lib_$*.log; exit 1; }
-	@echo "views: $@"
+
+# The latest and the earliest view of one corner
+$(VIEWS)/rsc_%_max.lib $(VIEWS)/rsc_%_min.lib: $(VIEW_CHECKS)/rsc_%_model.lib flow/liberty_view.py
+	@python3 flow/liberty_view.py $< $(VIEW_CHECKS)/port_timing_$*.tsv $(VIEW_CHECKS)/port_timing_nominal_$*.tsv \
+	  $(OUTPUT_LOAD) $(VIEWS)/rsc_$*_max.lib $(VIEWS)/rsc_$*_min.lib
+	@echo "views: $(VIEWS)/rsc_$*_max.lib $(VIEWS)/rsc_$*_min.lib"
+
+# The Liberty views of one corner as a top reads them
+$(VIEW_CHECKS)/top_timing_%.tsv: $(VIEWS)/rsc_%_max.lib $(VIEWS)/rsc_%_min.lib $(VIEWS)/rsc.v flow/view_top.tcl \
+	flow/port_timing.tcl $(SDC)
+	@VIEW_CORNER=$* sta -no_init -no_splash -threads 1 -exit flow/view_top.tcl > $(LOGS)/view_top_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/view_top_$*.log; exit 1; }
+	@grep '^port timing: wrote' $(LOGS)/view_top_$*.log
 
 $(VIEWS)/rsc_%.sdc: $(OUT)/final.odb flow/views.tcl $(SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
@@ -129,8 +148,15 @@ $(VIEWS)/rsc.v: $(OUT)/final.odb
 	@mkdir -p $(VIEWS) && cp $(OUT)/final.v $@
 $(VIEWS)/rsc.spef: $(OUT)/final.odb
 	@mkdir -p $(VIEWS) && cp $(OUT)/final.spef $@
-$(VIEWS)/rsc_scan_chains.def: $(OUT)/final.odb
-	@mkdir -p $(VIEWS) && cp $(OUT)/scan_chains.def $@
+
+# The scan chains from the stitch stage's table, and as traced in the database for the check
+$(VIEWS)/rsc_scan_chains.def: $(OUT)/final.odb flow/scan_views.py
+	@mkdir -p $(VIEWS) && python3 flow/scan_views.py $(OUT)/scan_chains.def $@ $(VIEWS)/rsc_scan_chains.tsv
+$(VIEWS)/rsc_scan_chains.tsv: $(VIEWS)/rsc_scan_chains.def
+$(VIEW_CHECKS)/scan_chains_traced.txt: $(OUT)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_CHECKS) $(LOGS)
+	@VIEW_KIND=chains $(OPENROAD) flow/views.tcl > $(LOGS)/views_chains.log 2>&1 || { tail -20 $(LOGS)/views_chains.log; exit 1; }
+	@grep '^wrote' $(LOGS)/views_chains.log
 
 # The hold-fix area report by corner, mode and path class, from the own hold check
 $(VIEWS)/rsc_hold_cells.tsv: $(OUT)/final.odb
@@ -138,20 +164,30 @@ $(VIEWS)/rsc_hold_cells.tsv: $(OUT)/final.odb
 	  || { echo "views: run make own-hold first, its report is missing or older than final.odb"; exit 1; }
 	@mkdir -p $(VIEWS) && cp $(OWN_WORK)/hold/hold_cells.tsv $@
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_TABLES)
 	@python3 flow/check_views.py $(VIEWS)
+	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES)) | awk '{printf "views: %-24s %12d bytes\n", $$9, $$5}'
 
-# The view check on a broken set: the fast Liberty view replaced by the slow one, as a session with both loaded gives
+# The view check on broken sets: the fast Liberty views replaced by the slow ones, as a session with both loaded gives;
+# the fast views replaced by the typical ones; the earliest fast view replaced by the latest; a pin moved to another
+# edge; the M7 obstructions moved over the block's wires; two flops of a chain swapped in the DEF
+define view_case
+	@rm -rf $(OUT)/tests/views_$(1)
+	@python3 tests/cases/views_break.py $(1) $(VIEWS) $(OUT)/tests/views_$(1)
+	@if python3 flow/check_views.py $(OUT)/tests/views_$(1) > $(LOGS)/test_views_$(1).log 2>&1; then \
+	  cat $(LOGS)/test_views_$(1).log; echo "test-views: the check passed the $(1) case"; exit 1; fi
+	@grep -E -- '$(2)' $(LOGS)/test_views_$(1).log \
+	  || { cat $(LOGS)/test_views_$(1).log; echo "test-views: the $(1) case failed for another reason"; exit 1; }
+endef
+
 test-views: views
-	@rm -rf $(OUT)/tests/views_slow_as_fast && mkdir -p $(OUT)/tests/views_slow_as_fast
-	@cp $(VIEWS)/* $(OUT)/tests/views_slow_as_fast/
-	@cp $(VIEWS)/rsc_slow.lib $(OUT)/tests/views_slow_as_fast/rsc_fast.lib
-	@echo "test-views: the fast view replaced by the slow one"
-	@if python3 flow/check_views.py $(OUT)/tests/views_slow_as_fast > $(LOGS)/test_views.log 2>&1; then \
-	  cat $(LOGS)/test_views.log; echo "test-views: the check passed a broken set"; exit 1; fi
-	@grep -q "do not get faster" $(LOGS)/test_views.log || { cat $(LOGS)/test_views.log; echo "test-views: failed for another reason"; exit 1; }
-	@grep FAIL $(LOGS)/test_views.log
-	@echo "test-views: the check failed as it should"
+	$(call view_case,slow_as_fast,FAIL .*outputs do not get faster from slow to fast)
+	$(call view_case,typical_as_fast,FAIL port timing at fast: .* arcs differ from the database)
+	$(call view_case,min_as_max,FAIL port timing at fast: .* clock_to_output_min arcs differ from the database)
+	$(call view_case,pin_moved,FAIL LEF pins: 1 pins on the wrong side)
+	$(call view_case,stripes_moved,FAIL LEF against GDS: .*M7 shapes of the GDS lie outside)
+	$(call view_case,flops_swapped,FAIL scan chains: chain 2 of the DEF differs from the database)
+	@echo "test-views: the check failed as it should in every case"
 
 # Picture of a later stage, for example make image-6_cts
 image-%: $(OUT)/%.odb
@@ -175,7 +211,8 @@ signoff:
 	@$(MAKE) --no-print-directory gds
 	@status=0; $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory views test-views || status=1; \
+	  $(MAKE) --no-print-directory -j3 views || status=1; \
+	  $(MAKE) --no-print-directory test-views || status=1; \
 	  exit $$status
 
 # Own floorplan check, and its test on a broken copy

@@ -1,14 +1,37 @@
 #!/usr/bin/env python3
-"""Check the hand-off views: every file is there, the LEF has every port of the netlist as a pin, the SDC of
-each mode has its clocks, and the Liberty views' clock-to-output delays fall from the slow to the fast corner.
-The last guards against a view written with several corners loaded, which gets the slow corner's delays."""
+"""Check the hand-off views against each other, the floorplan and the final database.
+
+usage: check_views.py VIEWS
+
+Presence, the LEF's pins against the netlist's ports, both modes' clocks, the hold-fix report's rows, and the
+Liberty views' clock-to-output getting faster from slow to fast. Then, against the final database: each Liberty
+view as a top reads it (checks/top_timing_CORNER.tsv) against the database's port figures at that corner
+(checks/port_timing_CORNER.tsv), the LEF's pin sides and layers against the pin plan, its obstructions against the
+GDS, and both scan chain files against the chains traced in the database (checks/scan_chains_traced.txt)."""
+import fnmatch
 import os
 import re
+import subprocess
 import sys
+import tomllib
+
+FLOW = os.path.dirname(os.path.abspath(__file__))
+CORNERS = ("slow", "typical", "fast")
+
+# A top's figure may differ from the database's by this much. The views' input checks and output tables are set
+# from the database's nominal figures at the budget load, so what the comparison tests is the reading: the corner of
+# each file, the latest and earliest pair, the clock pins' insertion delay, and the top's 5% cell derates on the output
+# arcs standing in for the block's own derates on each cell and net (10% on the macros). Loads other than the budget
+# load follow the model's own slope and are not compared.
+TOLERANCE_PS = 3.0
+
+problems = []
+
 
 def fail(message):
     print(f"views: FAIL {message}")
     sys.exit(1)
+
 
 def read(path):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -16,21 +39,24 @@ def read(path):
     with open(path, errors="replace") as handle:
         return handle.read()
 
+
 def netlist_ports(text):
-    header = re.search(r"^module\s+rsc\s*\((.*?)\);", text, re.S | re.M)
-    if not header:
+    """{port bit: direction}"""
+    if not re.search(r"^module\s+rsc\s*\(", text, re.M):
         fail("the netlist has no module rsc")
-    ports = []
+    ports = {}
     for match in re.finditer(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[(\d+):(\d+)\]\s*)?([\\\w\[\]$.]+)\s*;", text, re.M):
         name = match.group(5).lstrip("\\")
         if match.group(2):
             high, low = int(match.group(3)), int(match.group(4))
-            ports += [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports[f"{name}[{bit}]"] = match.group(1)
         else:
-            ports.append(name)
+            ports[name] = match.group(1)
     if not ports:
         fail("no port declarations found in the netlist")
     return ports
+
 
 def output_delays(text, label):
     """Mean of the cell_rise tables of each output pin's clocked arcs, by pin."""
@@ -52,22 +78,304 @@ def output_delays(text, label):
         fail(f"the {label} Liberty view has no output pin with a cell_rise table")
     return delays
 
+
+def port_table(path):
+    text = read(path)
+    rows = text.splitlines()
+    if rows[0].split("\t") != ["port", "clock", "kind", "transition", "value_ps"]:
+        fail(f"{path} has no port table header")
+    table = {}
+    for number, row in enumerate(rows[1:], 2):
+        fields = row.split("\t")
+        if len(fields) != 5:
+            fail(f"{path} line {number} has {len(fields)} fields")
+        table[tuple(fields[:4])] = float(fields[4])
+    return table
+
+
+def allowed_without_arcs():
+    """Ports that may have no timing arc in the functional views, with the reason."""
+    with open(os.path.join(FLOW, "..", "signoff", "rsc.toml"), "rb") as handle:
+        config = tomllib.load(handle)
+    allowed = {}
+    for entry in config.get("allow", []):
+        if entry.get("what") in ("unread_input", "constant_output"):
+            for name in entry["names"]:
+                allowed[name] = entry["what"].replace("_", " ")
+    return allowed
+
+
+def compare_port_timing(views, ports):
+    """Each corner's Liberty view, as a top reads it, against the database."""
+    untimed = None
+    for corner in CORNERS:
+        database = port_table(os.path.join(views, "checks", f"port_timing_{corner}.tsv"))
+        top = port_table(os.path.join(views, "checks", f"top_timing_{corner}.tsv"))
+        only_database = sorted(set(database) - set(top))
+        only_top = sorted(set(top) - set(database))
+        if only_database:
+            problems.append(f"port timing at {corner}: {len(only_database)} database figures have no arc in the "
+                            f"Liberty view, first {' '.join(only_database[0])}")
+        if only_top:
+            problems.append(f"port timing at {corner}: {len(only_top)} Liberty arcs have no database figure, "
+                            f"first {' '.join(only_top[0])}")
+        for kind in ("setup", "hold", "clock_to_output_max", "clock_to_output_min"):
+            keys = [key for key in database if key[2] == kind and key in top]
+            if not keys:
+                problems.append(f"port timing at {corner}: no {kind} figure to compare")
+                continue
+            differences = sorted(((top[key] - database[key], key) for key in keys), key=lambda item: -abs(item[0]))
+            over = [item for item in differences if abs(item[0]) > TOLERANCE_PS]
+            worst, key = differences[0]
+            print(f"views: port timing at {corner}, {kind}: {len(keys)} arcs, worst difference {worst:+.3f} ps at "
+                  f"{key[0]} {key[3]} (database {database[key]:.2f}, Liberty view {top[key]:.2f})")
+            if over:
+                problems.append(f"port timing at {corner}: {len(over)} {kind} arcs differ from the database by more "
+                                f"than {TOLERANCE_PS} ps, worst {worst:+.2f} ps at {key[0]} {key[3]}")
+
+        # Ports with no arc must be clocks, resets, scan ports or allowed as unread or constant
+        timed = {key[0] for key in database}
+        missing = sorted(port for port in ports if port not in timed)
+        if untimed is None:
+            untimed = missing
+        elif missing != untimed:
+            problems.append(f"port timing at {corner}: the ports without arcs differ from the other corners")
+    allowed = allowed_without_arcs()
+    reasons = {}
+    for port in untimed:
+        if port.endswith("_clk"):
+            reason = "clock"
+        elif port.endswith("_rst_n"):
+            reason = "asynchronous reset"
+        elif port.startswith("scan_"):
+            reason = "scan, held or unused in the functional mode"
+        elif port in allowed:
+            reason = allowed[port]
+        else:
+            problems.append(f"port {port} has no timing arc in the Liberty views and is no clock, reset, scan port, "
+                            f"unread input or constant output")
+            continue
+        reasons.setdefault(reason, []).append(port)
+    print("views: ports without arcs: " + "; ".join(f"{reason} {len(names)}" for reason, names in sorted(reasons.items())))
+
+
+def pin_plan():
+    """Edge patterns of flow/pins.tcl and the pin layers of flow/config.tcl."""
+    with open(os.path.join(FLOW, "pins.tcl")) as handle:
+        pins = handle.read()
+    with open(os.path.join(FLOW, "config.tcl")) as handle:
+        config = handle.read()
+    block = re.search(r"^set sides \{(.*?)^\}", pins, re.S | re.M)
+    if not block:
+        fail("flow/pins.tcl has no 'set sides' block")
+    sides = {side: patterns.split() for side, patterns in re.findall(r"^\s*(\w+)\s+\{([^}]*)\}", block.group(1), re.M)}
+    settings = dict(re.findall(r"^set\s+(pin_layer_horizontal|pin_layer_vertical|rx_span)\s+(\{[^}]*\}|\S+)",
+                               config, re.M))
+    for name in ("pin_layer_horizontal", "pin_layer_vertical", "rx_span"):
+        if name not in settings:
+            fail(f"flow/config.tcl does not set {name}")
+    return sides, settings
+
+
+def lef_pins(lef):
+    """{pin: {"use", "shapes": [(layer, x0, y0, x1, y1)]}} and the macro size."""
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef, re.M)
+    if not size:
+        fail("the LEF macro has no SIZE")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", lef, re.S | re.M):
+        use = re.search(r"USE\s+(\w+)", match.group(2))
+        shapes = []
+        layer = None
+        for line in match.group(2).splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
+            if found:
+                shapes.append((layer, *map(float, found.groups())))
+        pins[match.group(1)] = {"use": use.group(1) if use else "", "shapes": shapes}
+    return pins, float(size.group(1)), float(size.group(2))
+
+
+def compare_lef_pins(lef):
+    sides, settings = pin_plan()
+    pins, width, height = lef_pins(lef)
+    layer_of_side = {"west": settings["pin_layer_horizontal"], "east": settings["pin_layer_horizontal"],
+                     "south": settings["pin_layer_vertical"], "north": settings["pin_layer_vertical"]}
+    rx_low, rx_high = map(float, settings["rx_span"].strip("{}").split())
+    edge = 0.001
+    wrong_side, wrong_layer, unplanned, outside_span = [], [], [], []
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        planned = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        if len(planned) != 1:
+            unplanned.append(name)
+            continue
+        touched = set()
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            if x0 <= edge:
+                touched.add("west")
+            if x1 >= width - edge:
+                touched.add("east")
+            if y0 <= edge:
+                touched.add("south")
+            if y1 >= height - edge:
+                touched.add("north")
+            if layer != layer_of_side[planned[0]]:
+                wrong_layer.append(f"{name} on {layer}")
+            if name.startswith("rx_") and not (rx_low * height <= y0 and y1 <= rx_high * height):
+                outside_span.append(name)
+        if touched != {planned[0]}:
+            wrong_side.append(f"{name} on {'/'.join(sorted(touched)) or 'no edge'}, planned {planned[0]}")
+    if unplanned:
+        problems.append(f"LEF pins: {len(unplanned)} pins match no edge of the pin plan, first {unplanned[0]}")
+    if wrong_side:
+        problems.append(f"LEF pins: {len(wrong_side)} pins on the wrong side, first {wrong_side[0]}")
+    if wrong_layer:
+        problems.append(f"LEF pins: {len(wrong_layer)} pin shapes off their edge's layer, first {wrong_layer[0]}")
+    if outside_span:
+        problems.append(f"LEF pins: {len(outside_span)} rx_ pins outside the middle span of the west edge, "
+                        f"first {outside_span[0]}")
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = pins.get(name)
+        if not pin or pin["use"] != use:
+            problems.append(f"LEF pins: no {name} pin with USE {use}")
+            continue
+        counts = {layer: sum(1 for shape in pin["shapes"] if shape[0] == layer) for layer in ("M8", "M9")}
+        print(f"views: LEF {name} pin has {counts['M8']} shapes on M8 and {counts['M9']} on M9")
+        for layer, count in counts.items():
+            if not count:
+                problems.append(f"LEF pins: {name} has no shape on {layer}")
+    signal = sum(1 for pin in pins.values() if pin["use"] not in ("POWER", "GROUND"))
+    print(f"views: LEF pin sides and layers checked for {signal} signal pins against the pin plan")
+
+
+def compare_lef_gds(views):
+    """The LEF's M7 obstructions and M8 and M9 pins against the GDS, in KLayout."""
+    result = subprocess.run(["klayout", "-zz", "-r", os.path.join(FLOW, "check_lef_gds.py"),
+                             "-rd", f"gds={os.path.join(views, 'rsc.gds')}", "-rd", f"lef={os.path.join(views, 'rsc.lef')}"],
+                            capture_output=True, text=True)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("lef-gds:")]
+    for line in lines:
+        if "FAIL" not in line:
+            print(f"views: {line}")
+    if result.returncode != 0 or not lines or lines[-1] != "lef-gds: PASS":
+        failures = [line for line in lines if "FAIL" in line] or [f"klayout ended with {result.returncode}: "
+                                                                 f"{result.stderr.strip()[-300:]}"]
+        problems.extend(f"LEF against GDS: {line.replace('lef-gds: FAIL ', '')}" for line in failures)
+
+
+def traced_chains(path):
+    """{chain: (scan_in, scan_out, [(kind, instance)])} from the chains traced in the database."""
+    chains = {}
+    current = None
+    for number, line in enumerate(read(path).splitlines(), 1):
+        fields = line.split()
+        if fields[:1] == ["chain"] and len(fields) == 4:
+            current = fields[1]
+            chains[current] = (fields[2], fields[3], [])
+        elif fields[:1] in (["flop"], ["lockup"]) and len(fields) == 2 and current is not None:
+            chains[current][2].append((fields[0], fields[1]))
+        elif fields == ["end"] and current is not None:
+            current = None
+        else:
+            fail(f"{path} line {number} is not understood: {line.strip()}")
+    if not chains:
+        fail(f"{path} has no chain")
+    return chains
+
+
+def def_chains(path):
+    """The same from the DEF's SCANCHAINS section."""
+    text = read(path)
+    section = re.search(r"^SCANCHAINS\s+(\d+)\s*;(.*?)^END SCANCHAINS", text, re.S | re.M)
+    if not section:
+        fail(f"{path} has no SCANCHAINS section")
+    body = re.sub(r"#[^\n]*", "", section.group(2))
+    chains = {}
+    for statement in [part for part in body.split(";") if part.strip()]:
+        found = re.match(r"\s*-\s*chain(\d+)\s+\+\s*START\s+PIN\s+(\S+)\s+\+\s*ORDERED\s+(.*?)\+\s*STOP\s+PIN\s+(\S+)\s*$",
+                         statement, re.S)
+        if not found:
+            fail(f"{path}: a scan chain statement is not understood: {statement.strip()[:80]}")
+        elements = []
+        for instance, scan_pin, out_pin in re.findall(r"(\S+)\s+\(\s*IN\s+(\w+)\s*\)\s+\(\s*OUT\s+(\w+)\s*\)",
+                                                      found.group(3)):
+            kind = {("SI", "QN"): "flop", ("D", "Q"): "lockup"}.get((scan_pin, out_pin))
+            if kind is None:
+                fail(f"{path}: {instance} has scan pins {scan_pin} and {out_pin}")
+            elements.append((kind, instance.replace("\\", "")))
+        chains[found.group(1)] = (found.group(2), found.group(4), elements)
+    if len(chains) != int(section.group(1)):
+        problems.append(f"scan chains: the DEF declares {section.group(1)} chains and holds {len(chains)}")
+    return chains
+
+
+def tsv_chains(path):
+    """The same from the chain table, with each element's domain."""
+    rows = read(path).splitlines()
+    if rows[0].split("\t") != ["chain", "position", "kind", "instance", "domain", "scan_pin", "out_pin"]:
+        fail(f"{path} has no chain table header")
+    chains = {}
+    for number, row in enumerate(rows[1:], 2):
+        fields = row.split("\t")
+        if len(fields) != 7:
+            fail(f"{path} line {number} has {len(fields)} fields")
+        chain, position, kind, instance, domain, _, _ = fields
+        elements = chains.setdefault(chain, (f"scan_in[{chain}]", f"scan_out[{chain}]", []))[2]
+        if int(position) != len(elements) + 1:
+            problems.append(f"scan chains: the table's chain {chain} jumps to position {position}")
+        if domain not in ("core", "dma", "cfg"):
+            problems.append(f"scan chains: the table gives {instance} the domain {domain}")
+        elements.append((kind, instance))
+    return chains
+
+
+def compare_scan_chains(views):
+    database = traced_chains(os.path.join(views, "checks", "scan_chains_traced.txt"))
+    for label, view in (("DEF", def_chains(os.path.join(views, "rsc_scan_chains.def"))),
+                        ("table", tsv_chains(os.path.join(views, "rsc_scan_chains.tsv")))):
+        if sorted(view) != sorted(database):
+            problems.append(f"scan chains: the {label} has chains {' '.join(sorted(view))}, "
+                            f"the database {' '.join(sorted(database))}")
+        for chain in sorted(set(view) & set(database)):
+            view_in, view_out, view_order = view[chain]
+            db_in, db_out, db_order = database[chain]
+            if (view_in, view_out) != (db_in, db_out):
+                problems.append(f"scan chains: chain {chain} runs {view_in} to {view_out} in the {label}, "
+                                f"{db_in} to {db_out} in the database")
+            if view_order != db_order:
+                first = next((i for i, (a, b) in enumerate(zip(view_order, db_order)) if a != b),
+                             min(len(view_order), len(db_order)))
+                shown = lambda order: " ".join(order[first]) if first < len(order) else "the end of the chain"
+                problems.append(f"scan chains: chain {chain} of the {label} differs from the database at element "
+                                f"{first + 1} of {len(db_order)}: {label} {shown(view_order)}, "
+                                f"database {shown(db_order)}")
+    elements = sum(len(chain[2]) for chain in database.values())
+    latches = sum(1 for chain in database.values() for kind, _ in chain[2] if kind == "lockup")
+    print(f"views: scan chains of the DEF and the table compared with {len(database)} chains traced in the "
+          f"database, {elements} elements, {latches} lockup latches")
+
+
 def main():
     views = sys.argv[1]
     netlist = read(os.path.join(views, "rsc.v"))
     lef = read(os.path.join(views, "rsc.lef"))
-    for name in ("rsc.gds", "rsc.spef", "rsc_scan_chains.def"):
+    for name in ("rsc.gds", "rsc.spef"):
         read(os.path.join(views, name))
     hold = read(os.path.join(views, "rsc_hold_cells.tsv"))
     for mode in ("func", "shift"):
-        for corner in ("slow", "typical", "fast"):
+        for corner in CORNERS:
             if not re.search(rf"^corner\t{mode}\t{corner}\t", hold, re.M):
                 fail(f"the hold-fix report has no rows for {mode} at {corner}")
     print("views: the hold-fix report has rows for both modes at every corner")
     if not re.search(r"^MACRO rsc\b", lef, re.M):
         fail("the LEF has no MACRO rsc")
     pins = set(re.findall(r"^\s*PIN\s+(\S+)", lef, re.M))
-    missing = [port for port in netlist_ports(netlist) if port not in pins]
+    ports = netlist_ports(netlist)
+    missing = [port for port in ports if port not in pins]
     if missing:
         fail(f"{len(missing)} netlist ports have no LEF pin, first {missing[:3]}")
     for supply in ("VDD", "VSS"):
@@ -79,13 +387,18 @@ def main():
         for clock in clocks:
             if not re.search(r"create_clock\s+-name\s+" + clock + r"\b", sdc):
                 fail(f"rsc_{mode}.sdc creates no clock {clock}")
-    print("views: both modes' SDC create their clocks")
+        outside = re.findall(r"^\s*(source\b.*|.*(?:/opt/|/usr/|build/).*)$", sdc, re.M)
+        if outside:
+            problems.append(f"rsc_{mode}.sdc refers to a file outside the hand-off set: {outside[0].strip()[:80]}")
+    print("views: both modes' SDC create their clocks and source nothing")
     corners = {}
-    for corner in ("slow", "typical", "fast"):
-        text = read(os.path.join(views, f"rsc_{corner}.lib"))
-        if not re.search(r"\bcell\s*\(\s*\"?rsc\"?\s*\)", text):
-            fail(f"rsc_{corner}.lib has no cell rsc")
-        corners[corner] = output_delays(text, corner)
+    for corner in CORNERS:
+        for side in ("max", "min"):
+            text = read(os.path.join(views, f"rsc_{corner}_{side}.lib"))
+            if not re.search(r"\bcell\s*\(\s*\"?rsc\"?\s*\)", text):
+                fail(f"rsc_{corner}_{side}.lib has no cell rsc")
+            if side == "max":
+                corners[corner] = output_delays(text, corner)
     common = set(corners["slow"]) & set(corners["typical"]) & set(corners["fast"])
     if not common:
         fail("the three Liberty views share no output pin with clocked arcs")
@@ -93,11 +406,20 @@ def main():
                     if not corners["slow"][pin] > corners["typical"][pin] > corners["fast"][pin]]
     if order_broken:
         pin = order_broken[0]
-        fail(f"{len(order_broken)} of {len(common)} outputs do not get faster from slow to fast, first {pin}: "
-             + ", ".join(f"{c} {corners[c][pin]:.4g}" for c in ("slow", "typical", "fast")))
+        problems.append(f"{len(order_broken)} of {len(common)} outputs do not get faster from slow to fast, first "
+                        f"{pin}: " + ", ".join(f"{c} {corners[c][pin]:.4g}" for c in CORNERS))
     mean = {c: sum(corners[c][p] for p in common) / len(common) for c in corners}
     print(f"views: {len(common)} outputs, mean clocked rise delay slow {mean['slow']:.4g}, "
           f"typical {mean['typical']:.4g}, fast {mean['fast']:.4g}")
+    compare_port_timing(views, ports)
+    compare_lef_pins(lef)
+    compare_lef_gds(views)
+    compare_scan_chains(views)
+    if problems:
+        for problem in problems:
+            print(f"views: FAIL {problem}")
+        sys.exit(1)
     print("views: PASS")
+
 
 main()
