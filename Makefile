@@ -124,6 +124,9 @@ $(VIEW_CHECKS)/rsc_%_model.lib: $(OUT)/final.odb flow/views.tcl flow/port_timing
 	@echo "views: $* model and port figures, log in $(LOGS)/views_lib_$*.log"
 	@VIEW_KIND=lib VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_lib_$*.log 2>&1 || { tail -20 $(LOGS)/views_lib_$*.log; exit 1; }
 
+# Keep the models, which make would otherwise delete as intermediate files
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/rsc_$(corner)_model.lib)
+
 # The latest and the earliest view of one corner
 $(VIEWS)/rsc_%_max.lib $(VIEWS)/rsc_%_min.lib: $(VIEW_CHECKS)/rsc_%_model.lib flow/liberty_view.py
 	@python3 flow/liberty_view.py $< $(VIEW_CHECKS)/port_timing_$*.tsv $(VIEW_CHECKS)/port_timing_nominal_$*.tsv \

@@ -2,79 +2,442 @@ Rottnest-RSC integration notes
 ==============================
 
 The NIC places two copies of the block, one for each 200 Gb/s port. Each copy
-is the same hard macro with its own clocks, resets and host fabric port. This
-note gives what the NIC top must provide around it. Ports, protocols and
-budgets are in the interface specification.
+is the same flat hard macro of 158.382 x 204.66 um, with its own clocks,
+resets, MAC stream, host fabric port, register port and scan chains, and the
+two copies share nothing. This note gives what you provide around a copy in
+the NIC top. Ports, protocols and the host's duties are in the interface
+specification. Measured figures below are read from the reports of run r13,
+the signed-off run, and the others from the block's constraints and its
+layout in that run.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database into
-``build/rsc/views``: the GDS (``rsc.gds``), an abstract LEF (``rsc.lef``),
-Liberty timing models for the slow, typical and fast corners
-(``rsc_slow.lib`` and the others, each written in an OpenROAD session that
-loads only that corner, so that the fast view carries fast clock-to-output
-times), the netlist (``rsc.v``), the SPEF (``rsc.spef``; the kit has one set
-of extraction rules, so one SPEF serves every corner), the SDC of both modes
-with the port budgets resolved against the layout's clock arrival
-(``rsc_func.sdc``, ``rsc_shift.sdc``) and the scan chain definition
-(``rsc_scan_chains.def``). The Liberty views are written from a copy of the
-functional SDC without ``set_driving_cell``, because a driving cell would be
-counted into every arc of the model. ``make views`` ends with a check that every
-view is there, that the LEF has a pin for every port of the netlist, that each
-mode's SDC creates its clocks and that every clocked output gets faster from
-the slow to the fast view; ``make test-views`` shows it failing on a set whose
-fast view is the slow one. ``make signoff`` builds the views after the sign-off
-run.
+``build/rsc/views``:
+
+============================================================  ==================================================================
+File                                                          Contents
+============================================================  ==================================================================
+``rsc.gds``                                                   layout
+``rsc.lef``                                                   abstract: size, signal pins, supply pins on M8 and M9, obstructions
+``rsc_slow_max.lib``, ``rsc_slow_min.lib``                    timing models at the slow corner (SS), latest and earliest
+``rsc_typical_max.lib``, ``rsc_typical_min.lib``              the same at the typical corner (TT)
+``rsc_fast_max.lib``, ``rsc_fast_min.lib``                    the same at the fast corner (FF)
+``rsc.v``                                                     final netlist
+``rsc.spef``                                                  parasitics of the final layout
+``rsc_func.sdc``, ``rsc_shift.sdc``                           constraints of each mode, port budgets resolved on the layout
+``rsc_scan_chains.def``                                       scan chains as a DEF ``SCANCHAINS`` section
+``rsc_scan_chains.tsv``                                       scan chains as a plain table, one row per chain element
+``rsc_hold_cells.tsv``                                        hold-fix cells by path class, by chain hop and by mode and corner
+============================================================  ==================================================================
+
+The kit has one set of extraction rules, so the one SPEF serves every corner.
+In the two SDC files each port budget refers to the register whose clock
+arrives nearest the mean arrival at the port registers, as sign-off timed
+them, and neither file sources anything. ``make signoff`` builds the views
+after the sign-off run.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's pair is built in an OpenROAD session that loads only that
+corner, from the final database and a copy of the functional SDC without
+``set_driving_cell``. The session measures every port with the SDC's derates
+and without them, and ``write_timing_model`` then gives the model. The model
+leaves the derates out and has one clock-to-output arc per output, so the two
+files differ from it as follows:
+
+- The input arcs (``setup_rising`` and ``hold_rising``) are scalar and carry
+  the block's on-chip variation derates, 5% on cells and nets and 10% on the
+  macros, as in the functional SDC. Apply no derate to these checks, so put
+  no ``-cell_check`` derate on the ``rsc`` instances. Being scalar, they do
+  not follow your driver's slew, which you keep near that of the
+  ``BUFx2_ASAP7_75t_L`` that the budgets assume.
+- The clock-to-output arcs are nominal, indexed by the load outside the pin,
+  and give the block's latest arrival at 5 fF in the ``_max`` file and its
+  earliest in the ``_min`` file. In run r13 the two differ by 18 ps on a
+  typical output at SS and by up to 26 ps (``scan_out[4]``), because the
+  fastest path to a port is not its slowest.
+  Your own early and late cell derates apply to these arcs (a global
+  ``set_timing_derate -cell_delay`` does), and with the block's 0.95 and 1.05
+  they give the block's own derated clock-to-output times.
+
+Read both files of a corner, ``read_liberty -max`` for the ``_max`` file and
+``read_liberty -min`` for the ``_min`` file, and time the block with
+propagated clocks. Each clock pin of a view carries that corner's insertion
+delay of its tree, and the clock-to-output arcs include it. With an ideal
+clock, OpenSTA takes that insertion delay out of the arcs and reads every
+output earlier by about the insertion delay of its tree.
+
+``make views`` ends with a check that fails the target on any mismatch. An
+OpenSTA session reads each corner's pair as described here, with one copy of
+the block in a wrapper, and gives the setup and hold requirement of every
+input and the latest and earliest arrival at every output. These must agree
+with the final database within 3 ps. Because the pair is built from the
+database's figures at 5 fF, this confirms the reading (corner, pair, clock
+pins and derates) rather than the model's slope at other loads, which is not
+compared. The check also compares the LEF's pin sides and layers with the
+floorplan, its M7 obstructions and M8 and M9 pins with every shape of the
+GDS on those layers, and both scan chain files with the chains traced in the
+database. ``make test-views`` breaks a copy of the set six ways (the fast
+pair replaced by the slow or the typical one, the earliest fast view by the
+latest, a pin moved to another edge, the M7 obstructions moved over the
+block's wires, two flops of a chain swapped) and expects each to fail.
 
 Clocks
 ------
 
-``core_clk`` comes from the NIC PLL at 937.5 MHz. ``dma_clk`` (1.0 GHz) and
-``cfg_clk`` (125 MHz) are asynchronous to it and to each other. ``scan_clk``
-(100 MHz) is used only in scan shift. The block's budgets count from the mean
-clock arrival at its port registers, so the top balances its own registers on
-each interface to that arrival. The insertion delay of each tree at the slow
-corner is given in the Liberty view.
+``dma_clk`` and ``cfg_clk`` are asynchronous to ``core_clk`` and to each
+other, and ``scan_clk`` is used only while the chains shift. Each functional
+clock passes a mux at the root of its tree, which selects ``scan_clk`` while
+``scan_mode`` is high.
+
+=============  ======================  ===========  =================  ================
+Clock          Source                  Period       Setup uncertainty  Hold uncertainty
+=============  ======================  ===========  =================  ================
+``core_clk``   NIC PLL, 937.5 MHz      1,066.7 ps   32 ps              10 ps
+``dma_clk``    host fabric, 1.0 GHz    1,000 ps     30 ps              10 ps
+``cfg_clk``    management, 125 MHz     8,000 ps     240 ps             10 ps
+``scan_clk``   scan shift, 100 MHz     10,000 ps    100 ps             10 ps
+=============  ======================  ===========  =================  ================
+
+The insertion delay that each tree adds at the slow corner, from the clock
+pin to the clock pins of its registers and macros, was measured by the
+project's clock-tree check on run r13's final database with its SPEF:
+
+=============  ===================  ========  ========  ========  ========
+Clock          Sinks                Mean      Min       Max       Skew
+=============  ===================  ========  ========  ========  ========
+``core_clk``   10,701 (12 macros)   288.0 ps  269.2 ps  326.2 ps  57.0 ps
+``dma_clk``    2,605 (6 macros)     207.9 ps  196.7 ps  231.4 ps  34.8 ps
+``cfg_clk``    186                  141.0 ps  134.1 ps  149.0 ps  14.9 ps
+=============  ===================  ========  ========  ========  ========
+
+The latest ``core_clk`` sink is the clock pin of a tag macro, and the
+registers alone reach 324.1 ps. Run r13's reports give no tree figures for
+``scan_clk``, which drives all three trees through the muxes, only its mean
+arrival at the port registers below.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which sign-off measured in run r13 at each corner:
+
+=============  ==============  ==========  ==========  ==========  ===================
+Clock          Port registers  SS          TT          FF          Furthest from mean
+=============  ==============  ==========  ==========  ==========  ===================
+``core_clk``   341             288.0 ps    224.8 ps    192.1 ps    18.5 ps (SS)
+``dma_clk``    2,522           207.9 ps    160.6 ps    135.5 ps    23.6 ps (SS)
+``cfg_clk``    64              141.0 ps    109.4 ps    92.9 ps     3.0 ps (SS)
+``scan_clk``   2,927           346.8 ps    264.2 ps    221.5 ps    147.8 ps (SS)
+=============  ==============  ==========  ==========  ==========  ===================
+
+The spread of the port registers about the mean is timed inside the block,
+so you do not count it. What you hold is the offset of your register's clock
+arrival from the block's mean arrival, both from the same source edge at the
+same corner. The port budgets then leave you the conditions below. Your path
+is clock-to-output plus wire into a block input, and wire plus your setup
+time (or less your hold time) from a block output.
+
+===============================  ===================================================  ======================================
+Your register                    Setup                                                Hold
+===============================  ===================================================  ======================================
+launching into a block input     offset plus longest path at most the input delay     offset plus shortest path at least 0
+capturing a block output         longest path less offset at most the output delay    shortest path less offset at least 0
+===============================  ===================================================  ======================================
+
+There is therefore no fixed skew allowance. For setup, any offset is paid
+out of your part of the budget (430 ps on ``rx_``, for example). For hold,
+since every minimum delay is 0, your launching register may lead the block's
+mean arrival by no more than its shortest path, and your capturing register
+may trail it by no more than its shortest path. The block's clock uncertainty
+is charged to the block's part, so you add only your own. For a zero offset,
+deliver the clock to the block's pin earlier than to your registers by the
+tree's mean insertion at that corner, which the Liberty views carry.
 
 Resets
 ------
 
-The three resets may assert at any time and in any order, and may be released
-in any order. Each must stay low for at least four cycles of its own clock,
-with the clock running. The block stretches each reset internally over the
-exchanges between domains, so a reset of one domain never corrupts the
-others. After ``core_rst_n`` the block ignores the MAC stream until
-``STATUS.CORE_READY`` is set. Buffers supplied before a core or host fabric
-reset are not returned, so the host reclaims them from its own list.
+``core_rst_n``, ``dma_rst_n`` and ``cfg_rst_n`` are active low and
+asynchronous. You may assert them at any time and in any order, and release
+them in any order or together. Each must stay low for at least four cycles of
+its own clock with that clock running. The block releases each reset through
+its own synchronizer and stretches it internally over the exchanges between
+domains, so a reset of one domain never corrupts the others.
 
-Routing and power
------------------
+===============  ===========================  =============================================
+Reset            Minimum low time             Until the domain takes transfers again
+===============  ===========================  =============================================
+``core_rst_n``   4 ``core_clk`` cycles        at most 12 ``cfg_clk`` cycles (96 ns) after release
+``dma_rst_n``    4 ``dma_clk`` cycles         at most 8 ``dma_clk`` plus 8 ``core_clk`` cycles
+``cfg_rst_n``    4 ``cfg_clk`` cycles         4 ``cfg_clk`` cycles after release
+===============  ===========================  =============================================
 
-Signals use M1 to M7. On M7 the block leaves routing blockages in vertical
-stripes 5 um wide on a 15 um pitch, starting 5 um east of the core's west
-edge, which keeps one third of the M7 tracks over the block for the NIC top's
-host interface buses. The top may route over the block on M7 only inside those
-stripes, and on M8 and M9 only clear of the power mesh.
+If you pulse all three together, the longest of the three governs. Inside the
+block each reset pin is bounded at 1,000 ps to its synchronizer and has no
+hold check, so you need no timing relation between a reset and any clock.
+After ``core_rst_n`` the block ignores the MAC stream until
+``STATUS.CORE_READY`` is set. While the host side is in crossing reset,
+after either ``core_rst_n`` or ``dma_rst_n``, ``wr_valid``, ``cpl_valid`` and
+``buf_ready`` are low. Buffers supplied before a core or host fabric reset and
+not yet completed are lost, so the host reclaims them from its own list. In
+functional use you tie ``scan_mode`` and ``scan_en`` low.
 
-The supply pins are the M9 straps of the power mesh (VDD and VSS). The static
-drop inside the block is held to 3% of the supply with the specification's
-macro power estimates. The top's own drop adds to it, so the top's bumps or
-straps must reach every M9 strap.
+Pins and port budgets
+---------------------
+
+Pins are 24 nm wide and 84 nm deep, on the kit's 48 nm routing grid of their
+layer. In run r13's LEF they lie as follows (block coordinates, origin at the
+lower left corner of the die):
+
+==========================================================  =====  =====  =====  ====================================
+Group                                                       Side   Layer  Pins   Extent
+==========================================================  =====  =====  =====  ====================================
+``rx_`` (MAC stream)                                        west   M4     328    y 83.664 to 115.080 um
+``wr_``, ``cpl_``, ``buf_``, ``dma_clk``, ``dma_rst_n``     east   M4     552    y 5.040 to 133.608 um
+``reg_``, ``scan_``, other clocks and resets                south  M5     102    x 5.040 to 81.768 um
+==========================================================  =====  =====  =====  ====================================
+
+The ``rx_`` pins are confined to the middle half of the west edge (y 51.165
+to 153.495 um). On the south edge ``core_clk`` is at x 81.084 um,
+``scan_clk`` at 80.796 um and ``cfg_clk`` at 74.364 um, and on the east edge
+``dma_clk`` is at y 118.716 um (pin centres). ``buf_addr[11:0]`` and
+``reg_wdata[31:16]`` are not read, and ``wr_addr[4:0]`` is always 0.
+
+Every budget counts from the mean clock arrival at the port registers (see
+Clocks). The minimum delay of every budget is 0.
+
+==========================================================  ============  ==========  ==========  =====
+Ports                                                       Clock         Input max   Output max  Mode
+==========================================================  ============  ==========  ==========  =====
+``rx_*``                                                    ``core_clk``  430 ps                  func
+``wr_ready``, ``cpl_ready``, ``buf_valid``, ``buf_addr``    ``dma_clk``   500 ps                  func
+``wr_valid``, ``wr_addr``, ``wr_data``, ``wr_strb``         ``dma_clk``               550 ps      func
+``cpl_valid``, ``cpl_data``, ``buf_ready``                  ``dma_clk``               550 ps      func
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``        ``cfg_clk``   3,600 ps                func
+``reg_ack``, ``reg_rdata``                                  ``cfg_clk``               3,600 ps    func
+``scan_in[0]``                                              ``cfg_clk``   4,000 ps                func
+``scan_in[1]``, ``scan_out[0]``                             ``dma_clk``   500 ps      500 ps      func
+``scan_in[7:2]``, ``scan_out[7:1]``                         ``core_clk``  530 ps      530 ps      func
+``scan_in``, ``scan_en``, ``scan_out``                      ``scan_clk``  3,000 ps    3,000 ps    shift
+every other data port                                       ``scan_clk``  3,000 ps    3,000 ps    shift
+==========================================================  ============  ==========  ==========  =====
+
+In functional mode each scan port meets the domain at its end of the chain
+with half a period on each side. In shift mode every data port has 30% of the
+``scan_clk`` period. The budgets assume that every input is driven by a
+``BUFx2_ASAP7_75t_L`` and that every output carries 5 fF. Every output comes
+straight from a flip-flop, and every input ends at flip-flops, so no path
+runs from an input to an output in one cycle. Inside the block, ``wr_ready``
+and ``cpl_ready`` select the last mux in front of the output flip-flops.
+
+Routing over the block
+----------------------
+
+The LEF obstructs M1 to M6 over the whole block, M7 over the whole block
+except the reserved stripes, and nothing on M8 and M9. You may route your own
+signals over the block on M7 only inside the stripes, and on M8 and M9
+anywhere clear of the supply pins with the layer's spacing.
+
+The M7 stripes are 5 um wide on a 15 um pitch, starting 5 um east of the
+core's west edge. The core starts at x 2.16 um (a 2.16 um margin on every
+side, run r13's floorplan log), so the stripes span the full die height at:
+
+=======  ==================  =======  ==================
+Stripe   x (um)              Stripe   x (um)
+=======  ==================  =======  ==================
+1        7.160 to 12.160     6        82.160 to 87.160
+2        22.160 to 27.160    7        97.160 to 102.160
+3        37.160 to 42.160    8        112.160 to 117.160
+4        52.160 to 57.160    9        127.160 to 132.160
+5        67.160 to 72.160    10       142.160 to 147.160
+=======  ==================  =======  ==================
+
+The ten stripes cover 50.00 um of the 154.06 um core width (32.5%, run r13's
+reservation log), the third of M7 left free for your host interface buses.
+At the 64 nm M7 pitch and 32 nm spacing to the obstruction, each stripe
+holds 76 or 77 tracks, 766 to 768 in all, depending on where your track grid
+falls. The block's own M7 supply straps lie in the other two thirds, 0.728 to
+2.816 um east of the core edge and every 15 um after.
+
+On M8 and M9 the supply straps are 1.6 um wide, and the technology LEF asks
+1.0 um from such a strap to any wire that runs beside it for more than
+1.8 um. Nothing fits in the 2.0 um between the two straps of a pair. The
+5.6 um between pairs leaves 3.6 um after the spacing, room for 44 or 45
+wires at the 80 nm pitch.
+
+Supply hookup
+-------------
+
+VDD and VSS are pins on the straps of the top mesh, horizontal on M8 and
+vertical on M9. Both layers have straps 1.6 um wide with 2.0 um between the
+VSS strap and the VDD strap of a pair, on a 10.8 um pitch, the first VSS strap
+centred 4.0 um from the core edge. In run r13's final DEF the strap centres
+are:
+
+=====  =====  ======  ==================================  ==========================
+Layer  Net    Straps  Centres (um)                        Length (um)
+=====  =====  ======  ==================================  ==========================
+M9     VSS    14      x 6.16 + 10.8 k, up to 146.56       y 2.151 to 202.509
+M9     VDD    14      x 9.76 + 10.8 k, up to 150.16       y 2.151 to 202.509
+M8     VSS    19      y 6.16 + 10.8 k, up to 200.56       x 2.888 to 153.432
+M8     VDD    18      y 9.76 + 10.8 k, up to 193.36       x 4.432 to 154.976
+=====  =====  ======  ==================================  ==========================
+
+No strap reaches the die edge, so you connect from above. Sign-off's static
+drop analysis in run r13 placed an ideal 0.7 V source (or ground) on each of
+the 14 M9 straps of the net, with 117.5 mW taken from the workload run at TT
+in functional mode and the macro powers of the sign-off limits (4.0 mW for
+each 64x256, 1.2 mW for each 64x28 and 2.5 mW for each two-clock 64x64
+macro). It found 2.83% (19.8 mV) on VDD and 2.32% (16.3 mV) on VSS, at a tag
+macro near the north edge, against the block's limit of 3% per rail. The
+macro powers are estimates, so the drop is too.
+
+The 3% is the block's share, measured from its M9 straps. The drop of your
+bumps and grid down to those straps adds to it directly. Feed every M9 strap
+of both nets, because the figure assumes a source on each one, and a strap
+left unfed raises the drop inside the block above the signed-off figure. The
+M8 pins let your tools connect along the whole mesh, but no hookup on M8
+alone was analysed.
+
+Orientation
+-----------
+
+The block is 2,933 sites of 0.054 um wide and 758 rows of 0.27 um high, so
+every orientation keeps its outline on the placement grid. Its pin centres
+lie 12 nm past a multiple of 48 nm from its origin, on M4 in y and on M5 in
+x, the offset of the kit's own M4 and M5 tracks. Mirroring measures each pin
+from the opposite edge, and the die is 158.382 um wide (30 nm past a multiple
+of 48 nm) and 204.66 um high (36 nm past one), so a mirrored pin lies 18 nm
+(MY, in x) or 24 nm (MX, in y) past the grid. To keep the pins on your
+tracks, the placement origin moves as follows:
+
+===========  ============  ================================  ==========================  =========================================
+Orientation  DEF name      Pin sides                         Origin for pins on tracks   M7 stripes and supply straps
+===========  ============  ================================  ==========================  =========================================
+R0           ``N``         as built                          x and y multiples of 48 nm  as built
+MY           ``FN``        ``rx_`` east, host fabric west    x 42 nm past a multiple     stripes at x 11.222 + 15 k um, VDD west of VSS in M9 pairs
+MX           ``FS``        south group on the north edge     y 36 nm past a multiple     stripes unchanged, VDD below VSS in M8 pairs
+R180         ``S``         both of the above                 both of the above           both of the above
+===========  ============  ================================  ==========================  =========================================
+
+These origins assume the kit's track offsets in your top as well. MY moves
+the first stripe 4.062 um further from the west edge, so the stripes of two
+copies can still be lined up by the x offset between them. No shift lines up
+the supply straps, because mirroring reverses the order of VDD and VSS
+within each pair on the mirrored layer.
+
+Place both copies in R0. Then pins, stripes and straps sit at the same
+places relative to each origin, and one bus plan and one supply pattern,
+shifted by the distance between the copies, serve both. Use MY only if the
+second port's MAC must sit east of the block, and then give that copy its own
+supply straps and stripe channels.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted by
-``scan_clk`` with ``scan_mode`` and ``scan_en`` high. Chains are ordered by
-clock domain, with a lockup latch at each change of tree. The chain
-definition is a hand-off file. In functional use the top ties ``scan_mode``
-and ``scan_en`` low.
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They are
+stitched by location and ordered by clock domain (cfg, then dma, then core),
+with a lockup latch where a chain passes from one tree to the next. The latch
+opens while the clock of the tree before it is low, so the next tree captures
+half a cycle later. Reset synchronizers and synchronizer stages are off the
+chains. Each scan flip-flop has only its inverted output (QN) on the chain,
+so every flop inverts and a chain with an odd number of flops inverts as a
+whole. The chains in run r13, from its chain file and the project's scan
+shift check:
 
-Host duties
+===============  ======================================  ============  =======  ==========
+Chain            Order from ``scan_in``                  Flops         Latches  Inverting
+===============  ======================================  ============  =======  ==========
+0                171 cfg, lockup latch, 1,499 dma        1,670         1        no
+1                1,057 dma, lockup latch, 614 core       1,671         1        yes
+2, 3, 5, 6, 7    core only                               1,671 each    0        yes
+4                core only                               1,670         0        no
+===============  ======================================  ============  =======  ==========
+
+The 13,366 flops load in 1,671 shift cycles. If you join the chains of the
+two copies, a joined chain is as long as its parts together and inverts if
+an odd number of its flops do.
+
+``rsc_scan_chains.def`` holds a DEF ``SCANCHAINS`` section with one chain for
+each ``scan_in`` port (``chain0`` to ``chain7``). A chain starts with ``+ START PIN scan_in[n]``, lists
+its elements in shift order under ``+ ORDERED``, each scan flop with
+``( IN SI ) ( OUT QN )`` and each lockup latch with ``( IN D ) ( OUT Q )``,
+and ends with ``+ STOP PIN scan_out[n]``. ``rsc_scan_chains.tsv`` gives the
+same chains as one row per element under a header row. Its seven columns are
+the chain number (``chain``), the position from 1 next to ``scan_in``
+(``position``), ``flop`` or ``lockup`` (``kind``), the instance
+(``instance``), the clock domain, ``core``, ``dma`` or ``cfg`` (``domain``),
+the scan input pin, ``SI`` or ``D`` (``scan_pin``), and the scan output pin,
+``QN`` or ``Q`` (``out_pin``).
+
+To shift, follow these steps:
+
+#. Stop the functional clocks and ``scan_clk`` low. Each clock mux is a plain
+   AND-OR gate, so changing ``scan_mode`` while a clock is high can cut a
+   pulse short.
+#. Raise ``scan_mode``. Every clock mux then passes ``scan_clk`` to its tree.
+#. Raise ``scan_en``. Every scan flop takes its scan input and every clock
+   gate opens.
+#. Clock ``scan_clk`` at up to 100 MHz, keeping ``scan_in``, ``scan_en`` and
+   ``scan_out`` inside their 3,000 ps budgets.
+#. To leave, lower ``scan_en``, stop the clocks low, lower ``scan_mode``, and
+   then assert all three resets for their minimum lengths with the functional
+   clocks running, because the shift leaves every register in an arbitrary
+   state.
+
+The reset pins do not disturb the shift, because no register on a chain has
+an asynchronous reset and a synchronous reset acts only through the
+functional input. The block is signed off in the functional and the shift
+mode only. No capture mode is constrained, so a capture pulse with
+``scan_en`` low and ``scan_mode`` high is outside what run r13 verified.
+
+Hold margin
 -----------
 
-The interface specification lists the host's duties: buffer size and
-alignment, the fabric's ordering of writes ahead of later completions, the
-TCP checksum of coalesced buffers, and distinct flow IDs for open
-connections.
+The block's worst hold slack in run r13 is +0.2 ps at the fast corner in
+both modes (sign-off), on the path from ``u_packer.out_entry[14]`` into the
+write FIFO's register file on ``core_clk``. That path lies inside the block,
+so no margin at the boundary helps it. Its slack depends on the tree, the
+parasitics and the clock pessimism that your tool removes, and flat timing
+of a block inside its top can read hold worse than the block alone. With
+0.2 ps left, any such difference makes the block fail.
+
+Time both copies flat (``rsc.v`` with ``rsc.spef``) at the fast corner in
+both modes, with the block's derates, and check that the block's internal
+hold still passes. A failure needs a repair of the block's layout, and its
+ECO stage repairs hold by threshold-voltage swaps only, without buffers,
+which could not widen this path in run r13. On the boundary paths, meet the
+hold conditions of Clocks with margin rather than exactly, so that a
+difference between your timing and the block's sign-off does not fail them.
+
+Limitations
+-----------
+
+You must accept the following. Each is stated in the specification or the
+design review.
+
+- Traffic mix (design review, row R24). A run of 65- to 96-byte frames that
+  each close a buffer of two or more segments and open a new one needs 4
+  write entries every 3.19 core cycles at line rate, more than the write
+  FIFO's single write port takes. The block takes the first 4 frames of such
+  a burst (run r13 bench, ``test=smallseg``), then drops and counts frames
+  whole in ``DROP_NOROOM``. In that run 120 of 192 such frames were taken and
+  72 dropped. Where the host side is the limit instead (timestamped closes,
+  frames near 96 bytes), payload writes are dropped first, and the
+  completions of their buffers carry the error flag.
+- TCP checksum (design review, row R15). The engine does not verify segment
+  checksums, and the TCP checksum of a buffer with a segment count above 1
+  is the first segment's. The host must not trust it.
+- Ready inputs (design review, row R25). ``wr_ready`` and ``cpl_ready`` are
+  not registered before use. They select the last mux in front of the output
+  flip-flops, so the block cannot take a ready that arrives later than its
+  500 ps budget.
+- MAC stream. There is no backpressure. The steering stage must send the
+  beats of a frame in consecutive cycles, and a frame with a gap or of one
+  beat is dropped and counted in ``DROP_BAD``. It must also give every TCP
+  connection that may be open at the same time its own flow ID.
+- Host fabric. Buffers must be at least the ``BUF_SIZE`` in use and 4 KB
+  aligned, ``BUF_SIZE`` should change only while no flow is open, and the
+  fabric must keep writes accepted on ``wr_`` ahead of any completion
+  accepted later on ``cpl_``.
+- Hold margin and test modes, as given above.
