@@ -34,8 +34,9 @@ File                                                          Contents
 
 The kit has one set of extraction rules, so the one SPEF serves every corner.
 In the two SDC files each port budget refers to the register whose clock
-arrives nearest the mean arrival at the port registers, as sign-off timed
-them, and neither file sources anything. ``make signoff`` builds the views
+arrives nearest the mean clock arrival at the block's registers at SS, as
+sign-off chose it at that corner (at TT and FF sign-off takes the register
+nearest that corner's mean), and neither file sources anything. ``make signoff`` builds the views
 after the sign-off run.
 
 Timing models
@@ -51,24 +52,35 @@ files differ from it as follows:
 - The input arcs (``setup_rising`` and ``hold_rising``) are scalar and carry
   the block's on-chip variation derates, 5% on cells and nets and 10% on the
   macros, as in the functional SDC. Apply no derate to these checks, so put
-  no ``-cell_check`` derate on the ``rsc`` instances. Being scalar, they do
-  not follow your driver's slew, which you keep near that of the
-  ``BUFx2_ASAP7_75t_L`` that the budgets assume.
-- The clock-to-output arcs are nominal, indexed by the load outside the pin,
-  and give the block's latest arrival at 5 fF in the ``_max`` file and its
-  earliest in the ``_min`` file. In run r13 the two differ by 18 ps on a
-  typical output at SS and by up to 26 ps (``scan_out[4]``), because the
-  fastest path to a port is not its slowest.
+  no ``-cell_check`` derate on the ``rsc`` instances. They are measured with
+  an ideal (0 ps) transition at the pin and do not follow your driver's
+  slew. The budgets assume a ``BUFx2_ASAP7_75t_L`` driver, so drive each
+  input at least that strongly.
+- The clock-to-output arcs are nominal and indexed by the total load on the
+  pin's net, the pin's own capacitance included. With 5 fF outside the pin
+  they give the block's latest arrival in the ``_max`` file and its earliest
+  in the ``_min`` file. In run r13 the two differ by 18 ps on a typical
+  output at SS and by up to 26 ps (``scan_out[4]``). They come from the same
+  path, but the earliest arrival takes the fastest transition at every
+  stage.
   Your own early and late cell derates apply to these arcs (a global
   ``set_timing_derate -cell_delay`` does), and with the block's 0.95 and 1.05
   they give the block's own derated clock-to-output times.
 
+The models describe the functional mode. Each reset has one setup arc, for
+its rising (releasing) edge, and no hold arc, because the block bounds the
+reset to its synchronizer and checks no hold on it (Resets). Clocks,
+``scan_en`` and ``scan_mode`` have no data arcs, and neither have the unread
+inputs and constant outputs (Pins and port budgets). No model of the shift mode is
+built: for scan timing at the top, use the budgets of ``rsc_shift.sdc``.
+
 Read both files of a corner, ``read_liberty -max`` for the ``_max`` file and
 ``read_liberty -min`` for the ``_min`` file, and time the block with
 propagated clocks. Each clock pin of a view carries that corner's insertion
-delay of its tree, and the clock-to-output arcs include it. With an ideal
-clock, OpenSTA takes that insertion delay out of the arcs and reads every
-output earlier by about the insertion delay of its tree.
+delay of its tree as its earliest and latest path (``min_clock_tree_path``
+and ``max_clock_tree_path``), and the clock-to-output arcs include it. With an
+ideal clock, OpenSTA takes the latest tree path out of the arcs and reads
+every output that much too early.
 
 ``make views`` ends with a check that fails the target on any mismatch. An
 OpenSTA session reads each corner's pair as described here, with one copy of
@@ -96,7 +108,7 @@ clock passes a mux at the root of its tree, which selects ``scan_clk`` while
 =============  ======================  ===========  =================  ================
 Clock          Source                  Period       Setup uncertainty  Hold uncertainty
 =============  ======================  ===========  =================  ================
-``core_clk``   NIC PLL, 937.5 MHz      1,066.7 ps   32 ps              10 ps
+``core_clk``   NIC core, 937.5 MHz     1,066.7 ps   32 ps              10 ps
 ``dma_clk``    host fabric, 1.0 GHz    1,000 ps     30 ps              10 ps
 ``cfg_clk``    management, 125 MHz     8,000 ps     240 ps             10 ps
 ``scan_clk``   scan shift, 100 MHz     10,000 ps    100 ps             10 ps
@@ -115,12 +127,16 @@ Clock          Sinks                Mean      Min       Max       Skew
 =============  ===================  ========  ========  ========  ========
 
 The latest ``core_clk`` sink is the clock pin of a tag macro, and the
-registers alone reach 324.1 ps. Run r13's reports give no tree figures for
-``scan_clk``, which drives all three trees through the muxes, only its mean
-arrival at the port registers below.
+registers alone reach 324.1 ps. ``scan_clk`` drives all three trees through
+the muxes. Over its 13,474 sinks, sign-off's shift-mode timing of run r13
+reads 346.8 ps mean, 194.2 ps min and 396.4 ps max at SS (202.2 ps spread),
+and spreads of 171.4 ps at TT and 155.3 ps at FF. The shift mode's budgets
+allow for this with 30% of a 10 ns period.
 
-The port budgets count from the mean clock arrival at the block's port
-registers, which sign-off measured in run r13 at each corner:
+The port budgets count from the mean clock arrival at the block's
+registers, macros left out, which sign-off measured in run r13 at each
+corner. The last column is the port register whose clock arrives furthest
+from that mean:
 
 =============  ==============  ==========  ==========  ==========  ===================
 Clock          Port registers  SS          TT          FF          Furthest from mean
@@ -152,7 +168,8 @@ mean arrival by no more than its shortest path, and your capturing register
 may trail it by no more than its shortest path. The block's clock uncertainty
 is charged to the block's part, so you add only your own. For a zero offset,
 deliver the clock to the block's pin earlier than to your registers by the
-tree's mean insertion at that corner, which the Liberty views carry.
+mean arrival in the table above at that corner. The Liberty views carry only
+each tree's earliest and latest path, not this mean.
 
 Resets
 ------
@@ -162,7 +179,10 @@ asynchronous. You may assert them at any time and in any order, and release
 them in any order or together. Each must stay low for at least four cycles of
 its own clock with that clock running. The block releases each reset through
 its own synchronizer and stretches it internally over the exchanges between
-domains, so a reset of one domain never corrupts the others.
+domains. A reset loses the work in flight that crosses into the domain (a
+``dma_rst_n`` makes the core drop every open flow and free buffer, and a
+``core_rst_n`` drops the host side's entries), but it leaves no other domain
+in an inconsistent state.
 
 ===============  ===========================  =============================================
 Reset            Minimum low time             Until the domain takes transfers again
@@ -174,7 +194,12 @@ Reset            Minimum low time             Until the domain takes transfers a
 
 If you pulse all three together, the longest of the three governs. Inside the
 block each reset pin is bounded at 1,000 ps to its synchronizer and has no
-hold check, so you need no timing relation between a reset and any clock.
+hold check. The timing models turn that bound into a setup arc against the
+reset's own clock (at SS in run r13, ``core_rst_n`` -249.6 ps, ``dma_rst_n``
+-140.7 ps, ``cfg_rst_n`` -110.7 ps), which any reset that settles within a
+cycle meets. If your reset is asynchronous to the block's clock, declare the
+path false at the top instead, since the block's synchronizer takes the
+release.
 After ``core_rst_n`` the block ignores the MAC stream until
 ``STATUS.CORE_READY`` is set. While the host side is in crossing reset,
 after either ``core_rst_n`` or ``dma_rst_n``, ``wr_valid``, ``cpl_valid`` and
@@ -186,8 +211,10 @@ Pins and port budgets
 ---------------------
 
 Pins are 24 nm wide and 84 nm deep, on the kit's 48 nm routing grid of their
-layer. In run r13's LEF they lie as follows (block coordinates, origin at the
-lower left corner of the die):
+layer, and each touches the die edge. The LEF obstructs M4 and M5 over the
+whole block, pins included, so reach each pin from outside the block along
+its layer. In run r13's LEF they lie as follows (block coordinates, origin at
+the lower left corner of the die):
 
 ==========================================================  =====  =====  =====  ====================================
 Group                                                       Side   Layer  Pins   Extent
@@ -203,7 +230,7 @@ to 153.495 um). On the south edge ``core_clk`` is at x 81.084 um,
 ``dma_clk`` is at y 118.716 um (pin centres). ``buf_addr[11:0]`` and
 ``reg_wdata[31:16]`` are not read, and ``wr_addr[4:0]`` is always 0.
 
-Every budget counts from the mean clock arrival at the port registers (see
+Every budget counts from the mean clock arrival at the block's registers (see
 Clocks). The minimum delay of every budget is 0.
 
 ==========================================================  ============  ==========  ==========  =====
@@ -286,9 +313,9 @@ M8     VDD    18      y 9.76 + 10.8 k, up to 193.36       x 4.432 to 154.976
 No strap reaches the die edge, so you connect from above. Sign-off's static
 drop analysis in run r13 placed an ideal 0.7 V source (or ground) on each of
 the 14 M9 straps of the net, with 117.5 mW taken from the workload run at TT
-in functional mode and the macro powers of the sign-off limits (4.0 mW for
-each 64x256, 1.2 mW for each 64x28 and 2.5 mW for each two-clock 64x64
-macro). It found 2.83% (19.8 mV) on VDD and 2.32% (16.3 mV) on VSS, at a tag
+in functional mode. Of that, 78.6 mW is in the 12 macros: the analysis gave
+each two-clock 64x64 macro 7.86 mW, each 64x256 6.65 mW and each 64x28
+3.85 mW, above the specification's estimates of 2.5, 4.0 and 1.2 mW. It found 2.83% (19.8 mV) on VDD and 2.32% (16.3 mV) on VSS, at a tag
 macro near the north edge, against the block's limit of 3% per rail. The
 macro powers are estimates, so the drop is too.
 
@@ -338,8 +365,10 @@ Test
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They are
 stitched by location and ordered by clock domain (cfg, then dma, then core),
 with a lockup latch where a chain passes from one tree to the next. The latch
-opens while the clock of the tree before it is low, so the next tree captures
-half a cycle later. Reset synchronizers and synchronizer stages are off the
+is clocked by the tree before it and is transparent while that clock is low,
+so it holds the data for the second half of the cycle and gives the next
+tree's first flop half a cycle of hold margin. Reset synchronizers and
+synchronizer stages are off the
 chains. Each scan flip-flop has only its inverted output (QN) on the chain,
 so every flop inverts and a chain with an odd number of flops inverts as a
 whole. The chains in run r13, from its chain file and the project's scan
@@ -402,6 +431,13 @@ parasitics and the clock pessimism that your tool removes, and flat timing
 of a block inside its top can read hold worse than the block alone. With
 0.2 ps left, any such difference makes the block fail.
 
+The boundary has more margin. Sign-off's worst hold on a port path in run
+r13 is +10.2 ps at SS and +10.0 ps at TT in the functional mode (``scan_in[1]``
+into a scan input) and +6.2 ps at SS in the shift mode (``scan_in[5]``). At
+the outputs, the smallest hold margin against the budget's zero minimum delay
+is +45.4 ps at FF in the functional mode and +19.1 ps in the shift mode, both
+on ``cpl_data[89]``.
+
 Time both copies flat (``rsc.v`` with ``rsc.spef``) at the fast corner in
 both modes, with the block's derates, and check that the block's internal
 hold still passes. A failure needs a repair of the block's layout, and its
@@ -413,8 +449,16 @@ difference between your timing and the block's sign-off does not fail them.
 Limitations
 -----------
 
-You must accept the following. Each is stated in the specification or the
-design review.
+You must accept the following. Each is stated in the specification, the
+design review or this note.
+
+- Views. The timing models carry no ``max_transition`` or
+  ``max_capacitance`` limits, and the LEF carries no antenna data for the
+  pins (sign-off judged no antenna rule on this block). Keep each input's
+  drive at least a ``BUFx2_ASAP7_75t_L`` and each output's load near the
+  budget's 5 fF, and check antennas on your nets into the block at the top.
+  The models are those of the Liberty corners, at 0.63 V (SS), 0.70 V (TT)
+  and 0.77 V (FF).
 
 - Traffic mix (design review, row R24). A run of 65- to 96-byte frames that
   each close a buffer of two or more segments and open a new one needs 4

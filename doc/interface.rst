@@ -129,7 +129,7 @@ Timing budgets
 ~~~~~~~~~~~~~~
 
 ========================================================  =========================================================
-Ports                                                     Budget, from the mean clock arrival at the port registers
+Ports                                                     Budget, from the mean clock arrival at the registers
 ========================================================  =========================================================
 ``rx_`` inputs                                            input delay 0.43 ns
 ``wr_``, ``cpl_`` outputs and ``buf_ready``               output delay 0.55 ns
