@@ -7,8 +7,9 @@ resets, MAC stream, host fabric port, register port and scan chains, and the
 two copies share nothing. This note gives what you provide around a copy in
 the NIC top. Ports, protocols and the host's duties are in the interface
 specification. Measured figures below are read from the reports of run r13,
-the signed-off run, and the others from the block's constraints and its
-layout in that run.
+and the others from the block's constraints and its layout in that run. Run
+r14, the release 1.0 run, rebuilt every stage of that layout byte for byte,
+so the figures hold for the released views.
 
 Views
 -----
