@@ -32,8 +32,14 @@ Sign-off took 25 minutes, the own checks 6 and the views with their check 15.
 ``make signoff`` ended with exit status 0 after 7,881 s.
 
 The release bars, ``signoff run signoff/rsc.toml --release`` with an output
-folder of its own, are run on run H's layout at the commit that adds this
-record, with ``runs/signoff.csv`` from run H.
+folder of its own, on run H's layout at commit 5be31cc, which adds this
+record, with ``runs/signoff.csv`` from run H (1,274 s, exit status 0)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` from a clean clone at 5be31cc with an empty home passed in
+1,216 s (``ci: 6 passed, 0 failed``).
 
 Figures by corner and mode
 --------------------------
