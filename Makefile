@@ -26,7 +26,7 @@ CORE_PERIOD_NS := $(shell python3 flow/design_info.py $(DESIGN_JSON) period_ns)
 
 .PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan test-flow \
 	image ci ci-bench ci-early clean-flow FORCE \
-	stitch cts restitch repair shift_hold groute route eco fill final gds signoff own-checks views test-views
+	spares stitch cts restitch repair shift_hold groute route eco fill final gds signoff own-checks views test-views
 
 all: place
 
@@ -68,7 +68,8 @@ $(eval $(call stage,3_2_macros,macros,3_1_floorplan.odb,3_2_macros.odb,))
 $(eval $(call stage,3_3_pins,pins,3_2_macros.odb,3_3_pins.odb,))
 $(eval $(call stage,3_4_reserve,reserve,3_3_pins.odb,3_4_reserve.odb,))
 $(eval $(call stage,3_5_pdn,pdn,3_4_reserve.odb,3_5_pdn.odb,))
-$(eval $(call stage,4_place,place,3_5_pdn.odb,4_place.odb,$(SDC) /opt/signoff/sdc.tcl))
+$(eval $(call stage,3_6_spares,spares,3_5_pdn.odb,3_6_spares.odb,))
+$(eval $(call stage,4_place,place,3_6_spares.odb,4_place.odb,$(SDC) /opt/signoff/sdc.tcl))
 
 flow: place
 	@cat $(OUT)/reports/4_place_summary.txt
@@ -225,7 +226,7 @@ check-floorplan: $(OUT)/4_place.odb
 
 test-floorplan: $(OUT)/4_place.odb
 	@mkdir -p $(OUT)/tests
-	@echo "test-floorplan: moving a macro and a pin to the wrong side and widening the die"
+	@echo "test-floorplan: moving a macro and a pin to the wrong side, widening the die and wiring a spare flop"
 	@CASE_IN=$(OUT)/4_place.odb CASE_OUT=$(OUT)/tests/wrong_side.odb $(OPENROAD) tests/cases/floorplan_wrong_side.tcl > $(LOGS)/test_floorplan_case.log 2>&1 \
 	  || { tail -20 $(LOGS)/test_floorplan_case.log; exit 1; }
 	@if CHECK_DB=$(OUT)/tests/wrong_side.odb CHECK_START_DB=$(OUT)/3_1_floorplan.odb CHECK_SYNC=$(OUT)/sync_instances.txt \
@@ -233,7 +234,7 @@ test-floorplan: $(OUT)/4_place.odb
 	  echo "test-floorplan: the check passed a broken floorplan"; exit 1; fi
 	@grep -E '^FAIL' $(LOGS)/test_floorplan.log
 	@grep -q '^FAIL  macro_orientation' $(LOGS)/test_floorplan.log && grep -q '^FAIL  pin_sides' $(LOGS)/test_floorplan.log \
-	  && grep -q '^FAIL  die_area' $(LOGS)/test_floorplan.log \
+	  && grep -q '^FAIL  die_area' $(LOGS)/test_floorplan.log && grep -q '^FAIL  scan_flops.*spare flop' $(LOGS)/test_floorplan.log \
 	  || { echo "test-floorplan: the check failed for another reason"; exit 1; }
 	@echo "test-floorplan: the check failed as it should"
 

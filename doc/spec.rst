@@ -699,6 +699,46 @@ M4, and the register and scan pins with the other clocks and resets the south
 edge on M5. M8 and M9 carry
 the power mesh.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates so that a logic fix after the base layers are
+frozen needs new metal and via masks only. They are placed in groups of 13
+cells, each group a 5 um run of one row:
+
+==============  =====  ==========================================
+Cell (LVT)      Count  Use in a fix
+==============  =====  ==========================================
+``INVx2``       2      inversion, with ``AO22x1`` a 2:1 mux
+``BUFx2``       1      buffering, a delay for hold
+``NAND2x1``     2      gating and decode
+``NOR2x1``      2      gating and decode
+``AOI22x1``     1      and-or terms
+``OAI22x1``     1      or-and terms
+``AO22x1``      1      2:1 mux with an inverter on the select
+``DFFHQNx1``    1      a pipeline or state bit (no scan)
+``TIEHIx1``     1      a constant one for a fix
+``TIELOx1``     1      holds every input of the group low
+==============  =====  ==========================================
+
+The groups stand on a grid of 18.9 x 18.9 um over the rows, wherever a row
+has room, with a second grid between its columns over the packer and the
+flush unit (x 16 to 122 um, y 18 to 118 um from the die origin) and over the
+context store's logic around the tag and state macros (x 20 to 92 um, y 40
+to 152 um). Those units hold the most control logic, so a fix is likeliest
+there, and a fix needs a spare within a few micrometres to keep its wires
+short. The spare stage places 90 groups (1,170 cells, 121 um2, 1.76% of the
+cells before placement and about 1.5% after the tree and repair) before
+global placement, fixed, so that placement works around them. Grid points
+over a macro or its halo, or where no row segment has 5 um free nearby,
+get no group.
+
+Every input is tied low by the group's own tie cell and every output is open.
+The flip-flops hang on the core clock's tree, because a fix that uses one
+then needs no new clock wiring. Spare cells are named ``spare_*``, are off the
+scan chains and are not counted as hold cells. The resizer may not touch any
+of them but the flip-flops, which the tree builder must be free to handle.
+
 Power and clocks
 ----------------
 

@@ -160,3 +160,17 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.62
+
+# Spare cells, one group at each point of a grid over the rows, with a second grid between the first one's columns
+# over the packer, the flush unit and the context store (x0 y0 x1 y1 in um from the die origin)
+set spare_mix {
+  INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO22x1 1 DFFHQNx1 1 TIEHIx1 1 TIELOx1 1
+}
+set spare_flavour L
+set spare_pitch_x 18.9
+set spare_pitch_y 18.9
+set spare_dense_areas {
+  {16.0 18.0 122.0 118.0}
+  {20.0 40.0 92.0 152.0}
+}
+set spare_search_rows 4

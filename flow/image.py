@@ -15,6 +15,7 @@ styles = [
     ("clock", 0x008080, 0x00c0c0, 0),
     ("hold", 0x806000, 0xe0b000, 0),
     ("scan", 0x800080, 0xe000e0, 0),
+    ("spare", 0xc03000, 0xff5020, 0),
     ("drc", 0xff0000, 0xff0000, 0),
 ]
 layers = {name: picture.layer(number + 1, 0) for number, (name, _, _, _) in enumerate(styles)}
@@ -28,7 +29,7 @@ for line in open(shapes):
         continue
     x0, y0, x1, y1 = (round(int(value) / scale) for value in numbers)
     box = pya.Box(x0, y0, x1, y1)
-    if kind in ("pin", "macro_pin", "scan", "drc"):
+    if kind in ("pin", "macro_pin", "scan", "spare", "drc"):
         box = box.enlarged(300, 300)
     canvas.shapes(layers[kind]).insert(box)
 

@@ -6,13 +6,13 @@ read_db [stage_path 4_place.odb]
 set block [ord::get_db_block]
 set fd [open [stage_path reports/4_place_shapes.txt] w]
 
-# Write die, cells, macros with their pin edges, pins and M7 stripes in database units
+# Write die, cells, spare cells, macros with their pin edges, pins and M7 stripes in database units
 puts $fd "units [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $fd "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : ([string match spare_* [$inst getName]] ? "spare" : "cell")}]
   puts $fd "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   if {$kind eq "macro"} {
     foreach iterm [$inst getITerms] {

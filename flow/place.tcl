@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db [stage_path 3_5_pdn.odb]
+read_db [stage_path 3_6_spares.odb]
 read_kit_libs slow
 read_strict_sdc $::env(FLOW_SDC)
 set_flow_rc

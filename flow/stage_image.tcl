@@ -7,7 +7,7 @@ read_db [stage_path $stage.odb]
 set block [ord::get_db_block]
 set fd [open [stage_path reports/${stage}_shapes.txt] w]
 
-# Sort the cells that a later stage adds: tree buffers, hold buffers, scan latches and port buffers
+# Sort the cells that a later stage adds: tree buffers, hold buffers, scan latches and port buffers, and the spare cells
 proc cell_kind {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -22,6 +22,9 @@ proc cell_kind {inst} {
   }
   if {[string match hold* $name]} {
     return hold
+  }
+  if {[string match spare_* $name]} {
+    return spare
   }
   if {[string match scan_lockup* $name] || [string match scan_in_buffer* $name]} {
     return scan

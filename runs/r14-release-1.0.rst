@@ -50,7 +50,7 @@ Sign-off's worst slack in run H, in ps:
 Mode    Setup SS    Setup TT     Setup FF      Hold SS     Hold TT      Hold FF
 ======  ==========  ===========  ============  ==========  ===========  ============
 func    +5.2        +119.1       +157.3        +10.2       +10.0        +0.2
-shift   +4,713.6    +4,773.6     +4,795.3      +6.2        +10.1        +0.2
+shift   +949.5 *    +967.9 *     +973.8 *      +6.2        +10.1        +0.2
 ======  ==========  ===========  ============  ==========  ===========  ============
 
 At the ports, in the functional mode, output setup is +125.4 / +225.1 /
@@ -60,8 +60,15 @@ runs from ``u_packer.gen_word[7]`` to ``u_packer.out_entry[345]``, and the
 worst hold at FF, in both modes, from ``u_packer.out_entry[14]`` into the
 write FIFO's register file. Clock pin slew is 43.9 ps at TT, the static drop
 2.83% on VDD and 2.32% on VSS, and the sustained input rate of the workload
-run 239.99 Gb/s. The shift mode's setup figures are slack against a 10 ns
-``scan_clk`` and run through the lockup latches.
+run 239.99 Gb/s.
+
+\* Correction. This row first gave +4,713.6 / +4,773.6 / +4,795.3 ps, which
+is the ECO stage's worst slack in the ``scan_clk`` group, not sign-off's.
+Sign-off's worst shift-mode setup in run H is the figures above
+(``setup_slack_shift_SS_ns 0.94949``, ``_TT_ns 0.967888``, ``_FF_ns
+0.973812`` in its report), on the reset bound from ``dma_rst_n`` into
+``u_dma_rst_sync.release_sync``. The other figures of the table are
+sign-off's.
 
 Hold-fix cells by class on the final database, from the own check (also
 ``rsc_hold_cells.tsv``)::

@@ -298,7 +298,7 @@ check pin_sides {
   report pin_sides [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "$counted ports on their edges: rx_ mid-west on M4, host fabric east on M4, register, scan, clocks and resets south on M5"}]
 }
 
-# Scan flops: every flop outside a synchronizer is a scan flop, every synchronizer flop is plain
+# Scan flops: every flop outside a synchronizer is a scan flop, every synchronizer flop and spare flop is plain
 check scan_flops {
   set prefixes {}
   set fd [open $sync_path]
@@ -311,6 +311,7 @@ check scan_flops {
   }
   set scan 0
   set plain_sync 0
+  set spare 0
   set bad {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -322,6 +323,22 @@ check scan_flops {
     foreach prefix $prefixes {
       if {[string first $prefix $name] == 0} { set in_sync 1; break }
     }
+
+    # Take a plain spare flop only with its data input on a tie cell and its output open
+    if {$is_plain && [string match spare_* $name]} {
+      set d_net [[$inst findITerm D] getNet]
+      set q_net [[$inst findITerm QN] getNet]
+      set tied 0
+      if {$d_net ne "NULL" && [$d_net getFirstOutput] ne "NULL"} {
+        set tied [string match TIE* [[[[$d_net getFirstOutput] getInst] getMaster] getName]]
+      }
+      if {$tied && $q_net eq "NULL"} {
+        incr spare
+      } elseif {[llength $bad] < 5} {
+        lappend bad "spare flop $name is not tied off with its output open"
+      }
+      continue
+    }
     if {$in_sync && $is_scan} {
       if {[llength $bad] < 5} { lappend bad "synchronizer flop $name is a scan flop" }
     } elseif {!$in_sync && $is_plain} {
@@ -332,7 +349,7 @@ check scan_flops {
       incr plain_sync
     }
   }
-  report scan_flops [expr {![llength $bad] && $scan > 0}] [expr {[llength $bad] ? [join $bad "; "] : "$scan scan flops, $plain_sync synchronizer flops left plain"}]
+  report scan_flops [expr {![llength $bad] && $scan > 0}] [expr {[llength $bad] ? [join $bad "; "] : "$scan scan flops, $plain_sync synchronizer flops left plain, $spare spare flops"}]
 }
 
 # Scan enable reaches every scan flop, through buffers at most

@@ -1,4 +1,4 @@
-# Floorplan check case: crossing macro and MAC pin on the wrong side, die too wide
+# Floorplan check case: crossing macro and MAC pin on the wrong side, die too wide, a spare flop wired
 
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
@@ -25,5 +25,17 @@ puts "moved rx_tvalid to the east edge"
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * [$block getDbUnitsPerMicron]}] [$die yMax]]
 puts "widened the die by 10 um"
+
+# Wire the first spare flop's output to its own data input
+set spare [$block findInst spare_g000_dffhqn_1]
+if {$spare eq "NULL"} {
+  error "no spare flop spare_g000_dffhqn_1"
+}
+set net [odb::dbNet_create $block spare_case_loop]
+[[$spare findITerm D] getNet] setDoNotTouch 0
+[$spare findITerm D] disconnect
+[$spare findITerm D] connect $net
+[$spare findITerm QN] connect $net
+puts "wired spare_g000_dffhqn_1/QN to its data input"
 
 write_db $::env(CASE_OUT)
