@@ -83,7 +83,7 @@ $(eval $(call stage,7_repair,repair,6_2_restitch.odb,7_repair.odb,$(SDC) $(LATE_
 $(eval $(call stage,7_2_shift,shift_hold,7_repair.odb,7_2_shift.odb,$(SHIFT_SDC) $(LATE_INPUTS)))
 $(eval $(call stage,8_1_groute,groute,7_2_shift.odb,8_1_groute.odb,$(SDC) $(LATE_INPUTS),8))
 $(eval $(call stage,8_2_route,route,8_1_groute.odb,8_2_route.odb,,8))
-$(eval $(call stage,8_3_eco,eco,8_2_route.odb,8_3_eco.odb,flow/extract.tcl $(SDC) $(LATE_INPUTS),8))
+$(eval $(call stage,8_3_eco,eco,8_2_route.odb,8_3_eco.odb,flow/extract.tcl flow/eco_insert.tcl flow/eco_route.tcl $(SHIFT_SDC) $(SDC) $(LATE_INPUTS),8))
 $(eval $(call stage,8_4_fill,fill,8_3_eco.odb,8_4_fill.odb,))
 $(eval $(call stage,9_final,final,8_4_fill.odb,final.odb,$(SDC) $(LATE_INPUTS)))
 

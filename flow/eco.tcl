@@ -2,25 +2,40 @@
 
 source flow/common.tcl
 source flow/timing.tcl
+source flow/eco_insert.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # Work in the functional mode on the routed database at every corner, then in the shift mode on the result, one corner
-# a session. The shift mode's port budgets count from the scan clock's mean arrival, and the register that the SDC
-# takes as its reference depends on the corners loaded: with all three, r12's shift-mode hold read +2.9 ps where
-# sign-off, one corner at a time, read -5.6 ps at SS on the same wires.
+# a session, and time the functional mode again at the end. The shift mode's port budgets count from the scan clock's
+# mean arrival, and the register that the SDC takes as its reference depends on the corners loaded: with all three,
+# r12's shift-mode hold read +2.9 ps where sign-off, one corner at a time, read -5.6 ps at SS on the same wires.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-set spef [stage_path 8_3_eco_before.spef]
+set before_spef [stage_path 8_3_eco_before.spef]
+set after_spef [stage_path 8_3_eco_after.spef]
+set insert [expr {![info exists ::env(ECO_INSERT)] || $::env(ECO_INSERT)}]
 if {$mode eq "func"} {
+  foreach old [glob -nocomplain [stage_path reports/8_3_eco_*_cells.txt] [stage_path reports/8_3_eco_*_figures.txt] \
+    [stage_path reports/8_3_eco_*_wires.txt]] {
+    file delete $old
+  }
   read_db [stage_path 8_2_route.odb]
   set sdc $::env(FLOW_SDC)
   set corners {slow typical fast}
   set tag func
+  set spef $before_spef
+} elseif {$mode eq "check"} {
+  read_db [stage_path 8_3_eco.odb]
+  set sdc $::env(FLOW_SDC)
+  set corners {slow typical fast}
+  set tag func
+  set spef $after_spef
 } else {
   read_db [stage_path 8_3_eco.odb]
   set sdc $::env(FLOW_SHIFT_SDC)
   set clock_names {scan_clk}
   set corners [list $::env(ECO_CORNER)]
   set tag shift_$::env(ECO_CORNER)
+  set spef $after_spef
 }
 read_corner_libs $corners
 set_flow_rc
@@ -33,13 +48,16 @@ set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 
 # Extract the routed wires in a session of its own and time them at every corner
 # Extraction drops the router's min-area patches from the wires it reads (124,886 on r11's routed database), and a
-# detailed route of that database then sees every dropped patch as a violation, as the r08 trial did. Flavour swaps
-# change no wire, so the shift-mode pass reads the same parasitics.
-if {$mode eq "func"} {
-  step "extraction"
-  set ::env(EXTRACT_DB) [stage_path 8_2_route.odb]
+# detailed route of that database then sees every dropped patch as a violation, as the r08 trial did.
+proc extract_in_session {db spef} {
+  step "extraction of [file tail $db]"
+  set ::env(EXTRACT_DB) $db
   set ::env(EXTRACT_SPEF) $spef
-  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > [stage_path logs/8_3_eco_extract.log] 2>@1
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/extract.tcl \
+    > [stage_path logs/8_3_eco_extract_[file rootname [file tail $spef]].log] 2>@1
+}
+if {$mode eq "func"} {
+  extract_in_session [stage_path 8_2_route.odb] $before_spef
 }
 foreach corner $corners {
   read_spef -corner $corner $spef
@@ -47,7 +65,20 @@ foreach corner $corners {
 # The SDC goes in after the parasitics: its port budgets take the register nearest the mean clock arrival as
 # reference, and chosen on wireless timing that register sat 11.5 ps off sign-off's in r12's shift mode at SS.
 read_built_sdc $sdc
+
+# Time the functional mode on the final wires and leave
+if {$mode eq "check"} {
+  report_stage_timing 8_3_eco_func_after $corners 0
+  write_figures [stage_path reports/8_3_eco_func_after_figures.txt] func $corners
+  step "done"
+  exit
+}
 report_stage_timing 8_3_eco_${tag}_before $corners 0
+set figures_before [stage_path reports/8_3_eco_${tag}_before_figures.txt]
+if {![file exists $figures_before]} {
+  write_figures $figures_before $tag $corners
+}
+set spares [protect_spares]
 
 # Repair only where the routed wires miss a margin, every failing endpoint for setup
 # The margins cover the difference between this extraction and sign-off's.
@@ -58,11 +89,12 @@ set setup_worst [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $tag $setup_worst $hold_worst]
 set cell_area_start [cell_area]
-# Swap threshold-voltage flavours on the failing paths: the flavours share their layout, so no wire changes
-# The resizer's repair with new buffers stopped on a net whose global route missed three of its pins (RSZ-0074 in
-# run D, with stored routes, fresh routes and placement estimates alike), so the stage keeps to swaps.
+# Swap threshold-voltage flavours on the failing paths first: the flavours share their layout, so no wire changes
 proc flavour_twin {inst faster} {
   global dont_use_cells
+  if {[string match spare_* [$inst getName]]} {
+    return ""
+  }
   set master [$inst getMaster]
   set name [$master getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} {
@@ -126,12 +158,17 @@ set slvt_limit 0.24
 set swaps_setup 0
 set swaps_hold 0
 set repaired 0
+set inserted 0
 if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   step "flavour swaps"
   set repaired 1
+  set cells_before [cell_snapshot]
+  set nets_before [net_snapshot]
 
-  # Give the router its routes, which the database's callbacks expect once cells change
-  global_route -congestion_report_file [stage_path reports/8_3_eco_congestion.rpt]
+  # Take fill out, though none is in yet, and give the router the stored routes, which the database's callbacks
+  # expect once cells change
+  remove_fillers
+  clear_access_points
   global_route -start_incremental
 
   # Speed up the cells of the failing setup paths, worst first, inside the SLVT limit
@@ -193,8 +230,51 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
     if {!$swapped} break
   }
   report_stage_timing 8_3_eco_${tag}_swapped $corners 0
+
+  # Insert buffers where the swaps left a path below its margin, then place them and route their nets
+  # Setup is repaired in the functional mode only, and hold repair keeps the setup margin there.
+  set setup_left [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : 1e6}]
+  set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$insert && ($setup_left < $setup_margin || $hold_left < $hold_margin)} {
+    step "repair with new cells"
+    set failed [catch {
+      if {$setup_left < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -verbose
+      }
+      # Aim a picosecond above the hold margin for the difference between the estimated and the routed new wires
+      if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+        if {$mode eq "func"} {
+          repair_timing -hold -hold_margin [expr {$hold_margin + 1}] -setup_margin $setup_margin -verbose
+        } else {
+          repair_timing -hold -hold_margin [expr {$hold_margin + 1}] -verbose
+        }
+      }
+      report_stage_timing 8_3_eco_${tag}_repaired $corners 0
+      write_new_cells [stage_path reports/8_3_eco_${tag}_cells.txt] $cells_before
+      set inserted [llength [dict get [cell_changes $cells_before] new]]
+      step "placement of the changes"
+      set changes [cell_changes $cells_before]
+      set cells [concat [dict get $changes new] [dict get $changes resized]]
+      if {[llength $cells]} {
+        place_changed $cells
+      }
+    } message]
+    # Fall back to the flavour swaps alone, from the routed database, if the repair or the route fails
+    if {$failed} {
+      puts "ECO, $tag: the repair with new cells failed ($message), the pass runs again with flavour swaps only"
+      file delete [stage_path reports/8_3_eco_${tag}_cells.txt]
+      if {$mode eq "func"} {
+        set ::env(ECO_INSERT) 0
+        exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco.tcl \
+          > [stage_path logs/8_3_eco_swaps_only.log] 2>@1
+        puts "ECO: the stage ran with flavour swaps only, log in [stage_path logs/8_3_eco_swaps_only.log]"
+        exit
+      }
+      error "ECO, $tag: $message"
+    }
+  }
   set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] w]
-  puts $fd "ECO, $tag: $swaps_setup flavour swaps for setup, $swaps_hold for hold, no wire changed"
+  puts $fd "ECO, $tag: $swaps_setup flavour swaps for setup, $swaps_hold for hold, $inserted new cells"
   close $fd
 } else {
   puts "ECO, $tag: no miss on the routed wires, the database passes on unchanged"
@@ -203,17 +283,174 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   close $fd
 }
 report_hold_cells 8_3_eco_$tag $cell_area_start
+if {$mode ne "func"} {
+  write_figures [stage_path reports/8_3_eco_${tag}_after_figures.txt] $tag $corners
+}
 
-step "done"
-save_stage 8_3_eco.odb
+# Apply the pass's changes to the database it started from and route them there, in sessions of their own
+# On DRT-1231 the router is started again with the named pin's nets routed again too, up to three times.
+proc route_session {tag base changes} {
+  set pins {}
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log [stage_path logs/8_3_eco_${tag}_route_$attempt.log]
+    set ::env(ECO_BASE) $base
+    set ::env(ECO_CHANGES) $changes
+    set ::env(ECO_TAG) $tag
+    set ::env(ECO_EXTRA_PINS) [join $pins " "]
+    if {![catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco_route.tcl > $log 2>@1}]} {
+      puts "ECO, $tag: changes routed, log in $log"
+      return 1
+    }
+    set fd [open $log]
+    set text [read $fd]
+    close $fd
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      puts "ECO, $tag: routing the changes failed, log in $log"
+      return 0
+    }
+    lappend pins $pin
+    puts "ECO, $tag: attempt $attempt stopped at $pin without an access point"
+  }
+  return 0
+}
 
-# Repeat for hold in the shift mode, in a session of its own for each corner
-if {$mode eq "func"} {
-  set ::env(ECO_MODE) shift
-  foreach corner {slow typical fast} {
-    set ::env(ECO_CORNER) $corner
-    set log [stage_path logs/8_3_eco_shift_$corner.log]
-    exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco.tcl > $log 2>@1
-    puts "ECO: shift mode at the $corner corner done, log in $log"
+if {$repaired} {
+  set start_db [stage_path [expr {$mode eq "func" ? "8_2_route.odb" : "8_3_eco.odb"}]]
+  set changes_file [stage_path 8_3_eco_${tag}_changes.tcl]
+  set counts [write_changes $changes_file $cells_before $nets_before]
+  step "changes applied to [file tail $start_db] and routed"
+  if {![route_session $tag $start_db $changes_file]} {
+    if {!$insert} {
+      error "ECO, $tag: the flavour swaps alone could not be applied"
+    }
+    puts "ECO, $tag: the route of the new cells failed, the pass runs again with flavour swaps only"
+    file delete [stage_path reports/8_3_eco_${tag}_cells.txt]
+    set ::env(ECO_INSERT) 0
+    if {$mode eq "func"} {
+      exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco.tcl \
+        > [stage_path logs/8_3_eco_swaps_only.log] 2>@1
+      puts "ECO: the stage ran with flavour swaps only, log in [stage_path logs/8_3_eco_swaps_only.log]"
+      exit
+    }
+    error "ECO, $tag: the route of the new cells failed"
+  }
+  if {[dict get $counts net] || [dict get $counts create] || [dict get $counts place]} {
+    set fd [open [stage_path reports/8_3_eco_${tag}_wires.txt] w]
+    puts $fd "changes routed: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
+    close $fd
+  }
+} else {
+  step "done"
+  save_stage 8_3_eco.odb
+}
+if {$mode ne "func"} {
+  exit
+}
+
+# Run a pass of this script in a session of its own
+proc eco_session {mode corner log} {
+  set ::env(ECO_MODE) $mode
+  set ::env(ECO_CORNER) $corner
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco.tcl > $log 2>@1
+}
+
+# Extract the new wires, or take the old parasitics where no wire changed
+proc refresh_parasitics {tag} {
+  global before_spef after_spef
+  set marker [stage_path reports/8_3_eco_${tag}_wires.txt]
+  if {[file exists $marker]} {
+    extract_in_session [stage_path 8_3_eco.odb] $after_spef
+    file delete $marker
+  } elseif {![file exists $after_spef] || [file mtime $after_spef] < [file mtime $before_spef]} {
+    file copy -force $before_spef $after_spef
   }
 }
+
+# Repeat for hold in the shift mode, in a session of its own for each corner
+# A pass that inserts cells changes wires, so the corner is timed again on a fresh extraction.
+refresh_parasitics func
+foreach corner {slow typical fast} {
+  set log [stage_path logs/8_3_eco_shift_$corner.log]
+  step "shift mode at the $corner corner"
+  if {[catch {eco_session shift $corner $log}]} {
+    puts "ECO: shift mode at the $corner corner failed with new cells, again with flavour swaps only"
+    set ::env(ECO_INSERT) 0
+    eco_session shift $corner [stage_path logs/8_3_eco_shift_${corner}_swaps_only.log]
+    set ::env(ECO_INSERT) $insert
+  }
+  puts "ECO: shift mode at the $corner corner done, log in $log"
+  if {[file exists [stage_path reports/8_3_eco_shift_${corner}_wires.txt]]} {
+    refresh_parasitics shift_$corner
+    set ::env(ECO_INSERT) 0
+    eco_session shift $corner [stage_path logs/8_3_eco_shift_${corner}_again.log]
+    set ::env(ECO_INSERT) $insert
+  }
+}
+
+# Time the functional mode on the final wires
+step "functional timing after the ECO"
+eco_session check "" [stage_path logs/8_3_eco_check.log]
+
+# Summarize slack before and after by mode and corner, and the new cells by purpose
+proc read_figures {pattern} {
+  set figures [dict create]
+  foreach path [glob -nocomplain [stage_path reports/$pattern]] {
+    set fd [open $path]
+    foreach line [split [string trim [read $fd]] "\n"] {
+      lassign $line tag corner setup hold
+      regsub {_(slow|typical|fast)$} $tag {} mode_name
+      dict set figures "$mode_name $corner" [list $setup $hold]
+    }
+    close $fd
+  }
+  return $figures
+}
+set before [read_figures 8_3_eco_*_before_figures.txt]
+set after [read_figures 8_3_eco_*_after_figures.txt]
+set lines [list [format "%-6s %-8s %12s %12s %12s %12s" mode corner "setup before" "setup after" "hold before" "hold after"]]
+foreach mode_name {func shift} {
+  foreach corner {slow typical fast} {
+    set key "$mode_name $corner"
+    lassign [expr {[dict exists $before $key] ? [dict get $before $key] : {nan nan}}] setup_before hold_before
+    lassign [expr {[dict exists $after $key] ? [dict get $after $key] : {nan nan}}] setup_after hold_after
+    lappend lines [format "%-6s %-8s %12s %12s %12s %12s" $mode_name $corner $setup_before $setup_after $hold_before $hold_after]
+  }
+}
+lappend lines "" "slack in ps, worst over every path group; the shift mode's setup is against the scan clock's 10 ns"
+set added [dict create]
+foreach path [glob -nocomplain [stage_path reports/8_3_eco_*_cells.txt]] {
+  set pass [regsub {^8_3_eco_(.*)_cells\.txt$} [file tail $path] {\1}]
+  set fd [open $path]
+  foreach line [split [string trim [read $fd]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master purpose area
+    dict update added $purpose entry {
+      lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count total
+      set entry [list [incr count] [expr {$total + $area}]]
+    }
+  }
+  close $fd
+}
+lappend lines "" [format "%-14s %6s %10s" "new cells" count "area um2"]
+set count_all 0
+set area_all 0.0
+foreach purpose [lsort [dict keys $added]] {
+  lassign [dict get $added $purpose] count area
+  lappend lines [format "%-14s %6d %10.2f" $purpose $count $area]
+  incr count_all $count
+  set area_all [expr {$area_all + $area}]
+}
+lappend lines [format "%-14s %6d %10.2f" total $count_all $area_all]
+foreach path [lsort [glob -nocomplain [stage_path reports/8_3_eco_*_changes.txt]]] {
+  set fd [open $path]
+  lappend lines [string trim [read $fd]]
+  close $fd
+}
+lappend lines [format "stage time %d s" [expr {[clock seconds] - $stage_start}]]
+set fd [open [stage_path reports/8_3_eco_summary.txt] w]
+foreach line $lines {
+  puts $line
+  puts $fd $line
+}
+close $fd
+step "done"
