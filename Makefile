@@ -102,96 +102,8 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 
 gds: $(OUT)/final.gds
 
-# Hand-off views from the final database: LEF, Liberty for each corner (a session each), both modes' SDC with the
-# budgets resolved, the scan chains as DEF and as a table, and copies of the GDS, netlist and SPEF. The check tables
-# under checks/ compare the views with the database.
-VIEWS := $(OUT)/views
-VIEW_CHECKS := $(VIEWS)/checks
-VIEW_CORNERS := slow typical fast
-OUTPUT_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' $(SDC))
-VIEW_FILES := $(VIEWS)/rsc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rsc_$(corner)_max.lib $(VIEWS)/rsc_$(corner)_min.lib) \
-	$(VIEWS)/rsc_func.sdc $(VIEWS)/rsc_shift.sdc $(VIEWS)/rsc.gds $(VIEWS)/rsc.v $(VIEWS)/rsc.spef \
-	$(VIEWS)/rsc_scan_chains.def $(VIEWS)/rsc_scan_chains.tsv $(VIEWS)/rsc_hold_cells.tsv
-VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/top_timing_$(corner).tsv) $(VIEW_CHECKS)/scan_chains_traced.txt
-
-$(VIEWS)/rsc.lef: $(OUT)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
-	@VIEW_KIND=lef $(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
-	@echo "views: $@"
-
-# The timing model and the database's port figures of one corner, with the derates and without
-$(VIEW_CHECKS)/rsc_%_model.lib: $(OUT)/final.odb flow/views.tcl flow/port_timing.tcl $(SDC)
-	@mkdir -p $(VIEW_CHECKS) $(LOGS)
-	@echo "views: $* model and port figures, log in $(LOGS)/views_lib_$*.log"
-	@VIEW_KIND=lib VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_lib_$*.log 2>&1 || { tail -20 $(LOGS)/views_lib_$*.log; exit 1; }
-
-# Keep the models, which make would otherwise delete as intermediate files
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/rsc_$(corner)_model.lib)
-
-# The latest and the earliest view of one corner
-$(VIEWS)/rsc_%_max.lib $(VIEWS)/rsc_%_min.lib: $(VIEW_CHECKS)/rsc_%_model.lib flow/liberty_view.py
-	@python3 flow/liberty_view.py $< $(VIEW_CHECKS)/port_timing_$*.tsv $(VIEW_CHECKS)/port_timing_nominal_$*.tsv \
-	  $(OUTPUT_LOAD) $(VIEWS)/rsc_$*_max.lib $(VIEWS)/rsc_$*_min.lib
-	@echo "views: $(VIEWS)/rsc_$*_max.lib $(VIEWS)/rsc_$*_min.lib"
-
-# The Liberty views of one corner as a top reads them
-$(VIEW_CHECKS)/top_timing_%.tsv: $(VIEWS)/rsc_%_max.lib $(VIEWS)/rsc_%_min.lib $(VIEWS)/rsc.v flow/view_top.tcl \
-	flow/port_timing.tcl $(SDC)
-	@VIEW_CORNER=$* sta -no_init -no_splash -threads 1 -exit flow/view_top.tcl > $(LOGS)/view_top_$*.log 2>&1 \
-	  || { tail -20 $(LOGS)/view_top_$*.log; exit 1; }
-	@grep '^port timing: wrote' $(LOGS)/view_top_$*.log
-
-$(VIEWS)/rsc_%.sdc: $(OUT)/final.odb flow/views.tcl $(SDC) $(SHIFT_SDC)
-	@mkdir -p $(VIEWS) $(LOGS)
-	@VIEW_KIND=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
-	@echo "views: $@"
-
-$(VIEWS)/rsc.gds: $(OUT)/final.gds
-	@mkdir -p $(VIEWS) && cp $< $@
-$(VIEWS)/rsc.v: $(OUT)/final.odb
-	@mkdir -p $(VIEWS) && cp $(OUT)/final.v $@
-$(VIEWS)/rsc.spef: $(OUT)/final.odb
-	@mkdir -p $(VIEWS) && cp $(OUT)/final.spef $@
-
-# The scan chains from the stitch stage's table, and as traced in the database for the check
-$(VIEWS)/rsc_scan_chains.def: $(OUT)/final.odb flow/scan_views.py
-	@mkdir -p $(VIEWS) && python3 flow/scan_views.py $(OUT)/scan_chains.def $@ $(VIEWS)/rsc_scan_chains.tsv
-$(VIEWS)/rsc_scan_chains.tsv: $(VIEWS)/rsc_scan_chains.def
-$(VIEW_CHECKS)/scan_chains_traced.txt: $(OUT)/final.odb flow/views.tcl
-	@mkdir -p $(VIEW_CHECKS) $(LOGS)
-	@VIEW_KIND=chains $(OPENROAD) flow/views.tcl > $(LOGS)/views_chains.log 2>&1 || { tail -20 $(LOGS)/views_chains.log; exit 1; }
-	@grep '^wrote' $(LOGS)/views_chains.log
-
-# The hold-fix area report by corner, mode and path class, from the own hold check
-$(VIEWS)/rsc_hold_cells.tsv: $(OUT)/final.odb
-	@test -f $(OWN_WORK)/hold/hold_cells.tsv -a $(OWN_WORK)/hold/hold_cells.tsv -nt $(OUT)/final.odb \
-	  || { echo "views: run make own-hold first, its report is missing or older than final.odb"; exit 1; }
-	@mkdir -p $(VIEWS) && cp $(OWN_WORK)/hold/hold_cells.tsv $@
-
-views: $(VIEW_FILES) $(VIEW_TABLES)
-	@python3 flow/check_views.py $(VIEWS)
-	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES)) | awk '{printf "views: %-24s %12d bytes\n", $$9, $$5}'
-
-# The view check on broken sets: the fast Liberty views replaced by the slow ones, as a session with both loaded gives;
-# the fast views replaced by the typical ones; the earliest fast view replaced by the latest; a pin moved to another
-# edge; the M7 obstructions moved over the block's wires; two flops of a chain swapped in the DEF
-define view_case
-	@rm -rf $(OUT)/tests/views_$(1)
-	@python3 tests/cases/views_break.py $(1) $(VIEWS) $(OUT)/tests/views_$(1)
-	@if python3 flow/check_views.py $(OUT)/tests/views_$(1) > $(LOGS)/test_views_$(1).log 2>&1; then \
-	  cat $(LOGS)/test_views_$(1).log; echo "test-views: the check passed the $(1) case"; exit 1; fi
-	@grep -E -- '$(2)' $(LOGS)/test_views_$(1).log \
-	  || { cat $(LOGS)/test_views_$(1).log; echo "test-views: the $(1) case failed for another reason"; exit 1; }
-endef
-
-test-views: views
-	$(call view_case,slow_as_fast,FAIL .*outputs do not get faster from slow to fast)
-	$(call view_case,typical_as_fast,FAIL port timing at fast: .* arcs differ from the database)
-	$(call view_case,min_as_max,FAIL port timing at fast: .* clock_to_output_min arcs differ from the database)
-	$(call view_case,pin_moved,FAIL LEF pins: 1 pins on the wrong side)
-	$(call view_case,stripes_moved,FAIL LEF against GDS: .*M7 shapes of the GDS lie outside)
-	$(call view_case,flops_swapped,FAIL scan chains: chain 2 of the DEF differs from the database)
-	@echo "test-views: the check failed as it should in every case"
+include flow/views.mk
+include flow/top_check.mk
 
 # Picture of a later stage, for example make image-6_cts
 image-%: $(OUT)/%.odb
@@ -200,7 +112,8 @@ image-%: $(OUT)/%.odb
 	  -rd png=$(OUT)/reports/$*.png >> $(LOGS)/image_$*.log 2>&1 || { tail -20 $(LOGS)/image_$*.log; exit 1; }
 	@echo "image: $(OUT)/reports/$*.png"
 
-# Sign-off from a clean build, outside CI, then the project's own checks (OWN_CHECKS) and the hand-off views
+# Sign-off from a clean build, outside CI, with the project's own checks (OWN_CHECKS), the hand-off views, the two-copy
+# top and the broken cases of both. The views are built first, because sign-off compares them with the committed ones.
 OWN_CHECKS ?= own-scan own-xprop own-clock own-hold own-vt own-utilization
 SIGNOFF_OUT ?= build/rsc/signoff_full
 # For example SIGNOFF_ARGS=--record, to write runs/signoff.csv from the run
@@ -213,10 +126,18 @@ signoff:
 	@$(MAKE) --no-print-directory clean-flow
 	@rm -f $(OUT)/final.gds $(OUT)/final.def $(OUT)/final.spef $(OUT)/scan_chains.def
 	@$(MAKE) --no-print-directory gds
-	@status=0; $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p $(LOGS); status=0; \
+	  $(MAKE) --no-print-directory own-hold || status=1; \
 	  $(MAKE) --no-print-directory -j3 views || status=1; \
+	  echo "signoff: running the sign-off command, log in $(LOGS)/signoff.log"; \
+	  $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
+	  $(MAKE) --no-print-directory $(filter-out own-hold,$(OWN_CHECKS)) || status=1; \
+	  $(MAKE) --no-print-directory top-check || status=1; \
 	  $(MAKE) --no-print-directory test-views || status=1; \
+	  $(MAKE) --no-print-directory test-top-check || status=1; \
+	  signoff_status=0; wait $$signoff_pid || signoff_status=$$?; \
+	  cat $(LOGS)/signoff.log; \
+	  if [ $$signoff_status -ne 0 ]; then status=$$signoff_status; fi; \
 	  exit $$status
 
 # Own floorplan check, and its test on a broken copy

@@ -25,6 +25,9 @@ File                                                          Contents
 ``rsc_slow_max.lib``, ``rsc_slow_min.lib``                    timing models at the slow corner (SS), latest and earliest
 ``rsc_typical_max.lib``, ``rsc_typical_min.lib``              the same at the typical corner (TT)
 ``rsc_fast_max.lib``, ``rsc_fast_min.lib``                    the same at the fast corner (FF)
+``rsc_shift_slow_max.lib``, ``rsc_shift_slow_min.lib``        timing models of the scan shift mode at SS, latest and earliest
+``rsc_shift_typical_max.lib``, ``rsc_shift_typical_min.lib``  the same at TT
+``rsc_shift_fast_max.lib``, ``rsc_shift_fast_min.lib``        the same at FF
 ``rsc.v``                                                     final netlist
 ``rsc.spef``                                                  parasitics of the final layout
 ``rsc_func.sdc``, ``rsc_shift.sdc``                           constraints of each mode, port budgets resolved on the layout
@@ -43,20 +46,27 @@ after the sign-off run.
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner's pair is built in an OpenROAD session that loads only that
-corner, from the final database and a copy of the functional SDC without
-``set_driving_cell``. The session measures every port with the SDC's derates
-and without them, and ``write_timing_model`` then gives the model. The model
-leaves the derates out and has one clock-to-output arc per output, so the two
-files differ from it as follows:
+There is a pair of timing models for each mode and corner. Each pair is built
+in an OpenROAD session that loads only that corner, from the final database
+and a copy of the mode's SDC whose ``set_driving_cell`` covers the data
+inputs but not the clock ports. The session
+measures every port with the SDC's derates and without them, and
+``write_timing_model`` then gives the model. The model leaves the derates out
+and has one clock-to-output arc per output, so the two files differ from it
+as follows:
 
 - The input arcs (``setup_rising`` and ``hold_rising``) are scalar and carry
   the block's on-chip variation derates, 5% on cells and nets and 10% on the
-  macros, as in the functional SDC. Apply no derate to these checks, so put
-  no ``-cell_check`` derate on the ``rsc`` instances. They are measured with
-  an ideal (0 ps) transition at the pin and do not follow your driver's
-  slew. The budgets assume a ``BUFx2_ASAP7_75t_L`` driver, so drive each
-  input at least that strongly.
+  macros, as in the SDC. Apply no derate to these checks, so put no
+  ``-cell_check`` derate on the ``rsc`` instances. They are measured with
+  the budgets' ``BUFx2_ASAP7_75t_L`` driving each data input, so they hold
+  the slew that this driver gives on the port's net inside the block, and
+  the input pin's capacitance is that net's whole capacitance. Give the
+  block's data inputs the same driving cell in a top that times them from
+  the models (``set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y``), and
+  leave the clock ports to your tree. A stronger driver then only adds
+  margin. Without the driving cell the models are optimistic by that
+  driver's delay into the pin's capacitance.
 - The clock-to-output arcs are nominal and indexed by the total load on the
   pin's net, the pin's own capacitance included. With 5 fF outside the pin
   they give the block's latest arrival in the ``_max`` file and its earliest
@@ -67,36 +77,71 @@ files differ from it as follows:
   Your own early and late cell derates apply to these arcs (a global
   ``set_timing_derate -cell_delay`` does), and with the block's 0.95 and 1.05
   they give the block's own derated clock-to-output times.
+- Every input pin has a ``max_transition`` and every output pin a
+  ``max_capacitance``, the same in both modes. An input's limit is the
+  tightest ``max_transition`` of the cell pins that it drives inside the
+  block (the pin's own value or its library's ``default_max_transition``),
+  and an unread input gets the kit's default. In this kit that is 320 ps on
+  every input at every corner. An output's limit is the ``max_capacitance``
+  of its driving cell less the wire and pin capacitance already on its net
+  inside the block, so it is what is left for your load outside the pin. It
+  ranges from 89.9 to 91.9 fF at every corner. ``make views`` fails if any
+  output has less than the budget's 5 fF left.
 
-The models describe the functional mode. Each reset has one setup arc, for
-its rising (releasing) edge, and no hold arc, because the block bounds the
-reset to its synchronizer and checks no hold on it (Resets). Clocks,
-``scan_en`` and ``scan_mode`` have no data arcs, and neither have the unread
-inputs and constant outputs (Pins and port budgets). No model of the shift mode is
-built: for scan timing at the top, use the budgets of ``rsc_shift.sdc``.
+The functional models (``rsc_CORNER_max.lib`` and ``rsc_CORNER_min.lib``)
+time the functional mode. Each reset has one setup arc, for its rising
+(releasing) edge, and no hold arc, because the block bounds the reset to its
+synchronizer and checks no hold on it (Resets). Clocks, ``scan_en`` and
+``scan_mode`` have no data arcs, and neither have the unread inputs and
+constant outputs (Pins and port budgets).
 
-Read both files of a corner, ``read_liberty -max`` for the ``_max`` file and
-``read_liberty -min`` for the ``_min`` file, and time the block with
-propagated clocks. Each clock pin of a view carries that corner's insertion
-delay of its tree as its earliest and latest path (``min_clock_tree_path``
-and ``max_clock_tree_path``), and the clock-to-output arcs include it. With an
-ideal clock, OpenSTA takes the latest tree path out of the arcs and reads
-every output that much too early.
+The shift models (``rsc_shift_CORNER_max.lib`` and
+``rsc_shift_CORNER_min.lib``) time the scan shift mode against ``scan_clk``.
+Every ``scan_in`` port and ``scan_en`` has a setup and a hold arc, every
+``scan_out`` port has its clock-to-output arcs, and the other data ports and
+the resets have the arcs of their shift-mode budgets. ``scan_mode`` is a
+static pin with no arcs, as the header of each shift file states, and
+``rsc_shift.sdc`` holds it at 1 by ``set_case_analysis``. That SDC also holds
+``scan_en`` at 1, as sign-off does for the block's own timing, but the shift
+models are built with ``scan_en`` free. Its arcs give the requirement at the
+scan flops and clock gates when ``scan_en`` changes while ``scan_clk`` runs.
+At SS they ask for up to 1,815 ps of setup and 320 ps of hold, so the
+budget's 0 ps minimum input delay would not meet them. They do not bind if
+you change ``scan_en`` only with the clocks stopped, as in the steps under
+Test. The functional clock pins have no arcs in the shift models, because
+the clock muxes pass ``scan_clk``.
+
+Read one mode's pair of a corner at a time, ``read_liberty -max`` for the
+``_max`` file and ``read_liberty -min`` for the ``_min`` file, and time the
+block with propagated clocks. Each clock pin of a view carries that corner's
+insertion delay of its tree as its earliest and latest path
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the clock-to-output
+arcs include it. With an ideal clock, OpenSTA takes the latest tree path out
+of the arcs and reads every output that much too early. Every Liberty file
+begins with a comment that names the make target and scripts that wrote it.
 
 ``make views`` ends with a check that fails the target on any mismatch. An
-OpenSTA session reads each corner's pair as described here, with one copy of
-the block in a wrapper, and gives the setup and hold requirement of every
-input and the latest and earliest arrival at every output. These must agree
-with the final database within 3 ps. Because the pair is built from the
-database's figures at 5 fF, this confirms the reading (corner, pair, clock
-pins and derates) rather than the model's slope at other loads, which is not
-compared. The check also compares the LEF's pin sides and layers with the
-floorplan, its M7 obstructions and M8 and M9 pins with every shape of the
-GDS on those layers, and both scan chain files with the chains traced in the
-database. ``make test-views`` breaks a copy of the set six ways (the fast
-pair replaced by the slow or the typical one, the earliest fast view by the
-latest, a pin moved to another edge, the M7 obstructions moved over the
-block's wires, two flops of a chain swapped) and expects each to fail.
+OpenSTA session reads each mode's pair at each corner as described here, with
+one copy of the block in a wrapper and the clocks, global derates, output
+load and case analysis of that mode's SDC view (``scan_en`` left free in the
+shift mode). It gives the setup and hold requirement of every input and the
+latest and earliest arrival at every output. These must agree with the
+final database in the same mode within 3 ps. Because each pair is built from
+the database's figures at 5 fF, this confirms the reading (mode, corner,
+pair, clock pins and derates) rather than the model's slope at other loads,
+which is not compared. The check also requires arcs against ``scan_clk`` on
+every scan port in the shift models and none on ``scan_mode``, and compares
+every pin's limit with the limit that the timer itself checks on the final
+database (its ``max_slew`` and ``max_capacitance`` checks, with the SDC's
+load outside the port left out). It compares the LEF's pin sides and layers
+with the floorplan, its M7 obstructions and M8 and M9 pins with every shape
+of the GDS on those layers, and both scan chain files with the chains traced
+in the database. ``make test-views`` breaks a copy of the set nine ways (the
+fast pair replaced by the slow or the typical one, the earliest fast view by
+the latest, the fast shift pair by the slow one, ``scan_en``'s arcs dropped
+from the typical shift pair, one output's ``max_capacitance`` changed, a pin
+moved to another edge, the M7 obstructions moved over the block's wires, two
+flops of a chain swapped) and expects each to fail on its own comparison.
 
 Clocks
 ------
@@ -360,6 +405,15 @@ shifted by the distance between the copies, serve both. Use MY only if the
 second port's MAC must sit east of the block, and then give that copy its own
 supply straps and stripe channels.
 
+The two-copy check (``make top-check``) places the second copy 216.000 um
+north of the first, both in R0, which leaves an 11.34 um channel between the
+dies. That pitch is a whole number of 0.27 um rows, of the 48 nm track grid
+and of the 10.8 um strap pitch, so both copies' reserved M7 stripes and
+their M8 and M9 straps lie on one grid, and no pin or obstruction of one copy
+overlaps the other's. Any other vertical pitch keeps the stripes aligned
+(they run north to south) but must be a multiple of 10.8 um to keep the M8
+straps on one grid.
+
 Test
 ----
 
@@ -441,11 +495,15 @@ on ``cpl_data[89]``.
 
 Time both copies flat (``rsc.v`` with ``rsc.spef``) at the fast corner in
 both modes, with the block's derates, and check that the block's internal
-hold still passes. A failure needs a repair of the block's layout, and its
-ECO stage repairs hold by threshold-voltage swaps only, without buffers,
-which could not widen this path in run r13. On the boundary paths, meet the
-hold conditions of Clocks with margin rather than exactly, so that a
-difference between your timing and the block's sign-off does not fail them.
+hold still passes. ``make top-check`` does this for two copies at SS, TT and
+FF in both modes, and compares every port path of the flat timing with the
+timing models. Read each copy's SPEF with ``read_spef -path`` after a SPEF of
+the top's own nets that joins each top port to the copy's pin: without it
+OpenSTA drops the copy's port-net wiring. A failure inside the block needs a
+repair of the block's layout, which its ECO stage makes with flavour swaps
+and new buffers. On the boundary paths, meet the hold conditions of Clocks
+with margin rather than exactly, so that a difference between your timing and
+the block's sign-off does not fail them.
 
 Limitations
 -----------
@@ -453,11 +511,13 @@ Limitations
 You must accept the following. Each is stated in the specification, the
 design review or this note.
 
-- Views. The timing models carry no ``max_transition`` or
-  ``max_capacitance`` limits, and the LEF carries no antenna data for the
-  pins (sign-off judged no antenna rule on this block). Keep each input's
-  drive at least a ``BUFx2_ASAP7_75t_L`` and each output's load near the
-  budget's 5 fF, and check antennas on your nets into the block at the top.
+- Views. The timing models' input checks hold one driver's slew (the
+  budgets' ``BUFx2_ASAP7_75t_L``) and their output arcs were compared with
+  the database at 5 fF only, and the
+  LEF carries no antenna data for the pins (sign-off judged no antenna rule
+  on this block). Keep each input's drive at least a ``BUFx2_ASAP7_75t_L``
+  and each output's load near the budget's 5 fF, well inside the models'
+  limits, and check antennas on your nets into the block at the top.
   The models are those of the Liberty corners, at 0.63 V (SS), 0.70 V (TT)
   and 0.77 V (FF).
 

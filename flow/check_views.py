@@ -3,11 +3,13 @@
 
 usage: check_views.py VIEWS
 
-Presence, the LEF's pins against the netlist's ports, both modes' clocks, the hold-fix report's rows, and the
-Liberty views' clock-to-output getting faster from slow to fast. Then, against the final database: each Liberty
-view as a top reads it (checks/top_timing_CORNER.tsv) against the database's port figures at that corner
-(checks/port_timing_CORNER.tsv), the LEF's pin sides and layers against the pin plan, its obstructions against the
-GDS, and both scan chain files against the chains traced in the database (checks/scan_chains_traced.txt)."""
+Presence, the small views' generator headers and their freedom from dates and paths, the LEF's pins against the
+netlist's ports, both modes' clocks and static pins, the hold-fix report's rows, and the Liberty views'
+clock-to-output getting faster from slow to fast. Then, against the final database: each mode's Liberty views as a
+top reads them (checks/top_timing_MODE_CORNER.tsv) against the database's port figures in that mode at that corner
+(checks/port_timing_MODE_CORNER.tsv), every pin's limit against the database's (checks/port_limits_MODE_CORNER.tsv),
+the LEF's pin sides and layers against the pin plan, its obstructions against the GDS, and both scan chain files
+against the chains traced in the database (checks/scan_chains_traced.txt)."""
 import fnmatch
 import os
 import re
@@ -16,7 +18,22 @@ import sys
 import tomllib
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
+MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
+PREFIX = {"func": "rsc", "shift": "rsc_shift"}
+SIDES = ("max", "min")
+
+# A view's limit may differ from the database's by the rounding of the two tables (ps or fF)
+LIMIT_TOLERANCE = 0.01
+
+# The small views, which are committed and rebuilt, and the comment that opens each
+SMALL_VIEWS = {"rsc.lef": "#", "rsc_func.sdc": "#", "rsc_shift.sdc": "#", "rsc_scan_chains.def": "#",
+               "rsc_scan_chains.tsv": "#", "rsc_hold_cells.tsv": "#"}
+SMALL_VIEWS.update({f"{PREFIX[mode]}_{corner}_{side}.lib": "/*" for mode in MODES for corner in CORNERS
+                    for side in SIDES})
+CHANGING = re.compile(r"\b(?:19|20)\d\d[-/.]\d\d[-/.]\d\d\b|\b\d\d:\d\d:\d\d\b"
+                      r"|\b(?:Mon|Tue|Wed|Thu|Fri|Sat|Sun) (?:Jan|Feb|Mar|Apr|May|Jun|Jul|Aug|Sep|Oct|Nov|Dec)\b"
+                      r"|^\s*date\s*:|(?<![\w.])/(?:var|home|tmp|opt|work|usr|root|cache)/|\bbuild/", re.M)
 
 # A top's figure may differ from the database's by this much. The views' input checks and output tables are set
 # from the database's nominal figures at the budget load, so what the comparison tests is the reading: the corner of
@@ -105,41 +122,54 @@ def allowed_without_arcs():
     return allowed
 
 
-def compare_port_timing(views, ports):
-    """Each corner's Liberty view, as a top reads it, against the database."""
+def compare_port_timing(views, ports, mode):
+    """Each corner's Liberty views of one mode, as a top reads them, against the database."""
     untimed = None
     for corner in CORNERS:
-        database = port_table(os.path.join(views, "checks", f"port_timing_{corner}.tsv"))
-        top = port_table(os.path.join(views, "checks", f"top_timing_{corner}.tsv"))
+        label = f"port timing {mode} at {corner}"
+        database = port_table(os.path.join(views, "checks", f"port_timing_{mode}_{corner}.tsv"))
+        top = port_table(os.path.join(views, "checks", f"top_timing_{mode}_{corner}.tsv"))
         only_database = sorted(set(database) - set(top))
         only_top = sorted(set(top) - set(database))
         if only_database:
-            problems.append(f"port timing at {corner}: {len(only_database)} database figures have no arc in the "
-                            f"Liberty view, first {' '.join(only_database[0])}")
+            problems.append(f"{label}: {len(only_database)} database figures have no arc in the Liberty view, "
+                            f"first {' '.join(only_database[0])}")
         if only_top:
-            problems.append(f"port timing at {corner}: {len(only_top)} Liberty arcs have no database figure, "
-                            f"first {' '.join(only_top[0])}")
+            problems.append(f"{label}: {len(only_top)} Liberty arcs have no database figure, first {' '.join(only_top[0])}")
         for kind in ("setup", "hold", "clock_to_output_max", "clock_to_output_min"):
             keys = [key for key in database if key[2] == kind and key in top]
             if not keys:
-                problems.append(f"port timing at {corner}: no {kind} figure to compare")
+                problems.append(f"{label}: no {kind} figure to compare")
                 continue
             differences = sorted(((top[key] - database[key], key) for key in keys), key=lambda item: -abs(item[0]))
             over = [item for item in differences if abs(item[0]) > TOLERANCE_PS]
             worst, key = differences[0]
-            print(f"views: port timing at {corner}, {kind}: {len(keys)} arcs, worst difference {worst:+.3f} ps at "
-                  f"{key[0]} {key[3]} (database {database[key]:.2f}, Liberty view {top[key]:.2f})")
+            print(f"views: {label}, {kind}: {len(keys)} arcs, worst difference {worst:+.3f} ps at {key[0]} {key[3]} "
+                  f"(database {database[key]:.2f}, Liberty view {top[key]:.2f})")
             if over:
-                problems.append(f"port timing at {corner}: {len(over)} {kind} arcs differ from the database by more "
-                                f"than {TOLERANCE_PS} ps, worst {worst:+.2f} ps at {key[0]} {key[3]}")
+                problems.append(f"{label}: {len(over)} {kind} arcs differ from the database by more than "
+                                f"{TOLERANCE_PS} ps, worst {worst:+.2f} ps at {key[0]} {key[3]}")
 
-        # Ports with no arc must be clocks, resets, scan ports or allowed as unread or constant
+        # The shift views time every scan port against scan_clk, in the database and as a top reads them
+        if mode == "shift":
+            wanted = {"input": ("setup", "hold"), "output": ("clock_to_output_max", "clock_to_output_min")}
+            scan = [port for port in ports if re.match(r"scan_(in|out)\[\d+\]$", port) or port == "scan_en"]
+            short = [f"{port} {kind}" for port in sorted(scan) for kind in wanted[ports[port]]
+                     if not all((port, "scan_clk", kind, edge) in table for table in (database, top)
+                                for edge in ("rise", "fall"))]
+            if short:
+                problems.append(f"{label}: {len(short)} scan port arcs against scan_clk are missing, first {short[0]}")
+            else:
+                print(f"views: {label}: all {len(scan)} scan_in, scan_out and scan_en ports carry both arc kinds "
+                      f"against scan_clk")
+
+        # Ports with no arc must be clocks, resets, static or held scan ports, or allowed as unread or constant
         timed = {key[0] for key in database}
         missing = sorted(port for port in ports if port not in timed)
         if untimed is None:
             untimed = missing
         elif missing != untimed:
-            problems.append(f"port timing at {corner}: the ports without arcs differ from the other corners")
+            problems.append(f"{label}: the ports without arcs differ from the other corners")
     allowed = allowed_without_arcs()
     reasons = {}
     for port in untimed:
@@ -147,16 +177,94 @@ def compare_port_timing(views, ports):
             reason = "clock"
         elif port.endswith("_rst_n"):
             reason = "asynchronous reset"
-        elif port.startswith("scan_"):
+        elif port == "scan_mode":
+            reason = "static scan_mode"
+        elif mode == "func" and port.startswith("scan_"):
             reason = "scan, held or unused in the functional mode"
         elif port in allowed:
             reason = allowed[port]
         else:
-            problems.append(f"port {port} has no timing arc in the Liberty views and is no clock, reset, scan port, "
-                            f"unread input or constant output")
+            problems.append(f"port {port} has no timing arc in the {mode} Liberty views and is no clock, reset, "
+                            f"static or held scan port, unread input or constant output")
             continue
         reasons.setdefault(reason, []).append(port)
-    print("views: ports without arcs: " + "; ".join(f"{reason} {len(names)}" for reason, names in sorted(reasons.items())))
+    print(f"views: {mode} ports without arcs: "
+          + "; ".join(f"{reason} {len(names)}" for reason, names in sorted(reasons.items())))
+
+
+def lib_pins(text):
+    """{pin: {"direction", "max_transition", "max_capacitance", "arcs"}} of one Liberty view."""
+    pins = {}
+    pin = None
+    for line in text.splitlines():
+        found = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', line)
+        if found:
+            pin = pins.setdefault(found.group(1), {"arcs": 0})
+            continue
+        if pin is None:
+            continue
+        found = re.match(r"\s*(direction|max_transition|max_capacitance)\s*:\s*([^;\s]+)\s*;", line)
+        if found:
+            pin[found.group(1)] = found.group(2) if found.group(1) == "direction" else float(found.group(2))
+        if re.match(r"\s*timing\s*\(\s*\)", line):
+            pin["arcs"] += 1
+    return pins
+
+
+def compare_port_limits(views, ports, texts):
+    """Every pin's max_transition or max_capacitance against the database's, from the timer's own checks."""
+    for mode in MODES:
+        for corner in CORNERS:
+            label = f"port limits {mode} at {corner}"
+            path = os.path.join(views, "checks", f"port_limits_{mode}_{corner}.tsv")
+            rows = read(path).splitlines()
+            if rows[0].split("\t") != ["port", "direction", "limit", "value", "source"]:
+                fail(f"{path} has no port limit header")
+            database = {}
+            sources = {}
+            for row in rows[1:]:
+                fields = row.split("\t")
+                database[fields[0]] = (fields[1], fields[2], float(fields[3]))
+                sources[fields[4]] = sources.get(fields[4], 0) + 1
+            if sorted(database) != sorted(ports):
+                problems.append(f"{label}: the database's limits cover {len(database)} ports, the netlist has "
+                                f"{len(ports)}")
+            for side in SIDES:
+                name = f"{PREFIX[mode]}_{corner}_{side}.lib"
+                pins = lib_pins(texts[name])
+                absent, differing = [], []
+                for port, direction in sorted(ports.items()):
+                    limit = "max_transition" if direction == "input" else "max_capacitance"
+                    pin = pins.get(port, {})
+                    if limit not in pin:
+                        absent.append(port)
+                    elif port in database and abs(pin[limit] - database[port][2]) > LIMIT_TOLERANCE:
+                        differing.append(f"{port} {limit} {pin[limit]:.4f}, database {database[port][2]:.4f}")
+                if absent:
+                    problems.append(f"{label}: {len(absent)} pins of {name} have no limit, first {absent[0]}")
+                if differing:
+                    problems.append(f"{label}: {len(differing)} limits in {name} differ from the database, first "
+                                    f"{differing[0]}")
+            inputs = [value for direction, _, value in database.values() if direction == "input"]
+            outputs = [value for direction, _, value in database.values() if direction == "output"]
+            print(f"views: {label}: {len(inputs)} inputs max_transition {min(inputs):.1f} to {max(inputs):.1f} ps, "
+                  f"{len(outputs)} outputs max_capacitance {min(outputs):.2f} to {max(outputs):.2f} fF, "
+                  f"compared in both views (database limits from "
+                  + ", ".join(f"{source} {count}" for source, count in sorted(sources.items())) + ")")
+
+
+def check_headers(views):
+    """Each small view opens with a comment that names its generator, and holds nothing that changes between runs."""
+    for name, comment in sorted(SMALL_VIEWS.items()):
+        text = read(os.path.join(views, name))
+        first = text.split("\n", 1)[0]
+        if not first.startswith(f"{comment} Generated by make ") or "do not edit" not in first:
+            problems.append(f"headers: {name} does not begin with a generator comment, but with {first[:60]}")
+        changing = CHANGING.search(text)
+        if changing:
+            line = text[:changing.start()].count("\n") + 1
+            problems.append(f"headers: {name} line {line} holds a date, time or path: {changing.group(0).strip()}")
+    print(f"views: {len(SMALL_VIEWS)} small views begin with their generator and hold no date, time or path")
 
 
 def pin_plan():
@@ -315,7 +423,7 @@ def def_chains(path):
 
 def tsv_chains(path):
     """The same from the chain table, with each element's domain."""
-    rows = read(path).splitlines()
+    rows = [row for row in read(path).splitlines() if not row.startswith("#")]
     if rows[0].split("\t") != ["chain", "position", "kind", "instance", "domain", "scan_pin", "out_pin"]:
         fail(f"{path} has no chain table header")
     chains = {}
@@ -390,28 +498,64 @@ def main():
         outside = re.findall(r"^\s*(source\b.*|.*(?:/opt/|/usr/|build/).*)$", sdc, re.M)
         if outside:
             problems.append(f"rsc_{mode}.sdc refers to a file outside the hand-off set: {outside[0].strip()[:80]}")
-    print("views: both modes' SDC create their clocks and source nothing")
-    corners = {}
-    for corner in CORNERS:
-        for side in ("max", "min"):
-            text = read(os.path.join(views, f"rsc_{corner}_{side}.lib"))
-            if not re.search(r"\bcell\s*\(\s*\"?rsc\"?\s*\)", text):
-                fail(f"rsc_{corner}_{side}.lib has no cell rsc")
-            if side == "max":
-                corners[corner] = output_delays(text, corner)
-    common = set(corners["slow"]) & set(corners["typical"]) & set(corners["fast"])
-    if not common:
-        fail("the three Liberty views share no output pin with clocked arcs")
-    order_broken = [pin for pin in sorted(common)
-                    if not corners["slow"][pin] > corners["typical"][pin] > corners["fast"][pin]]
-    if order_broken:
-        pin = order_broken[0]
-        problems.append(f"{len(order_broken)} of {len(common)} outputs do not get faster from slow to fast, first "
-                        f"{pin}: " + ", ".join(f"{c} {corners[c][pin]:.4g}" for c in CORNERS))
-    mean = {c: sum(corners[c][p] for p in common) / len(common) for c in corners}
-    print(f"views: {len(common)} outputs, mean clocked rise delay slow {mean['slow']:.4g}, "
-          f"typical {mean['typical']:.4g}, fast {mean['fast']:.4g}")
-    compare_port_timing(views, ports)
+
+        # scan_mode is static in both modes, and scan_en held as sign-off holds it
+        held = dict((port, value) for value, port in
+                    re.findall(r"^set_case_analysis (\d) \[get_ports \{(scan_mode|scan_en)\}\]$", sdc, re.M))
+        wanted = {"func": {"scan_mode": "0", "scan_en": "0"}, "shift": {"scan_mode": "1", "scan_en": "1"}}[mode]
+        if held != wanted:
+            problems.append(f"rsc_{mode}.sdc holds {held} by case analysis, expected {wanted}")
+    print("views: both modes' SDC create their clocks, hold scan_mode and scan_en by case analysis and source nothing")
+
+    # The models' SDC copies drive the data inputs alone, and the shift copy drops the case analysis on scan_en alone
+    for mode in MODES:
+        for corner in CORNERS:
+            copy = read(os.path.join(views, "checks", f"model_{mode}_{corner}.sdc"))
+            drivers = re.findall(r"^\s*set_driving_cell\b.*$", copy, re.M)
+            if len(drivers) != 1 or not drivers[0].rstrip().endswith("$model_data_inputs") \
+                    or "ni $model_clock_ports" not in copy:
+                problems.append(f"the {mode} model at {corner} was written from an SDC that drives a clock port")
+            enable = re.search(r"^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]", copy, re.M)
+            if (mode == "shift") == bool(enable):
+                problems.append(f"the {mode} model at {corner} was written with scan_en "
+                                f"{'held' if enable else 'free'}")
+    print("views: every model was written from its mode's SDC with the driving cell on the data inputs alone, "
+          "the shift models with scan_en free")
+
+    texts = {}
+    for mode in MODES:
+        corners = {}
+        for corner in CORNERS:
+            for side in SIDES:
+                name = f"{PREFIX[mode]}_{corner}_{side}.lib"
+                text = texts[name] = read(os.path.join(views, name))
+                if not re.search(r"\bcell\s*\(\s*\"?rsc\"?\s*\)", text):
+                    fail(f"{name} has no cell rsc")
+                if side == "max":
+                    corners[corner] = output_delays(text, f"{mode} {corner}")
+                static = lib_pins(text).get("scan_mode")
+                if static is None or static["arcs"]:
+                    problems.append(f"{name}: scan_mode is {'missing' if static is None else 'timed'}, "
+                                    f"it must be a pin without arcs")
+                header = text[:text.find("*/")]
+                if mode == "shift" and "scan_mode is a static pin" not in header:
+                    problems.append(f"{name}: the header does not state that scan_mode is a static pin")
+        common = set(corners["slow"]) & set(corners["typical"]) & set(corners["fast"])
+        if not common:
+            fail(f"the three {mode} Liberty views share no output pin with clocked arcs")
+        order_broken = [pin for pin in sorted(common)
+                        if not corners["slow"][pin] > corners["typical"][pin] > corners["fast"][pin]]
+        if order_broken:
+            pin = order_broken[0]
+            problems.append(f"{mode}: {len(order_broken)} of {len(common)} outputs do not get faster from slow to "
+                            f"fast, first {pin}: " + ", ".join(f"{c} {corners[c][pin]:.4g}" for c in CORNERS))
+        mean = {c: sum(corners[c][p] for p in common) / len(common) for c in corners}
+        print(f"views: {mode}: {len(common)} outputs, mean clocked rise delay slow {mean['slow']:.4g}, "
+              f"typical {mean['typical']:.4g}, fast {mean['fast']:.4g}")
+    check_headers(views)
+    for mode in MODES:
+        compare_port_timing(views, ports, mode)
+    compare_port_limits(views, ports, texts)
     compare_lef_pins(lef)
     compare_lef_gds(views)
     compare_scan_chains(views)

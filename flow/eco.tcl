@@ -159,6 +159,8 @@ set swaps_setup 0
 set swaps_hold 0
 set repaired 0
 set inserted 0
+# A second pass on the same corner adds its line to the first pass's
+set changes_access [expr {[info exists ::env(ECO_AGAIN)] && $::env(ECO_AGAIN) ? "a" : "w"}]
 if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   step "flavour swaps"
   set repaired 1
@@ -273,12 +275,12 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
       error "ECO, $tag: $message"
     }
   }
-  set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] w]
+  set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] $changes_access]
   puts $fd "ECO, $tag: $swaps_setup flavour swaps for setup, $swaps_hold for hold, $inserted new cells"
   close $fd
 } else {
   puts "ECO, $tag: no miss on the routed wires, the database passes on unchanged"
-  set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] w]
+  set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] $changes_access]
   puts $fd "ECO, $tag: no miss on the routed wires, nothing changed"
   close $fd
 }
@@ -382,7 +384,9 @@ foreach corner {slow typical fast} {
   if {[file exists [stage_path reports/8_3_eco_shift_${corner}_wires.txt]]} {
     refresh_parasitics shift_$corner
     set ::env(ECO_INSERT) 0
+    set ::env(ECO_AGAIN) 1
     eco_session shift $corner [stage_path logs/8_3_eco_shift_${corner}_again.log]
+    set ::env(ECO_AGAIN) 0
     set ::env(ECO_INSERT) $insert
   }
 }

@@ -17,9 +17,20 @@ proc keep_figure {name key value {side max}} {
   }
 }
 
+# Latest or earliest arrival of one transition at a pin
+proc arrival_at {pin rf side} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf $side]
+  if {$path eq "NULL"} {
+    error "no arrival at [get_full_name $pin]"
+  }
+  return [$path arrival]
+}
+
 # Setup and hold requirement of one input against each clock it reaches, the worst endpoint as a model takes it.
 # The requirement is the data delay less the capture clock's latency plus the check, so the port's own arrival and
-# the clock period drop out.
+# the clock period drop out. The data delay counts from the first pin after the port, because the timer puts the
+# driving cell's delay on the port's net, where a top adds it again from its own driving cell; the driving cell's
+# slew stays in the figure.
 proc input_requirements {port} {
   set figures {}
   foreach rf {rise fall} {
@@ -30,8 +41,16 @@ proc input_requirements {port} {
         if {[$end is_unconstrained]} continue
         set clock [$end target_clk]
         if {$clock eq "NULL"} continue
-        set start [[$end path] start_path]
-        set data [expr {[$end data_arrival_time] - [$start arrival]}]
+        set pins [[$end path] pins]
+        set name [get_full_name $port]
+        if {[llength $pins] >= 2 && [get_full_name [lindex $pins end]] eq $name} {
+          set after [lindex $pins end-1]
+        } elseif {[llength $pins] >= 2 && [get_full_name [lindex $pins 0]] eq $name} {
+          set after [lindex $pins 1]
+        } else {
+          error "the path from $name does not start at the port"
+        }
+        set data [expr {[$end data_arrival_time] - [arrival_at $after $rf $side]}]
         set latency [$end target_clk_delay]
         if {$side eq "max"} {
           set requirement [expr {$data - $latency + [$end margin]}]

@@ -31,35 +31,79 @@ def rewrite(name, text):
         handle.write(text)
 
 
+def read_as_top(mode, corner):
+    """Measure a mode's views at one corner again, as a top reads them from the copy."""
+    for name in (f"top_timing_{mode}_{corner}.tsv", f"top_{mode}_{corner}.v"):
+        os.remove(os.path.join(copy, "checks", name))
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "flow/view_top.tcl"],
+                            env=dict(os.environ, VIEW_DIR=copy, VIEW_MODE=mode, VIEW_CORNER=corner),
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"views case: the top session failed on the copy: {result.stdout[-500:]}{result.stderr[-500:]}")
+
+
 # Link every view and check table into the copy
 link_tree(views, copy)
 
-if case in ("slow_as_fast", "typical_as_fast"):
-    # Give the fast view another corner's arcs, then read it as a top would
-    other = case.split("_")[0]
+if case in ("slow_as_fast", "typical_as_fast", "shift_slow_as_fast"):
+    # Give the fast views another corner's arcs, then read them as a top would
+    mode, prefix = ("shift", "rsc_shift") if case.startswith("shift_") else ("func", "rsc")
+    other = case.split("_")[-3]
     for side in ("max", "min"):
-        os.remove(os.path.join(copy, f"rsc_fast_{side}.lib"))
-        shutil.copy(os.path.join(views, f"rsc_{other}_{side}.lib"), os.path.join(copy, f"rsc_fast_{side}.lib"))
-    os.remove(os.path.join(copy, "checks", "top_timing_fast.tsv"))
-    result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "flow/view_top.tcl"],
-                            env=dict(os.environ, VIEW_DIR=copy, VIEW_CORNER="fast"), capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.exit(f"views case: the top session failed on the copy: {result.stdout[-500:]}{result.stderr[-500:]}")
-    print(f"views case: the fast views replaced by the {other} ones and read again as a top")
+        os.remove(os.path.join(copy, f"{prefix}_fast_{side}.lib"))
+        shutil.copy(os.path.join(views, f"{prefix}_{other}_{side}.lib"), os.path.join(copy, f"{prefix}_fast_{side}.lib"))
+    read_as_top(mode, "fast")
+    print(f"views case: the fast {mode} views replaced by the {other} ones and read again as a top")
 
 elif case == "min_as_max":
     # Give the fast earliest view the latest arcs, which hides hold misses at the top
-    os.remove(os.path.join(copy, "rsc_fast_min.lib"))
-    with open(os.path.join(views, "rsc_fast_max.lib")) as handle:
-        text = re.sub(r"library\s*\(rsc_fast_max\)", "library (rsc_fast_min)", handle.read())
-    with open(os.path.join(copy, "rsc_fast_min.lib"), "w") as handle:
-        handle.write(text)
-    os.remove(os.path.join(copy, "checks", "top_timing_fast.tsv"))
-    result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "flow/view_top.tcl"],
-                            env=dict(os.environ, VIEW_DIR=copy, VIEW_CORNER="fast"), capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.exit(f"views case: the top session failed on the copy: {result.stdout[-500:]}{result.stderr[-500:]}")
+    text = re.sub(r"library\s*\(rsc_fast_max\)", "library (rsc_fast_min)", original("rsc_fast_max.lib"))
+    rewrite("rsc_fast_min.lib", text)
+    read_as_top("func", "fast")
     print("views case: the fast earliest view replaced by the latest one and read again as a top")
+
+elif case == "scan_en_untimed":
+    # Drop scan_en's setup and hold arcs from the typical shift views
+    for side in ("max", "min"):
+        name = f"rsc_shift_typical_{side}.lib"
+        lines = original(name).split("\n")
+        start = next((i for i, line in enumerate(lines) if re.match(r'\s*pin\("scan_en"\)', line)), None)
+        if start is None:
+            sys.exit(f"views case: {name} has no pin scan_en")
+        kept = []
+        depth = 0
+        arc_depth = None
+        dropped = 0
+        end = start
+        while True:
+            line = lines[end]
+            if arc_depth is None and depth == 1 and re.match(r"\s*timing\(\)\s*\{", line):
+                arc_depth = depth
+                dropped += 1
+            depth += line.count("{") - line.count("}")
+            if arc_depth is None:
+                kept.append(line)
+            elif depth == arc_depth:
+                arc_depth = None
+            end += 1
+            if depth == 0:
+                break
+        if not dropped:
+            sys.exit(f"views case: scan_en has no arcs in {name}")
+        rewrite(name, "\n".join(lines[:start] + kept + lines[end:]))
+    read_as_top("shift", "typical")
+    print(f"views case: scan_en's {dropped} arcs dropped from each typical shift view and read again as a top")
+
+elif case == "limit_changed":
+    # Lower one output's max_capacitance in the earliest typical shift view by 10 fF
+    name = "rsc_shift_typical_min.lib"
+    text = original(name)
+    found = re.search(r"(max_capacitance : )([\d.]+)", text)
+    if not found:
+        sys.exit(f"views case: {name} has no max_capacitance")
+    changed = f"{float(found.group(2)) - 10:.4f}"
+    rewrite(name, text[:found.start(2)] + changed + text[found.end(2):])
+    print(f"views case: one max_capacitance of {name} changed from {found.group(2)} to {changed} fF")
 
 elif case == "pin_moved":
     # Mirror the first rx_ pin from the west edge onto the east edge
