@@ -87,7 +87,10 @@ set hold_margin 5
 # Shift-mode setup at the scan clock's 10 ns is left to sign-off
 set setup_worst [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : 1e6}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed wires" $tag $setup_worst $hold_worst]
+# Slew is repaired in the functional mode only, since both modes share the wires
+set slew_misses [expr {$mode eq "func" ? [sta::max_slew_violation_count] : 0}]
+puts [format "ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over their slew limit on the routed wires" \
+  $tag $setup_worst $hold_worst $slew_misses]
 set cell_area_start [cell_area]
 # Swap threshold-voltage flavours on the failing paths first: the flavours share their layout, so no wire changes
 proc flavour_twin {inst faster} {
@@ -161,7 +164,7 @@ set repaired 0
 set inserted 0
 # A second pass on the same corner adds its line to the first pass's
 set changes_access [expr {[info exists ::env(ECO_AGAIN)] && $::env(ECO_AGAIN) ? "a" : "w"}]
-if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
+if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses} {
   step "flavour swaps"
   set repaired 1
   set cells_before [cell_snapshot]
@@ -237,9 +240,16 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   # Setup is repaired in the functional mode only, and hold repair keeps the setup margin there.
   set setup_left [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : 1e6}]
   set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$insert && ($setup_left < $setup_margin || $hold_left < $hold_margin)} {
+  if {$insert && ($setup_left < $setup_margin || $hold_left < $hold_margin || $slew_misses)} {
     step "repair with new cells"
     set failed [catch {
+      # Split the nets whose routed wires slow their transitions past the limit, first, since the buffers change
+      # setup and hold. In run I a placement buffer drove 186 loads at 385 ps at SS against the 320 ps limit.
+      if {$slew_misses} {
+        repair_design -slew_margin 5
+        puts "ECO, $tag: [sta::max_slew_violation_count] pins over their slew limit after repair_design"
+        set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      }
       if {$setup_left < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -verbose
       }
@@ -276,7 +286,8 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
     }
   }
   set fd [open [stage_path reports/8_3_eco_${tag}_changes.txt] $changes_access]
-  puts $fd "ECO, $tag: $swaps_setup flavour swaps for setup, $swaps_hold for hold, $inserted new cells"
+  puts $fd "ECO, $tag: $swaps_setup flavour swaps for setup, $swaps_hold for hold, $inserted new cells,\
+    $slew_misses pins over the slew limit before"
   close $fd
 } else {
   puts "ECO, $tag: no miss on the routed wires, the database passes on unchanged"

@@ -206,13 +206,20 @@ proc protected_class {inst} {
   return rest
 }
 
-# Write the new cells with their purpose (hold class or setup) and area
+# Write the new cells with their purpose (hold class, slew or setup) and area
 proc write_new_cells {path cells_before} {
   set fd [open $path w]
   foreach inst [dict get [cell_changes $cells_before] new] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set purpose [expr {[string match hold* [$inst getName]] ? "hold_[protected_class $inst]" : "setup"}]
+    set name [$inst getName]
+    if {[string match hold* $name]} {
+      set purpose hold_[protected_class $inst]
+    } elseif {[regexp {^(wire|load_slew|max_cap|fanout)} $name]} {
+      set purpose slew
+    } else {
+      set purpose setup
+    }
     puts $fd [format "%s %s %s %.4f" [$inst getName] [$master getName] $purpose $area]
   }
   close $fd

@@ -83,3 +83,25 @@ reason = "no register has a writable field above bit 15"
 what = "constant_output"
 names = ["wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]"]
 reason = "host writes are 32-byte aligned, so the low five address bits are always zero"
+
+# The hand-off views under views/, against the ones make views builds from the final layout; the GDS, SPEF and
+# netlist are rebuilt only, for their size
+[[rebuilt]]
+committed = "views/rsc.lef"
+built = "build/rsc/views/rsc.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/rsc/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/rsc/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/rsc_scan_chains.def"
+built = "build/rsc/views/rsc_scan_chains.def"
+
+[[rebuilt]]
+committed = "views/*.tsv"
+built = "build/rsc/views/*.tsv"
