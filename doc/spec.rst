@@ -703,8 +703,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The block carries spare gates so that a logic fix after the base layers are
-frozen needs new metal and via masks only. They are placed in groups of 13
-cells, each group a 5 um run of one row:
+frozen needs new metal and via masks only. They are placed in groups of 12
+or 13 cells, each group a 5 um run of one row:
 
 ==============  =====  ==========================================
 Cell (LVT)      Count  Use in a fix
@@ -716,7 +716,7 @@ Cell (LVT)      Count  Use in a fix
 ``AOI22x1``     1      and-or terms
 ``OAI22x1``     1      or-and terms
 ``AO22x1``      1      2:1 mux with an inverter on the select
-``DFFHQNx1``    1      a pipeline or state bit (no scan)
+``DFFHQNx1``    1      a pipeline or state bit (no scan), dense grid only
 ``TIEHIx1``     1      a constant one for a fix
 ``TIELOx1``     1      holds every input of the group low
 ==============  =====  ==========================================
@@ -727,15 +727,18 @@ flush unit (x 16 to 122 um, y 18 to 118 um from the die origin) and over the
 context store's logic around the tag and state macros (x 20 to 92 um, y 40
 to 152 um). Those units hold the most control logic, so a fix is likeliest
 there, and a fix needs a spare within a few micrometres to keep its wires
-short. The spare stage places 90 groups (1,170 cells, 121 um2, 1.76% of the
-cells before placement and about 1.5% after the tree and repair) before
-global placement, fixed, so that placement works around them. Grid points
-over a macro or its halo, or where no row segment has 5 um free nearby,
-get no group.
+short. The spare stage places 90 groups, 31 of them with a flip-flop (1,111
+cells, 104 um2, 1.67% of the cells before placement and about 1.4% after the
+tree and repair) before global placement, fixed, so that placement works
+around them. Grid points over a macro or its halo, or where no row segment
+has 5 um free nearby, get no group.
 
 Every input is tied low by the group's own tie cell and every output is open.
 The flip-flops hang on the core clock's tree, because a fix that uses one
-then needs no new clock wiring. Spare cells are named ``spare_*``, are off the
+then needs no new clock wiring, and for that reason stand only in the dense
+grid's groups, among the core domain's registers. With a flip-flop in every
+group, the tree reached out to groups far from any core register and its
+insertion rose past the 350 ps limit (run record r15). Spare cells are named ``spare_*``, are off the
 scan chains and are not counted as hold cells. The resizer may not touch any
 of them but the flip-flops, which the tree builder must be free to handle.
 

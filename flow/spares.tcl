@@ -35,18 +35,27 @@ proc row_busy {row} {
   return $spans
 }
 
-# Masters of one group, widest first so that the tie cells sit at the ends
-set masters {}
-set group_width 0
-foreach {cell count} $spare_mix {
-  set master [$db findMaster ${cell}_ASAP7_75t_$spare_flavour]
-  if {$master eq "NULL"} {
-    error "spare cells: no master ${cell}_ASAP7_75t_$spare_flavour"
+# Masters of a group in the order they stand, and the group's width, for each kind of grid point
+# Only the dense areas' groups hold a flip-flop: the core clock's tree reaches every spare flip-flop, and run I's
+# flip-flops on the main grid, some far from any core register, took its insertion from 343 to 361 ps.
+set group_masters {}
+set group_widths {}
+foreach kind {main dense} {
+  set masters {}
+  set width 0
+  foreach {cell count} $spare_mix {
+    if {$kind eq "main" && [string match DFF* $cell]} continue
+    set master [$db findMaster ${cell}_ASAP7_75t_$spare_flavour]
+    if {$master eq "NULL"} {
+      error "spare cells: no master ${cell}_ASAP7_75t_$spare_flavour"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend masters [list [string tolower [regsub {x[0-9]+$} $cell ""]] $master]
+      incr width [$master getWidth]
+    }
   }
-  for {set index 0} {$index < $count} {incr index} {
-    lappend masters [list [string tolower [regsub {x[0-9]+$} $cell ""]] $master]
-    incr group_width [$master getWidth]
-  }
+  dict set group_masters $kind $masters
+  dict set group_widths $kind $width
 }
 
 # Find a free span of the group's width in the row nearest a point, searching outward along the row
@@ -108,6 +117,8 @@ if {$clock_net eq "NULL"} {
 set report [open [stage_path reports/3_6_spares.txt] w]
 foreach point $points {
   lassign $point x y kind
+  set masters [dict get $group_masters $kind]
+  set group_width [dict get $group_widths $kind]
   set placed ""
   for {set offset 0} {$offset <= $spare_search_rows && $placed eq ""} {incr offset} {
     foreach direction [expr {$offset ? {1 -1} : {1}}] {
@@ -186,8 +197,9 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} continue
   incr cells
 }
-set line [format "spare cells: %d groups of %d cells, %d cells (%.2f%% of the %d other cells before placement), %.1f um2; %d grid points left out for lack of room" \
-  $groups [llength $masters] [llength $spare_insts] [expr {100.0 * [llength $spare_insts] / $cells}] $cells $area $skipped]
+set flops [llength [lsearch -all [lmap inst $spare_insts {[$inst getMaster] getName}] DFF*]]
+set line [format "spare cells: %d groups, %d with a flip-flop, %d cells (%.2f%% of the %d other cells before placement), %.1f um2; %d grid points left out for lack of room" \
+  $groups $flops [llength $spare_insts] [expr {100.0 * [llength $spare_insts] / $cells}] $cells $area $skipped]
 puts $line
 puts $report $line
 dict for {name count} $by_master {

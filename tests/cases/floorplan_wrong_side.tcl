@@ -26,16 +26,22 @@ set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * [$block getDbUnitsPerMicron]}] [$die yMax]]
 puts "widened the die by 10 um"
 
-# Wire the first spare flop's output to its own data input
-set spare [$block findInst spare_g000_dffhqn_1]
+# Wire a spare flop's output to its own data input
+set spare NULL
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dffhqn_* [$inst getName]]} {
+    set spare $inst
+    break
+  }
+}
 if {$spare eq "NULL"} {
-  error "no spare flop spare_g000_dffhqn_1"
+  error "no spare flop"
 }
 set net [odb::dbNet_create $block spare_case_loop]
 [[$spare findITerm D] getNet] setDoNotTouch 0
 [$spare findITerm D] disconnect
 [$spare findITerm D] connect $net
 [$spare findITerm QN] connect $net
-puts "wired spare_g000_dffhqn_1/QN to its data input"
+puts "wired [$spare getName]/QN to its data input"
 
 write_db $::env(CASE_OUT)
