@@ -252,14 +252,29 @@ models than flat at SS, because a model pin lumps the port net, which drives
 scan enable pins directly and through two buffers. The view check still
 compares those arcs with the database.
 
+After the run
+-------------
+
+The spare stage now puts a flip-flop only in the dense grid's 31 groups, over
+the core domain's logic, and 1,111 spare cells in all. On the same floorplan
+the tree stage's estimate at SS reads::
+
+    slow     core_clk insertion mean  309.5 min  298.0 max  329.0 skew   31.0 ps over 10720 register clock pins
+
+against 322.9 / 360.6 / 52.9 ps in run I and 307.4 / 343.3 / 54.3 ps in r14.
+That was judged at the tree stage only; the committed views are still run
+I's, so a ``make signoff`` at that commit fails ``rebuilt`` until views from
+the new layout replace them.
+
 Not done
 --------
 
 - The release run: a clean ``make signoff`` from a fresh clone with the
   release bars at one commit. ``rebuilt`` has therefore not yet compared the
   committed views with rebuilt ones.
-- The core clock's insertion is 357 ps against the 350 ps limit, because of
-  the spare flip-flops' places (the own clock check fails, above).
+- The core clock's insertion was 357 ps against the 350 ps limit in run I,
+  because of the spare flip-flops' places (the own clock check failed,
+  above); the change after the run was checked at the tree stage only.
 - The shift-mode output hold at FF against the mean-referenced budget
   (above).
 - Run I's layout differs from what the release run will build only if a
