@@ -240,11 +240,14 @@ The check fails on hold in the shift mode at FF: 58 output ports of each copy
 are below zero against a budget counted from the mean scan clock arrival,
 the worst ``cpl_data[100]`` at -6.6 ps flat (-6.5 ps from the models). The
 block's own sign-off passes the same ports, because its budget refers to the
-register nearest the mean (``u_cpl_fifo.g_entry[9].value[72]``), and in the
-hold check that register's clock arrives at 203.4 ps with the derates, 15.6
-ps before the 219.1 ps mean. The block has +12.5 ps there by its own
-constraints. Which reference the interface means, and so whether the block
-or the top's budget has to give, is not settled.
+register nearest the mean (``u_cpl_fifo.g_entry[9].value[72]``). That
+register's clock arrives at 214.1 ps, 4.9 ps before the 219.1 ps mean, and
+the early cell derate takes it to 203.4 ps in the hold check, so the block
+has +12.5 ps there by its own constraints (+13.7 ps without derates). A top
+whose capture register sits at the mean, derated late in its own hold check,
+would see less than the top check's -6.6 ps. Either the block needs about
+15 ps more hold on its shift-mode outputs at FF, or the interface's budget
+must name the derated reference; this is not settled.
 
 ``scan_en`` is held at 1 in the top's shift mode, as sign-off holds it. A
 first run with it free found its hold arcs up to 8.0 ps later from the
