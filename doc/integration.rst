@@ -9,7 +9,10 @@ the NIC top. Ports, protocols and the host's duties are in the interface
 specification. Measured figures below are read from the reports of run r13,
 and the others from the block's constraints and its layout in that run. Run
 r14, the release 1.0 run, rebuilt every stage of that layout byte for byte,
-so the figures hold for the released views.
+so the figures hold for the views of release 1.0. The views committed on
+main since then (spare cells, the ECO stage with new cells, the shift-mode
+models) come from development run r15, whose layout differs; where a
+section names r15, its figures are that run's.
 
 Views
 -----
@@ -40,8 +43,9 @@ The kit has one set of extraction rules, so the one SPEF serves every corner.
 In the two SDC files each port budget refers to the register whose clock
 arrives nearest the mean clock arrival at the block's registers at SS, as
 sign-off chose it at that corner (at TT and FF sign-off takes the register
-nearest that corner's mean), and neither file sources anything. ``make signoff`` builds the views
-after the sign-off run.
+nearest that corner's mean), and neither file sources anything. ``make
+signoff`` builds the views before the sign-off command, which compares the
+small ones with the copies committed under ``views/``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -484,14 +488,22 @@ write FIFO's register file on ``core_clk``. That path lies inside the block,
 so no margin at the boundary helps it. Its slack depends on the tree, the
 parasitics and the clock pessimism that your tool removes, and flat timing
 of a block inside its top can read hold worse than the block alone. With
-0.2 ps left, any such difference makes the block fail.
+0.2 ps left, any such difference makes the block fail. In run r15 the ECO
+stage's new buffers raise the worst hold to +6.2 ps at FF in both modes, and
+flat timing of two copies reads the same +6.2 ps inside the block.
 
 The boundary has more margin. Sign-off's worst hold on a port path in run
 r13 is +10.2 ps at SS and +10.0 ps at TT in the functional mode (``scan_in[1]``
 into a scan input) and +6.2 ps at SS in the shift mode (``scan_in[5]``). At
 the outputs, the smallest hold margin against the budget's zero minimum delay
 is +45.4 ps at FF in the functional mode and +19.1 ps in the shift mode, both
-on ``cpl_data[89]``.
+on ``cpl_data[89]``. Those figures count from the register that sign-off takes
+as the budget's reference, whose clock the early derate makes arrive about
+15 ps before the mean at FF. Counted from the mean itself, as ``make
+top-check`` counts them, run r15's shift-mode outputs miss hold at FF by up
+to 6.6 ps (``cpl_data[100]``, 58 outputs below zero), so keep your shift-mode
+capture registers' clocks at least 15 ps ahead of the block's mean arrival at
+FF until the block has that margin.
 
 Time both copies flat (``rsc.v`` with ``rsc.spef``) at the fast corner in
 both modes, with the block's derates, and check that the block's internal
