@@ -248,6 +248,10 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses} 
       if {$slew_misses} {
         repair_design -slew_margin 5
         puts "ECO, $tag: [sta::max_slew_violation_count] pins over their slew limit after repair_design"
+        if {[sta::max_slew_violation_count]} {
+          buffer_slow_input_ports [stage_path reports/8_3_eco_${tag}_slew.rpt]
+          puts "ECO, $tag: [sta::max_slew_violation_count] pins over their slew limit after the port buffers"
+        }
         set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
       }
       if {$setup_left < $setup_margin} {

@@ -206,6 +206,36 @@ proc protected_class {inst} {
   return rest
 }
 
+# Buffer each input port whose own net still has a pin over its slew limit
+# buffer_ports skips inputs under case analysis, so scan_mode drives the three clock muxes' selects from the port,
+# and repair_design leaves that net alone; in run J it reached 338 ps at SS against the 320 ps limit.
+proc buffer_slow_input_ports {report} {
+  report_check_types -max_slew -violators > $report
+  set fd [open $report]
+  set text [read $fd]
+  close $fd
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $text] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $mterm] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] ne "NULL" || ![llength [$net getBTerms]]} continue
+    set bterm [lindex [$net getBTerms] 0]
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set name port_slew_buffer_[$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name $name
+    puts "ECO: $name inserted on [$bterm getName]"
+    incr buffered
+  }
+  return $buffered
+}
+
 # Write the new cells with their purpose (hold class, slew or setup) and area
 proc write_new_cells {path cells_before} {
   set fd [open $path w]
@@ -215,7 +245,7 @@ proc write_new_cells {path cells_before} {
     set name [$inst getName]
     if {[string match hold* $name]} {
       set purpose hold_[protected_class $inst]
-    } elseif {[regexp {^(wire|load_slew|max_cap|fanout)} $name]} {
+    } elseif {[regexp {^(wire|load_slew|max_cap|fanout|port_slew_buffer)} $name]} {
       set purpose slew
     } else {
       set purpose setup
