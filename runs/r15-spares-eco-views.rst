@@ -7,8 +7,8 @@ checked the hand-off views, the shift-mode models and the two-copy top. It
 is not a clean ``make signoff``: the stages ran in steps while their scripts
 were written, the ECO stage ran three times (its last version is the one
 committed), and the sign-off command, the own checks and the views were run
-one by one on the final layout. Its views are the ones committed under
-``views/``. The release run, a clean ``make signoff`` and the release bars at
+one by one on the final layout. Its views were the first committed under
+``views/``; r16's replaced them. The release run, a clean ``make signoff`` and the release bars at
 one commit, has not been made.
 
 Spare cells
