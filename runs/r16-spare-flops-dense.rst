@@ -87,9 +87,42 @@ the same layout::
     PASS vt_mix SLVT 15.3% (12313 of 80568 cells, 3012 on clocks)
     PASS utilization start 51.8%, end 57.8% (cells, taps and macros over the core; fill and decaps left out)
 
-The scan shift and reset simulations and the two-copy check were not run on
-run J; ``make views`` and its check passed (every port figure within 0.001
-ps of the database in both modes).
+The scan shift and reset simulations were not run on run J; ``make views``
+and its check passed (every port figure within 0.001 ps of the database in
+both modes).
+
+Two-copy check
+--------------
+
+``make top-check`` ran later on run J's final layout. Its first pass failed
+in the shift mode only: 3,506 port paths at SS differed from the timing
+models by more than 3 ps (worst -5.9 ps at ``u0_rx_tdata[219]``), every input
+and output by about the same amount, as if the flat scan clock arrived 4 ps
+early. The folder's netlist and SPEF views were copies made at 15:06, before
+the ECO stage's second pass, while the models came from the final database:
+the flat way timed an older layout (``net7921``, from the scan clock's input
+buffer to the clock muxes, had 23.92 fF of wire in the stale SPEF and 25.39
+fF in the final one). With the final netlist and SPEF copied in, every case
+passed::
+
+    top-check: shift fast model vs flat: 7526 port paths on 1886 ports, worst difference -1.458 ps at u0_rx_tdata[219] setup rise (model 6777.54, flat 6776.08)
+    top-check: shift fast flat u0 ports: setup 6579.82 ps at u0_wr_ready, hold 4.25 ps at u0_cpl_data[86]
+    top-check: shift fast PASS
+    top-check: lef PASS
+    top-check: PASS
+
+Worst port slack of each copy, flat, in ps (the models read within 2.2 ps):
+
+======  ==========  ===========  ============  ==========  ===========  ============
+Mode    Setup SS    Setup TT     Setup FF      Hold SS     Hold TT      Hold FF
+======  ==========  ===========  ============  ==========  ===========  ============
+func    +18.2       +123.0       +177.3        +52.8       +36.8        +23.6
+shift   +6404.0     +6520.8      +6579.8       +24.7       +13.6        +4.3
+======  ==========  ===========  ============  ==========  ===========  ============
+
+The shift-mode outputs that missed hold at FF in run I (-6.6 ps at
+``cpl_data[100]``, counted from the mean scan clock arrival) hold +4.3 ps
+here; the worst is ``cpl_data[86]``, on a register of the DMA clock's tree.
 
 Stage times
 -----------

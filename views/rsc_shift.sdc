@@ -2956,12 +2956,12 @@ set_case_analysis 1 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {scan_mode}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################
