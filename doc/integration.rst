@@ -9,10 +9,12 @@ the NIC top. Ports, protocols and the host's duties are in the interface
 specification. Measured figures below are read from the reports of run r13,
 and the others from the block's constraints and its layout in that run. Run
 r14, the release 1.0 run, rebuilt every stage of that layout byte for byte,
-so the figures hold for the views of release 1.0. The views committed on
-main since then (spare cells, the ECO stage with new cells, the shift-mode
-models) come from development run r15, whose layout differs; where a
-section names r15, its figures are that run's.
+so those figures hold for the views of release 1.0. The views of release 1.1,
+committed under ``views/``, come from run r17, the release 1.1 run, whose
+layout adds spare cells and the ECO stage's new cells to the same floorplan:
+the die, the pins, the reserved stripes and the supply straps are r13's, but
+figures of the placed and routed logic (clock arrivals, slacks, chains) move.
+Where a section names r17, its figures are that run's.
 
 Views
 -----
@@ -482,28 +484,28 @@ mode only. No capture mode is constrained, so a capture pulse with
 Hold margin
 -----------
 
-The block's worst hold slack in run r13 is +0.2 ps at the fast corner in
-both modes (sign-off), on the path from ``u_packer.out_entry[14]`` into the
-write FIFO's register file on ``core_clk``. That path lies inside the block,
-so no margin at the boundary helps it. Its slack depends on the tree, the
-parasitics and the clock pessimism that your tool removes, and flat timing
-of a block inside its top can read hold worse than the block alone. With
-0.2 ps left, any such difference makes the block fail. In run r15 the ECO
-stage's new buffers raise the worst hold to +6.2 ps at FF in both modes, and
-flat timing of two copies reads the same +6.2 ps inside the block.
+The block's worst hold slack in release 1.1 (run r17) is +6.2 ps at the fast
+corner in both modes (sign-off), on the path from ``u_packer.out_entry[31]``
+into the write FIFO's register file on ``core_clk``. That path lies inside
+the block, so no margin at the boundary helps it. Its slack depends on the
+tree, the parasitics and the clock pessimism that your tool removes, and flat
+timing of a block inside its top can read hold worse than the block alone.
+Flat timing of two copies in run r17 reads +6.2 ps inside each block, the
+same as the block alone. In release 1.0 (run r13's layout) the same figure
+was +0.2 ps.
 
 The boundary has more margin. Sign-off's worst hold on a port path in run
-r13 is +10.2 ps at SS and +10.0 ps at TT in the functional mode (``scan_in[1]``
-into a scan input) and +6.2 ps at SS in the shift mode (``scan_in[5]``). At
-the outputs, the smallest hold margin against the budget's zero minimum delay
-is +45.4 ps at FF in the functional mode and +19.1 ps in the shift mode, both
-on ``cpl_data[89]``. Those figures count from the register that sign-off takes
+r17 is +22.0 ps at SS and +14.8 ps at TT in the functional mode and +12.7 ps
+at SS in the shift mode (``scan_in[5]`` into a scan input). At the outputs,
+the smallest hold margin against the budget's zero minimum delay is +47.7 ps
+at FF in the functional mode and +22.8 ps in the shift mode, both on
+``cpl_data[86]``. Those figures count from the register that sign-off takes
 as the budget's reference, whose clock the early derate makes arrive about
 15 ps before the mean at FF. Counted from the mean itself, as ``make
-top-check`` counts them, run r15's shift-mode outputs miss hold at FF by up
-to 6.6 ps (``cpl_data[100]``, 58 outputs below zero), so keep your shift-mode
-capture registers' clocks at least 15 ps ahead of the block's mean arrival at
-FF until the block has that margin.
+top-check`` counts them, the shift-mode outputs keep +4.25 ps at FF
+(``cpl_data[86]``, a register on the DMA clock's tree) in run r17; in
+development run r15 they missed by up to 6.6 ps. Keep your shift-mode
+capture registers' clocks no later than the block's mean arrival at FF.
 
 Time both copies flat (``rsc.v`` with ``rsc.spef``) at the fast corner in
 both modes, with the block's derates, and check that the block's internal
