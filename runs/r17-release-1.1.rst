@@ -22,9 +22,10 @@ and failed one check, ``rebuilt`` (10 of 18 items)::
 Two causes, both in what had been committed under ``views/``, none in the
 layout:
 
-- The functional models committed from run J had been written from its
-  database before the ECO stage's second pass, which added the BUFx4 at
-  ``scan_mode`` (36.2 fF on the port before it, 1.36 fF after). Run J's
+- The functional models committed from run J read 36.2 fF on ``scan_mode``,
+  the port's load without the BUFx4 that the ECO stage's second pass put
+  there (1.36 fF with it): they had been written from run J's database
+  before that pass, as had the netlist and SPEF copies in its folder. Run J's
   shift models, LEF, chain files and hold-fix report were written after it
   and matched run K's byte for byte.
 - ``write_sdc`` lists the derates of the three macro cells in an order that
@@ -55,9 +56,16 @@ Tool lines
     test-top-check: the check failed as it should in both cases
 
 The release bars, ``signoff run signoff/rsc.toml --release`` with an output
-folder of its own, run on run L's layout at the commit that adds this record
-and ``runs/signoff.csv`` from run L's ``--record``, after that commit was
-made; the next commit adds their result here.
+folder of its own and an empty home, on run L's layout at commit 345c750,
+which adds this record and ``runs/signoff.csv`` from run L's ``--record``
+(991 s)::
+
+    PASS  rebuilt      18 of 18 items passed, 4 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rsc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``.ci/run`` from a clean clone at 345c750 with an empty home passed in 954 s
+(``ci: 6 passed, 0 failed``), beside the release bars.
 
 Figures against release 1.0
 ---------------------------
