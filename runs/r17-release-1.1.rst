@@ -271,3 +271,6 @@ Still open
   model's ``scan_en`` arcs are compared with the database by the view check
   only.
 - Mutants 91 and 99 of the control draw survive (review rows R27 and R28).
+- Run L's placement stage put one cell elsewhere than runs J and K did at
+  the same thread count; the next stage absorbed it, and the cause was not
+  looked for.
