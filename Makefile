@@ -1,11 +1,14 @@
 # Rottnest-RSC build
 
-DESIGN_JSON ?= design.json
-OUT ?= build/rsc
+# Level: rsc, or the four-way derivative rsc4 (make LEVEL=rsc4 ...)
+LEVEL ?= rsc
+DESIGN_JSON ?= $(if $(filter rsc4,$(LEVEL)),designs/rsc4.json,design.json)
+OUT ?= build/$(LEVEL)
 SDC ?= constraints/func.sdc
 SIGNOFF ?= signoff
 SHIFT_SDC ?= constraints/shift.sdc
 
+export FLOW_LEVEL := $(LEVEL)
 export FLOW_OUT := $(OUT)
 export FLOW_SDC := $(SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
@@ -22,10 +25,11 @@ LOGS := $(OUT)/logs
 COMMON := flow/config.tcl flow/common.tcl
 
 RTL_FILES := $(shell python3 flow/design_info.py $(DESIGN_JSON) files)
+RTL_DEFINES := $(shell python3 flow/design_info.py $(DESIGN_JSON) defines)
 CORE_PERIOD_NS := $(shell python3 flow/design_info.py $(DESIGN_JSON) period_ns)
 
 .PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan test-flow \
-	image ci ci-bench ci-early clean-flow FORCE \
+	image ci ci-bench ci-bench-rsc4 ci-flow ci-flow-rsc4 ci-early clean-flow FORCE \
 	spares stitch cts restitch repair shift_hold groute route eco fill final gds signoff own-checks views test-views
 
 all: place
@@ -38,7 +42,7 @@ $(OUT)/1_synth.v: $(OUT)/stamps/1_synth
 	@mkdir -p $(LOGS) $(OUT)/reports
 	@echo "synth: $(words $(RTL_FILES)) RTL files, log in $(LOGS)/1_synth.log"
 	@start=$$(date +%s); \
-	RTL_FILES="$(RTL_FILES)" CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(OUT)/reports/synth_time.txt
 	@python3 flow/unit_report.py $(OUT)/reports/synth_modules.json $(OUT)/reports/synth_units.txt
@@ -115,7 +119,7 @@ image-%: $(OUT)/%.odb
 # Sign-off from a clean build, outside CI, with the project's own checks (OWN_CHECKS), the hand-off views, the two-copy
 # top and the broken cases of both. The views are built first, because sign-off compares them with the committed ones.
 OWN_CHECKS ?= own-scan own-xprop own-clock own-hold own-vt own-utilization
-SIGNOFF_OUT ?= build/rsc/signoff_full
+SIGNOFF_OUT ?= $(OUT)/signoff_full
 # For example SIGNOFF_ARGS=--record, to write runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 include flow/own_checks.mk
@@ -130,7 +134,7 @@ signoff:
 	  $(MAKE) --no-print-directory own-hold || status=1; \
 	  $(MAKE) --no-print-directory -j3 views || status=1; \
 	  echo "signoff: running the sign-off command, log in $(LOGS)/signoff.log"; \
-	  $(SIGNOFF) run signoff/rsc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
+	  $(SIGNOFF) run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
 	  $(MAKE) --no-print-directory $(filter-out own-hold,$(OWN_CHECKS)) || status=1; \
 	  $(MAKE) --no-print-directory top-check || status=1; \
 	  $(MAKE) --no-print-directory test-views || status=1; \
@@ -172,15 +176,26 @@ image: $(OUT)/4_place.odb
 	  -rd png=$(OUT)/reports/4_place.png >> $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 	@echo "image: $(OUT)/reports/4_place.png"
 
-# Continuous integration
-ci: ci-bench place test-flow ci-early check-floorplan test-floorplan
-	@echo "ci: 6 passed, 0 failed"
+# Continuous integration: both levels' function checks, and each level's placement with its floorplan check, side by
+# side, each with the early sign-off; rsc also runs the broken-flow and broken-floorplan cases
+ci:
+	@$(MAKE) --no-print-directory -j4 ci-bench ci-bench-rsc4 ci-flow ci-flow-rsc4
+	@echo "ci: 8 passed, 0 failed"
 
 ci-bench:
 	$(SIGNOFF) run signoff/rsc.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 
+ci-bench-rsc4:
+	$(SIGNOFF) run signoff/rsc4.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_rsc4
+
+ci-flow:
+	@$(MAKE) --no-print-directory LEVEL=rsc place test-flow ci-early check-floorplan test-floorplan
+
+ci-flow-rsc4:
+	@$(MAKE) --no-print-directory LEVEL=rsc4 place ci-early check-floorplan
+
 ci-early: $(OUT)/4_place.odb
-	$(SIGNOFF) run signoff/rsc.toml --early $(OUT)/4_place.odb --out build/ci/early
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(OUT)/4_place.odb --out build/ci/early_$(LEVEL)
 
 clean-flow:
 	rm -rf $(OUT)/stamps $(OUT)/*.odb $(OUT)/*.v

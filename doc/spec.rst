@@ -3,8 +3,8 @@ Rottnest-RSC specification
 
 Rottnest-RSC is the receive segment coalescing engine for one 200 Gb/s port
 of the NIC. It takes received frames from the steering stage on a 256-bit
-stream, merges in-sequence TCP segments of up to 192 open flows into host
-buffers, writes those buffers into host memory over the host fabric, and posts
+stream, merges in-sequence TCP segments of up to 192 open flows (256 in the four-way
+derivative) into host buffers, writes those buffers into host memory over the host fabric, and posts
 one 128-bit completion for every buffer it closes. Frames that cannot be merged
 are written whole to a buffer of their own. The block is one flat ASAP7 hard
 macro, placed twice on the NIC.
@@ -233,9 +233,13 @@ frame enters the write FIFO no later than cycle 9.
 Context store
 -------------
 
-The store holds ``WAYS`` x 64 flows. ``WAYS`` is 3, chosen at the first
-synthesis because it comes nearer the planned cell count than 4 (run record
-r01), so the store holds 192 flows. Way ``w`` has its own tag macro
+The store holds ``WAYS`` x 64 flows. At level ``rsc`` ``WAYS`` is 3, chosen
+at the first synthesis because it comes nearer the planned cell count than 4
+(run record r01), so the store holds 192 flows. The four-way derivative,
+level ``rsc4``, is the same RTL with ``WAYS`` at 4 and holds 256 flows in 14
+macros. Its design file defines ``RSC_FOUR_WAYS``, which sets ``CTX_WAYS`` in
+``rsc_pkg`` and with it the top's default ``WAYS``, so neither level
+overrides a parameter. Way ``w`` has its own tag macro
 (``fakeram7_64x28``, 18 tag bits, the other 10 bits written as zero) and state
 macro (``fakeram7_64x256``). Valid bits, 2-bit age counters and the pseudo-LRU
 bits of each set are flip-flops, so a reset clears the table in one cycle and
@@ -699,6 +703,46 @@ M4, and the register and scan pins with the other clocks and resets the south
 edge on M5. M8 and M9 carry
 the power mesh.
 
+Four-way outline
+~~~~~~~~~~~~~~~~
+
+The four-way derivative ``rsc4`` keeps this plan and adds a fourth state and a
+fourth tag macro. Its first synthesis, after the scan swap, holds 10,027 um2
+of cells and 7,980 um2 of macros, which fill 52.0% of a core of 163.188 x
+212.22 um (3,022 sites by 786 rows, 1.3:1). With the 2.16 um margin the die is
+167.508 x 216.54 um (36,272 um2, within its limit of 35,900 to 36,800 um2).
+
+==================  ======================  ===========  ======  ======
+Macro               Master                  Size (um)    rsc     rsc4
+==================  ======================  ===========  ======  ======
+State               ``fakeram7_64x256``     33.25 x 46.8 3       4
+Tag                 ``fakeram7_64x28``      14.63 x 6.0  3       4
+Two-clock crossing  ``fakeregfile_64x64``   8.36 x 28.0  6       6
+==================  ======================  ===========  ======  ======
+
+The four state macros form a 2 x 2 block against the west strip, the west
+column mirrored, so that both columns' pins face the channel, and the block
+fills the north half from y 114.5 um. The tag macros stand at the channel's
+two ends, two stacked at each, one of each pair with its pins west (R0) and
+the other east (MY). The x budget across the north half, from the west core
+edge:
+
+==================================  ========
+Part                                Width
+==================================  ========
+west strip (port registers)         17.7 um
+state block, two columns            66.5 um
+central channel                     29.8 um
+core-side crossing logic            26.7 um
+crossing column with halos          12.0 um
+host-side strip                     10.5 um
+total                               163.2 um
+==================================  ========
+
+The wider core goes to the core-side crossing logic, which at four ways also
+holds the logic that three ways leave in the south-east quarter. The M7
+stripes keep their 15 um pitch and cover 33.7% of the core width.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -752,7 +796,12 @@ static drop limit is 3% on each of VDD and VSS. It is estimated with 4.0 mW for
 each 64x256 macro, 1.2 mW for each 64x28 and 2.5 mW for each two-clock 64x64.
 
 The core tree starts at its mux near the centre of the core domain, the dma
-tree in the east strip and the cfg tree in the south. Insertion delay is at
+tree in the east strip and the cfg tree in the south. At four ways each clock gate
+is moved to the centre of the registers it drives before the trees are
+built. Placement had left the completion FIFO's gates in the south-east
+corner, below words that span the core's height, and the tree builder then
+delayed every ungated core register by seven buffers to match them (run
+record r18). Insertion delay is at
 most 350 ps on ``core_clk`` and ``dma_clk``, and skew at most 80 ps in each
 domain, at the slow corner. An LVT tree is estimated at 370 to 400 ps, so the
 clock muxes, gates and tree buffers are SLVT, and clock wires are estimated at

@@ -20,15 +20,18 @@ import tomllib
 FLOW = os.path.dirname(os.path.abspath(__file__))
 MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
-PREFIX = {"func": "rsc", "shift": "rsc_shift"}
+
+# View files are named for the level, and the cell, module and macro inside for the RTL's top module (rsc)
+LEVEL = os.environ.get("FLOW_LEVEL", "rsc")
+PREFIX = {"func": LEVEL, "shift": f"{LEVEL}_shift"}
 SIDES = ("max", "min")
 
 # A view's limit may differ from the database's by the rounding of the two tables (ps or fF)
 LIMIT_TOLERANCE = 0.01
 
 # The small views, which are committed and rebuilt, and the comment that opens each
-SMALL_VIEWS = {"rsc.lef": "#", "rsc_func.sdc": "#", "rsc_shift.sdc": "#", "rsc_scan_chains.def": "#",
-               "rsc_scan_chains.tsv": "#", "rsc_hold_cells.tsv": "#"}
+SMALL_VIEWS = {f"{LEVEL}{suffix}": "#" for suffix in (".lef", "_func.sdc", "_shift.sdc", "_scan_chains.def",
+                                                        "_scan_chains.tsv", "_hold_cells.tsv")}
 SMALL_VIEWS.update({f"{PREFIX[mode]}_{corner}_{side}.lib": "/*" for mode in MODES for corner in CORNERS
                     for side in SIDES})
 CHANGING = re.compile(r"\b(?:19|20)\d\d[-/.]\d\d[-/.]\d\d\b|\b\d\d:\d\d:\d\d\b"
@@ -112,8 +115,12 @@ def port_table(path):
 
 def allowed_without_arcs():
     """Ports that may have no timing arc in the functional views, with the reason."""
-    with open(os.path.join(FLOW, "..", "signoff", "rsc.toml"), "rb") as handle:
-        config = tomllib.load(handle)
+    path = os.path.join(FLOW, "..", "signoff", f"{LEVEL}.toml")
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except OSError as error:
+        fail(f"cannot read signoff/{LEVEL}.toml: {error.strerror}")
     allowed = {}
     for entry in config.get("allow", []):
         if entry.get("what") in ("unread_input", "constant_output"):
@@ -363,7 +370,8 @@ def compare_lef_pins(lef):
 def compare_lef_gds(views):
     """The LEF's M7 obstructions and M8 and M9 pins against the GDS, in KLayout."""
     result = subprocess.run(["klayout", "-zz", "-r", os.path.join(FLOW, "check_lef_gds.py"),
-                             "-rd", f"gds={os.path.join(views, 'rsc.gds')}", "-rd", f"lef={os.path.join(views, 'rsc.lef')}"],
+                             "-rd", f"gds={os.path.join(views, LEVEL + '.gds')}",
+                             "-rd", f"lef={os.path.join(views, LEVEL + '.lef')}"],
                             capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines() if line.startswith("lef-gds:")]
     for line in lines:
@@ -443,8 +451,8 @@ def tsv_chains(path):
 
 def compare_scan_chains(views):
     database = traced_chains(os.path.join(views, "checks", "scan_chains_traced.txt"))
-    for label, view in (("DEF", def_chains(os.path.join(views, "rsc_scan_chains.def"))),
-                        ("table", tsv_chains(os.path.join(views, "rsc_scan_chains.tsv")))):
+    for label, view in (("DEF", def_chains(os.path.join(views, f"{LEVEL}_scan_chains.def"))),
+                        ("table", tsv_chains(os.path.join(views, f"{LEVEL}_scan_chains.tsv")))):
         if sorted(view) != sorted(database):
             problems.append(f"scan chains: the {label} has chains {' '.join(sorted(view))}, "
                             f"the database {' '.join(sorted(database))}")
@@ -469,11 +477,11 @@ def compare_scan_chains(views):
 
 def main():
     views = sys.argv[1]
-    netlist = read(os.path.join(views, "rsc.v"))
-    lef = read(os.path.join(views, "rsc.lef"))
-    for name in ("rsc.gds", "rsc.spef"):
+    netlist = read(os.path.join(views, f"{LEVEL}.v"))
+    lef = read(os.path.join(views, f"{LEVEL}.lef"))
+    for name in (f"{LEVEL}.gds", f"{LEVEL}.spef"):
         read(os.path.join(views, name))
-    hold = read(os.path.join(views, "rsc_hold_cells.tsv"))
+    hold = read(os.path.join(views, f"{LEVEL}_hold_cells.tsv"))
     for mode in ("func", "shift"):
         for corner in CORNERS:
             if not re.search(rf"^corner\t{mode}\t{corner}\t", hold, re.M):
@@ -491,20 +499,21 @@ def main():
             fail(f"the LEF has no {supply} pin")
     print(f"views: LEF has all {len(pins) - 2} signal pins and both supplies")
     for mode, clocks in (("func", ("core_clk", "dma_clk", "cfg_clk")), ("shift", ("scan_clk",))):
-        sdc = read(os.path.join(views, f"rsc_{mode}.sdc"))
+        sdc = read(os.path.join(views, f"{LEVEL}_{mode}.sdc"))
         for clock in clocks:
             if not re.search(r"create_clock\s+-name\s+" + clock + r"\b", sdc):
-                fail(f"rsc_{mode}.sdc creates no clock {clock}")
+                fail(f"{LEVEL}_{mode}.sdc creates no clock {clock}")
         outside = re.findall(r"^\s*(source\b.*|.*(?:/opt/|/usr/|build/).*)$", sdc, re.M)
         if outside:
-            problems.append(f"rsc_{mode}.sdc refers to a file outside the hand-off set: {outside[0].strip()[:80]}")
+            problems.append(f"{LEVEL}_{mode}.sdc refers to a file outside the hand-off set: "
+                            f"{outside[0].strip()[:80]}")
 
         # scan_mode is static in both modes, and scan_en held as sign-off holds it
         held = dict((port, value) for value, port in
                     re.findall(r"^set_case_analysis (\d) \[get_ports \{(scan_mode|scan_en)\}\]$", sdc, re.M))
         wanted = {"func": {"scan_mode": "0", "scan_en": "0"}, "shift": {"scan_mode": "1", "scan_en": "1"}}[mode]
         if held != wanted:
-            problems.append(f"rsc_{mode}.sdc holds {held} by case analysis, expected {wanted}")
+            problems.append(f"{LEVEL}_{mode}.sdc holds {held} by case analysis, expected {wanted}")
     print("views: both modes' SDC create their clocks, hold scan_mode and scan_en by case analysis and source nothing")
 
     # The models' SDC copies drive the data inputs alone, and the shift copy drops the case analysis on scan_en alone
@@ -531,6 +540,10 @@ def main():
                 text = texts[name] = read(os.path.join(views, name))
                 if not re.search(r"\bcell\s*\(\s*\"?rsc\"?\s*\)", text):
                     fail(f"{name} has no cell rsc")
+                library = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+                if not library or library.group(1) != name[:-len(".lib")]:
+                    problems.append(f"{name}: the library is named {library.group(1) if library else 'nothing'}, "
+                                    f"not after its file")
                 if side == "max":
                     corners[corner] = output_delays(text, f"{mode} {corner}")
                 static = lib_pins(text).get("scan_mode")

@@ -120,21 +120,36 @@ set sync_modules {rsc_sync rsc_rst_sync}
 set scan_enable_port scan_en
 set scan_tie_fanout 16
 
-# Floorplan. The die is fixed at 158.382 x 204.66 um (32,414 um2, inside the
-# specification's 32,000 to 32,500 um2): a core of 2,853 sites by 742 rows
-# with a margin of 2.16 um. It is the outline that the three-way design got at
-# 52% start utilization (runs r09 to r11); the start utilization is now a
-# result of the netlist, which the floorplan check reports against the plan.
+# Level: rsc (three ways) or the four-way derivative rsc4, from the Makefile
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "rsc"}]
+if {$level ni {rsc rsc4}} {
+  error "unknown level $level"
+}
+
+# Floorplan. Each level's die is fixed in sites and rows around a margin of
+# 2.16 um, at the outline that its design got at 52% start utilization and
+# 1.3:1; the start utilization is then a result of the netlist, which the
+# floorplan check reports against the plan.
+# rsc: 158.382 x 204.66 um (32,414 um2), a core of 2,853 sites by 742 rows (runs r09 to r11).
+# rsc4: 167.508 x 216.54 um (36,272 um2), a core of 3,022 sites by 786 rows, sized from its first
+# synthesis after the scan swap (run record r18); its spare areas are rsc's scaled to the outline.
 set start_utilization 0.52
 set aspect_ratio 1.3
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
-set core_sites 2853
-set core_rows 742
+if {$level eq "rsc"} {
+  set core_sites 2853
+  set core_rows 742
+  set die_area_goal {32000 32500}
+} else {
+  set core_sites 3022
+  set core_rows 786
+  set die_area_goal {35900 36800}
+}
 
-# Ways of the context store, as rsc's WAYS; the macro scripts expect this many tag and state macros
-set ways 3
+# Ways of the context store, as the level's WAYS; the macro scripts expect this many tag and state macros
+set ways [dict get {rsc 3 rsc4 4} $level]
 
 # Macro plan, distances in um from the core edges
 set macro_halo 1.8
@@ -169,8 +184,15 @@ set spare_mix {
 set spare_flavour L
 set spare_pitch_x 18.9
 set spare_pitch_y 18.9
-set spare_dense_areas {
-  {16.0 18.0 122.0 118.0}
-  {20.0 40.0 92.0 152.0}
+if {$level eq "rsc"} {
+  set spare_dense_areas {
+    {16.0 18.0 122.0 118.0}
+    {20.0 40.0 92.0 152.0}
+  }
+} else {
+  set spare_dense_areas {
+    {16.9 19.0 129.0 124.8}
+    {21.2 42.3 97.3 160.8}
+  }
 }
 set spare_search_rows 4

@@ -99,6 +99,30 @@ foreach domain {core dma cfg} {
   [$mux_buffer findITerm Y] connect $tree_net
 }
 
+# Move each clock gate to the centre of the registers that it drives, where its own tree starts
+# At four ways placement put the completion FIFO's gates in the south-east corner, below words that span the core's
+# height, and the tree builder then delayed every ungated register by seven buffers to match (run record r18).
+# rsc keeps the gate locations of its released trees.
+if {$level eq "rsc4"} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate_x 0.0
+    set gate_y 0.0
+    set gate_count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set gate_x [expr {$gate_x + $x}]
+      set gate_y [expr {$gate_y + $y}]
+      incr gate_count
+    }
+    if {!$gate_count} continue
+    $inst setLocation [expr {round($gate_x / $gate_count)}] [expr {round($gate_y / $gate_count)}]
+    puts [format "%s moved to (%.1f, %.1f), the centre of %d registers" [$inst getName] \
+      [um [expr {round($gate_x / $gate_count)}]] [um [expr {round($gate_y / $gate_count)}]] $gate_count]
+  }
+}
+
 # Build the trees from the muxes with SLVT buffers and clock wires estimated at M5
 step "clock tree synthesis"
 # Build and repair the tree to 45 ps of slew at the slow corner: routing loaded one leaf 5 ps past the 60 ps clock pin

@@ -17,6 +17,7 @@ an input's max_transition is the tightest of the pins it drives, an output's max
 the capacitance already on the net."""
 import bisect
 import gzip
+import os
 import re
 import sys
 
@@ -307,10 +308,11 @@ if mode == "shift":
     if static:
         fail(f"scan_mode has {len(static)} arcs in the shift mode, where it must be static")
 
+level = os.environ.get("FLOW_LEVEL", "rsc")
 HEADER = {
     "func": ["Functional mode: the functional constraints, scan_mode and scan_en held at 0."],
     "shift": ["Scan shift mode: the shift constraints, scan_mode held at 1, scan_en timed against scan_clk.",
-              "scan_mode is a static pin with no arcs, held at 1 by set_case_analysis in rsc_shift.sdc."],
+              f"scan_mode is a static pin with no arcs, held at 1 by set_case_analysis in {level}_shift.sdc."],
 }
 for label, kind, path in (("max", "clock_to_output_max", max_path), ("min", "clock_to_output_min", min_path)):
     target = {(p, c, "clock_to_output", e): v for (p, c, k, e), v in nominal.items() if k == kind}

@@ -97,7 +97,7 @@ set channel_west [expr {$west_column + $state_width}]
 set channel_east $east_column
 set north_row [snap_y [expr {$core_north - $state_height}]]
 set south_row [snap_y [expr {$north_row - $state_row_gap - $state_height}]]
-# Fill the north row first, west before east, so that three ways leave the south-east quarter to logic
+# Fill the north row first, west before east, so that three ways leave the south-east quarter to logic; four fill the block
 set slots [list [list $west_column $north_row MY] [list $east_column $north_row R0] \
   [list $west_column $south_row MY] [list $east_column $south_row R0]]
 foreach inst $states slot [lrange $slots 0 [expr {[llength $states] - 1}]] {
@@ -114,6 +114,13 @@ set tag_top [snap_y [expr {$core_north - $tag_height}]]
 set tag_second [snap_y [expr {$tag_top - $tag_gap - 2 * $macro_halo - $tag_height}]]
 set tag_south [snap_y [expr {$south_row + ($tag_width - $tag_height) / 2.0}]]
 set slots [list [list $tag_x $tag_top R0] [list $tag_x $tag_second MY] [list $tag_x $tag_south R0]]
+
+# With four ways the south pair mirrors the north pair at the channel's south end
+if {$ways == 4} {
+  set tag_south $south_row
+  set slots [lrange $slots 0 1]
+  lappend slots [list $tag_x [expr {$tag_south + $tag_top - $tag_second}] R0] [list $tag_x $tag_south MY]
+}
 foreach inst $tags slot [lrange $slots 0 [expr {[llength $tags] - 1}]] {
   place_on_grid $inst {*}$slot
 }

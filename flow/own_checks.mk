@@ -1,6 +1,6 @@
 # Rottnest-RSC own sign-off checks
 
-OWN_WORK ?= build/own
+OWN_WORK ?= build/own$(if $(filter-out rsc,$(LEVEL)),_$(LEVEL))
 OWN_DB ?= $(OUT)/final.odb
 OWN_SPEF ?= $(OUT)/final.spef
 OWN_START_DB ?= $(OUT)/3_1_floorplan.odb

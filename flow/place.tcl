@@ -31,7 +31,13 @@ repair_timing -setup
 # Legalize
 step "detailed placement"
 detailed_placement
-optimize_mirroring
+# Mirror cells to shorten wires at rsc only
+# This OpenROAD build orders tied nets by pointer hash when it mirrors, so the flips changed between runs at four
+# threads (run record r18), and the next detailed placement drops them anyway. rsc keeps the step until its next
+# rebuild so that its released layout stays as it is.
+if {$level eq "rsc"} {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 check_supply

@@ -5,6 +5,7 @@ source flow/config.tcl
 
 set out $::env(FLOW_OUT)
 set rtl_files $::env(RTL_FILES)
+set rtl_defines $::env(RTL_DEFINES)
 set slow_libs [corner_libs slow]
 set cell_libs {}
 foreach flavour $vt_flavours {
@@ -28,7 +29,7 @@ foreach lib $slow_libs {
 yosys read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs
 
 # Elaborate the RTL
-yosys read_slang -G WAYS=$ways --top $design_top --keep-hierarchy --ignore-assertions {*}$rtl_files
+yosys read_slang {*}$rtl_defines --top $design_top --keep-hierarchy --ignore-assertions {*}$rtl_files
 yosys setattr -unset init
 yosys hierarchy -check -top $design_top
 

@@ -4,6 +4,12 @@
 # SPEF, both modes at every corner, a session each, and the LEF of both copies side by side
 VIEWS ?= $(OUT)/views
 TOP_CHECK := $(OUT)/top_check
+
+# Read the level's views, named for the level, and place its own outline twice
+FLOW_LEVEL ?= rsc
+TOP_NAME := $(FLOW_LEVEL)
+TOP_PLACEMENT := flow/top/$(if $(filter rsc,$(FLOW_LEVEL)),placement.tsv,placement_$(FLOW_LEVEL).tsv)
+
 TOP_MODES ?= func shift
 TOP_CORNERS := slow typical fast
 TOP_CASES := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(mode)_$(corner)))
@@ -20,9 +26,9 @@ $(TOP_CHECK)/means_%.tcl: $(OUT)/final.odb flow/top/means.tcl $(SDC) $(SHIFT_SDC
 
 .PHONY: top-check test-top-check top-models
 
-$(TOP_CHECK)/rsc_pair.v: $(VIEWS)/rsc.v flow/top/top_netlist.py flow/top/placement.tsv
+$(TOP_CHECK)/rsc_pair.v: $(VIEWS)/$(TOP_NAME).v flow/top/top_netlist.py $(TOP_PLACEMENT)
 	@mkdir -p $(TOP_CHECK)
-	@python3 flow/top/top_netlist.py $< flow/top/placement.tsv $@
+	@python3 flow/top/top_netlist.py $< $(TOP_PLACEMENT) $@
 
 # One timing session: way, mode and corner (the stem), log stem, netlist, then any extra environment
 define top_session
@@ -41,7 +47,7 @@ $(TOP_CHECK)/model_%.tsv: top-models $(TOP_CHECK)/rsc_pair.v $(TOP_CHECK)/means_
 	$(call top_session,model,$*,$(TOP_CHECK)/model_$*,$(TOP_CHECK)/rsc_pair.v)
 
 # Flat sessions are large, so each corner has a lock and no more than three run at once, whatever -j is
-$(TOP_CHECK)/flat_%.tsv: $(TOP_CHECK)/rsc_pair.v $(VIEWS)/rsc.spef $(TOP_CHECK)/means_%.tcl $(TOP_INPUTS)
+$(TOP_CHECK)/flat_%.tsv: $(TOP_CHECK)/rsc_pair.v $(VIEWS)/$(TOP_NAME).spef $(TOP_CHECK)/means_%.tcl $(TOP_INPUTS)
 	$(call top_session,flat,$*,$(TOP_CHECK)/flat_$*,$(TOP_CHECK)/rsc_pair.v,flock $(TOP_CHECK)/.flat_$(word 2,$(subst _, ,$*)).lock)
 
 .SECONDARY: $(foreach case,$(TOP_CASES),$(TOP_CHECK)/model_$(case).tsv $(TOP_CHECK)/flat_$(case).tsv $(TOP_CHECK)/means_$(case).tcl)
@@ -53,20 +59,21 @@ top-check: $(foreach case,$(TOP_CASES),$(TOP_CHECK)/model_$(case).tsv $(TOP_CHEC
 	    $(TOP_CHECK)/flat_$$case.tsv $(TOP_CHECK)/flat_$$case.log > $(TOP_CHECK)/compare_$$case.txt 2>&1 || status=1; \
 	  cat $(TOP_CHECK)/compare_$$case.txt; \
 	done; \
-	python3 flow/top/lef_check.py $(VIEWS)/rsc.lef flow/top/placement.tsv > $(TOP_CHECK)/lef.txt 2>&1 || status=1; \
+	python3 flow/top/lef_check.py $(VIEWS)/$(TOP_NAME).lef $(TOP_PLACEMENT) > $(TOP_CHECK)/lef.txt 2>&1 || status=1; \
 	cat $(TOP_CHECK)/lef.txt; \
 	if [ $$status -ne 0 ]; then echo "top-check: FAIL, see the FAIL lines above"; exit 1; fi; \
 	echo "top-check: PASS"
 
 # The check on broken inputs: the second copy read with the slow models at the fast corner, and the second copy
-# moved off the stripe and strap grid. Each must fail its own comparison.
+# moved off the stripe and strap grid. Each must fail its own comparison, the second with every stripe of the
+# second copy off the grid (10 of 20 at rsc, 11 of 22 at rsc4).
 TOP_TESTS := $(TOP_CHECK)/tests
 
 test-top-check: $(TOP_CHECK)/model_func_fast.tsv $(TOP_CHECK)/flat_func_fast.tsv
 	@rm -rf $(TOP_TESTS) && mkdir -p $(TOP_TESTS)
-	@python3 tests/cases/top_break.py slow_as_fast $(VIEWS) $(TOP_CHECK)/rsc_pair.v flow/top/placement.tsv $(TOP_TESTS)
+	@python3 tests/cases/top_break.py slow_as_fast $(VIEWS) $(TOP_CHECK)/rsc_pair.v $(TOP_PLACEMENT) $(TOP_TESTS)
 	$(call top_session,model,func_fast,$(TOP_TESTS)/model_func_fast,$(TOP_TESTS)/rsc_pair.v,\
-	  TOP_EXTRA_MAX=$(TOP_TESTS)/rsc_slow_u1_max.lib TOP_EXTRA_MIN=$(TOP_TESTS)/rsc_slow_u1_min.lib)
+	  TOP_EXTRA_MAX=$(TOP_TESTS)/$(TOP_NAME)_slow_u1_max.lib TOP_EXTRA_MIN=$(TOP_TESTS)/$(TOP_NAME)_slow_u1_min.lib)
 	@if python3 flow/top/compare.py func fast $(TOP_TESTS)/model_func_fast.tsv $(TOP_TESTS)/model_func_fast.log \
 	  $(TOP_CHECK)/flat_func_fast.tsv $(TOP_CHECK)/flat_func_fast.log > $(TOP_TESTS)/slow_as_fast.txt 2>&1; then \
 	  cat $(TOP_TESTS)/slow_as_fast.txt; echo "test-top-check: the check passed the slow_as_fast case"; exit 1; fi
@@ -78,9 +85,11 @@ test-top-check: $(TOP_CHECK)/model_func_fast.tsv $(TOP_CHECK)/flat_func_fast.tsv
 	broken=$$(count $(TOP_TESTS)/slow_as_fast.txt); reference=$$(count $(TOP_TESTS)/reference.txt); \
 	[ "$${broken:-0}" -gt "$${reference:-0}" ] \
 	  || { echo "test-top-check: u1 fails on $${broken:-0} port paths with the slow models, no more than the $${reference:-0} of the reference"; exit 1; }
-	@python3 tests/cases/top_break.py off_grid $(VIEWS) $(TOP_CHECK)/rsc_pair.v flow/top/placement.tsv $(TOP_TESTS)
-	@if python3 flow/top/lef_check.py $(VIEWS)/rsc.lef $(TOP_TESTS)/placement.tsv > $(TOP_TESTS)/off_grid.txt 2>&1; then \
+	@python3 tests/cases/top_break.py off_grid $(VIEWS) $(TOP_CHECK)/rsc_pair.v $(TOP_PLACEMENT) $(TOP_TESTS)
+	@if python3 flow/top/lef_check.py $(VIEWS)/$(TOP_NAME).lef $(TOP_TESTS)/placement.tsv > $(TOP_TESTS)/off_grid.txt 2>&1; then \
 	  cat $(TOP_TESTS)/off_grid.txt; echo "test-top-check: the check passed the off_grid case"; exit 1; fi
-	@grep -E 'FAIL M7 reserved stripes: 10 of 20 do not line up' $(TOP_TESTS)/off_grid.txt \
+	@grep -E 'FAIL M7 reserved stripes: [0-9]+ of [0-9]+ do not line up' $(TOP_TESTS)/off_grid.txt \
 	  || { cat $(TOP_TESTS)/off_grid.txt; echo "test-top-check: the off_grid case failed for another reason"; exit 1; }
+	@set -- $$(sed -n 's/.*FAIL M7 reserved stripes: \([0-9]*\) of \([0-9]*\) do not line up.*/\1 \2/p' $(TOP_TESTS)/off_grid.txt); \
+	[ $$((2 * $$1)) -eq $$2 ] || { echo "test-top-check: $$1 of $$2 stripes off the grid, expected every stripe of u1"; exit 1; }
 	@echo "test-top-check: the check failed as it should in both cases"

@@ -8,16 +8,17 @@ source flow/port_timing.tcl
 set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : [file join $::env(FLOW_OUT) views]}]
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set prefix [dict get {func rsc shift rsc_shift} $mode]
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "rsc"}]
+set prefix $level[dict get {func {} shift _shift} $mode]
 read_liberty -max [file join $views ${prefix}_${corner}_max.lib]
 read_liberty -min [file join $views ${prefix}_${corner}_min.lib]
 
 # Write a wrapper that holds one copy of the block with every port brought out
-set fd [open [file join $views rsc.v]]
+set fd [open [file join $views $level.v]]
 set netlist [read $fd]
 close $fd
 if {![regexp -line {^module rsc\s*\(} $netlist]} {
-  error "rsc.v has no module rsc"
+  error "$level.v has no module rsc"
 }
 set declarations {}
 set connections {}
@@ -26,7 +27,7 @@ foreach {line direction range name} [regexp -all -inline -line {^\s*(input|outpu
   lappend connections "    .$name\($name\)"
 }
 if {![llength $declarations]} {
-  error "no port declarations found in rsc.v"
+  error "no port declarations found in $level.v"
 }
 set names [lmap connection $connections {regsub {^\s*\.(\w+)\(.*} $connection {\1}}]
 set wrapper [file join $views checks top_${mode}_$corner.v]
@@ -41,7 +42,7 @@ read_verilog $wrapper
 link_design rsc_top
 
 # Take the clocks, global derates, output load and case analysis from the SDC view
-set path [file join $views rsc_$mode.sdc]
+set path [file join $views ${level}_$mode.sdc]
 set fd [open $path]
 set sdc [read $fd]
 close $fd

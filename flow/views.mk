@@ -7,20 +7,25 @@ VIEWS := $(OUT)/views
 VIEW_CHECKS := $(VIEWS)/checks
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-VIEW_PREFIX_func := rsc
-VIEW_PREFIX_shift := rsc_shift
+
+# Name the view files for the level, while the cell inside keeps the name of the RTL's top module (rsc)
+FLOW_LEVEL ?= rsc
+VIEW_NAME := $(FLOW_LEVEL)
+VIEW_PREFIX_func := $(VIEW_NAME)
+VIEW_PREFIX_shift := $(VIEW_NAME)_shift
 VIEW_SDC_func := $(SDC)
 VIEW_SDC_shift := $(SHIFT_SDC)
 view_load = $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' $(VIEW_SDC_$(1)))
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	$(VIEWS)/$(VIEW_PREFIX_$(mode))_$(corner)_max.lib $(VIEWS)/$(VIEW_PREFIX_$(mode))_$(corner)_min.lib))
-VIEW_FILES := $(VIEWS)/rsc.lef $(VIEW_LIBS) \
-	$(VIEWS)/rsc_func.sdc $(VIEWS)/rsc_shift.sdc $(VIEWS)/rsc.gds $(VIEWS)/rsc.v $(VIEWS)/rsc.spef \
-	$(VIEWS)/rsc_scan_chains.def $(VIEWS)/rsc_scan_chains.tsv $(VIEWS)/rsc_hold_cells.tsv
+VIEW_FILES := $(VIEWS)/$(VIEW_NAME).lef $(VIEW_LIBS) \
+	$(VIEWS)/$(VIEW_NAME)_func.sdc $(VIEWS)/$(VIEW_NAME)_shift.sdc $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).v \
+	$(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME)_scan_chains.def $(VIEWS)/$(VIEW_NAME)_scan_chains.tsv \
+	$(VIEWS)/$(VIEW_NAME)_hold_cells.tsv
 VIEW_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/top_timing_$(mode)_$(corner).tsv)) \
 	$(VIEW_CHECKS)/scan_chains_traced.txt
 
-$(VIEWS)/rsc.lef: $(OUT)/final.odb flow/views.tcl
+$(VIEWS)/$(VIEW_NAME).lef: $(OUT)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	@VIEW_KIND=lef $(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
 	@echo "views: $@"
@@ -43,7 +48,7 @@ $(VIEWS)/$(VIEW_PREFIX_$(1))_$(2)_max.lib $(VIEWS)/$(VIEW_PREFIX_$(1))_$(2)_min.
 	@echo "views: $(VIEWS)/$(VIEW_PREFIX_$(1))_$(2)_max.lib $(VIEWS)/$(VIEW_PREFIX_$(1))_$(2)_min.lib"
 
 $(VIEW_CHECKS)/top_timing_$(1)_$(2).tsv: $(VIEWS)/$(VIEW_PREFIX_$(1))_$(2)_max.lib $(VIEWS)/$(VIEW_PREFIX_$(1))_$(2)_min.lib \
-	$(VIEWS)/rsc.v $(VIEWS)/rsc_$(1).sdc flow/view_top.tcl flow/port_timing.tcl
+	$(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)_$(1).sdc flow/view_top.tcl flow/port_timing.tcl
 	@VIEW_MODE=$(1) VIEW_CORNER=$(2) sta -no_init -no_splash -threads 1 -exit flow/view_top.tcl \
 	  > $(LOGS)/view_top_$(1)_$(2).log 2>&1 || { tail -20 $(LOGS)/view_top_$(1)_$(2).log; exit 1; }
 	@grep '^port timing: wrote' $(LOGS)/view_top_$(1)_$(2).log
@@ -53,29 +58,29 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Keep the models, which make would otherwise delete as intermediate files
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/model_$(mode)_$(corner).lib))
 
-$(VIEWS)/rsc_%.sdc: $(OUT)/final.odb flow/views.tcl $(SDC) $(SHIFT_SDC)
+$(VIEWS)/$(VIEW_NAME)_%.sdc: $(OUT)/final.odb flow/views.tcl $(SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@VIEW_KIND=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
 	@echo "views: $@"
 
-$(VIEWS)/rsc.gds: $(OUT)/final.gds
+$(VIEWS)/$(VIEW_NAME).gds: $(OUT)/final.gds
 	@mkdir -p $(VIEWS) && cp $< $@
-$(VIEWS)/rsc.v: $(OUT)/final.odb
+$(VIEWS)/$(VIEW_NAME).v: $(OUT)/final.odb
 	@mkdir -p $(VIEWS) && cp $(OUT)/final.v $@
-$(VIEWS)/rsc.spef: $(OUT)/final.odb
+$(VIEWS)/$(VIEW_NAME).spef: $(OUT)/final.odb
 	@mkdir -p $(VIEWS) && cp $(OUT)/final.spef $@
 
 # The scan chains from the stitch stage's table, and as traced in the database for the check
-$(VIEWS)/rsc_scan_chains.def: $(OUT)/final.odb flow/scan_views.py
-	@mkdir -p $(VIEWS) && python3 flow/scan_views.py $(OUT)/scan_chains.def $@ $(VIEWS)/rsc_scan_chains.tsv
-$(VIEWS)/rsc_scan_chains.tsv: $(VIEWS)/rsc_scan_chains.def
+$(VIEWS)/$(VIEW_NAME)_scan_chains.def: $(OUT)/final.odb flow/scan_views.py
+	@mkdir -p $(VIEWS) && python3 flow/scan_views.py $(OUT)/scan_chains.def $@ $(VIEWS)/$(VIEW_NAME)_scan_chains.tsv
+$(VIEWS)/$(VIEW_NAME)_scan_chains.tsv: $(VIEWS)/$(VIEW_NAME)_scan_chains.def
 $(VIEW_CHECKS)/scan_chains_traced.txt: $(OUT)/final.odb flow/views.tcl
 	@mkdir -p $(VIEW_CHECKS) $(LOGS)
 	@VIEW_KIND=chains $(OPENROAD) flow/views.tcl > $(LOGS)/views_chains.log 2>&1 || { tail -20 $(LOGS)/views_chains.log; exit 1; }
 	@grep '^wrote' $(LOGS)/views_chains.log
 
 # The hold-fix area report by corner, mode and path class, from the own hold check
-$(VIEWS)/rsc_hold_cells.tsv: $(OUT)/final.odb
+$(VIEWS)/$(VIEW_NAME)_hold_cells.tsv: $(OUT)/final.odb
 	@test -f $(OWN_WORK)/hold/hold_cells.tsv -a $(OWN_WORK)/hold/hold_cells.tsv -nt $(OUT)/final.odb \
 	  || { echo "views: run make own-hold first, its report is missing or older than final.odb"; exit 1; }
 	@mkdir -p $(VIEWS)
@@ -106,7 +111,7 @@ test-views: views
 	$(call view_case,min_as_max,FAIL port timing func at fast: .* clock_to_output_min arcs differ from the database)
 	$(call view_case,shift_slow_as_fast,FAIL port timing shift at fast: .* arcs differ from the database)
 	$(call view_case,scan_en_untimed,FAIL port timing shift at typical: .* database figures have no arc in the Liberty view, first scan_en)
-	$(call view_case,limit_changed,FAIL port limits shift at typical: 1 limits in rsc_shift_typical_min.lib differ from the database)
+	$(call view_case,limit_changed,FAIL port limits shift at typical: 1 limits in $(VIEW_NAME)_shift_typical_min.lib differ from the database)
 	$(call view_case,pin_moved,FAIL LEF pins: 1 pins on the wrong side)
 	$(call view_case,stripes_moved,FAIL LEF against GDS: .*M7 shapes of the GDS lie outside)
 	$(call view_case,flops_swapped,FAIL scan chains: chain 2 of the DEF differs from the database)

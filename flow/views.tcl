@@ -8,6 +8,8 @@ source flow/timing.tcl
 
 set views [stage_path views]
 set checks [file join $views checks]
+# View files are named for the level, the cell inside for the RTL's top module
+set view_name $level
 file mkdir $views $checks
 read_db [stage_path final.odb]
 
@@ -365,7 +367,7 @@ proc write_port_limits {path ports} {
 
 switch $::env(VIEW_KIND) {
   lef {
-    lef_view [file join $views rsc.lef]
+    lef_view [file join $views $view_name.lef]
   }
   sdc {
     # One mode's constraints, with the port budgets resolved against this layout's mean clock arrival
@@ -374,8 +376,8 @@ switch $::env(VIEW_KIND) {
     read_corner_libs slow
     read_spef [stage_path final.spef]
     read_built_sdc $path
-    set view [file join $views rsc_$mode.sdc]
-    set raw [file join $checks rsc_${mode}_raw.sdc]
+    set view [file join $views ${view_name}_$mode.sdc]
+    set raw [file join $checks ${view_name}_${mode}_raw.sdc]
     write_sdc -no_timestamp -digits 2 $raw
     set fd [open $raw]
     set text [read $fd]
@@ -406,7 +408,7 @@ switch $::env(VIEW_KIND) {
     # derates aside
     set mode $::env(VIEW_MODE)
     set corner $::env(VIEW_CORNER)
-    set name [dict get {func rsc_ shift rsc_shift_} $mode]$corner
+    set name $view_name[dict get {func _ shift _shift_} $mode]$corner
     read_corner_libs $corner
     read_spef [stage_path final.spef]
     set copy [file join $checks model_${mode}_$corner.sdc]

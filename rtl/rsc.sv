@@ -3,7 +3,7 @@
 module rsc
   import rsc_pkg::*;
 #(
-  parameter int WAYS = 3
+  parameter int WAYS = rsc_pkg::CTX_WAYS
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

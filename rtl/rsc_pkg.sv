@@ -2,6 +2,14 @@
 
 package rsc_pkg;
 
+  // Ways of the context store: three at level rsc, four at the four-way
+  // derivative rsc4, whose design file defines RSC_FOUR_WAYS
+`ifdef RSC_FOUR_WAYS
+  localparam int CTX_WAYS = 4;
+`else
+  localparam int CTX_WAYS = 3;
+`endif
+
   // actions
   typedef enum logic [2:0] {
     ACT_NONE   = 3'd0,

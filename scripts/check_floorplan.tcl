@@ -2,7 +2,7 @@
 
 source flow/config.tcl
 
-set placed_path [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/rsc/4_place.odb"}]
+set placed_path [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$level/4_place.odb"}]
 set run_dir [file dirname $placed_path]
 set start_path [expr {[info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_DB) : [file join $run_dir 3_1_floorplan.odb]}]
 set sync_path [expr {[info exists ::env(CHECK_SYNC)] ? $::env(CHECK_SYNC) : [file join $run_dir sync_instances.txt]}]
@@ -108,8 +108,9 @@ check aspect {
 }
 check die_area {
   set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-  report die_area [expr {$die_area >= 32000.0 && $die_area <= 32500.0}] \
-    [format "die %.3f x %.3f um, %.0f um2 (specification: 32,000 to 32,500 um2)" [um [$die dx]] [um [$die dy]] $die_area]
+  lassign $die_area_goal area_min area_max
+  report die_area [expr {$die_area >= $area_min && $die_area <= $area_max}] \
+    [format "die %.3f x %.3f um, %.0f um2 (specification: %.0f to %.0f um2)" [um [$die dx]] [um [$die dy]] $die_area $area_min $area_max]
 }
 check core_in_die {
   set ok [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]

@@ -91,17 +91,17 @@ committed = "views/rsc.lef"
 built = "build/rsc/views/rsc.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/rsc/views/*.lib"
+committed = "views/rsc_*.lib"
+built = "build/rsc/views/rsc_*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/rsc/views/*.sdc"
+committed = "views/rsc_*.sdc"
+built = "build/rsc/views/rsc_*.sdc"
 
 [[rebuilt]]
 committed = "views/rsc_scan_chains.def"
 built = "build/rsc/views/rsc_scan_chains.def"
 
 [[rebuilt]]
-committed = "views/*.tsv"
-built = "build/rsc/views/*.tsv"
+committed = "views/rsc_*.tsv"
+built = "build/rsc/views/rsc_*.tsv"

@@ -19,7 +19,7 @@ if {$way eq "flat"} {
   }
 } else {
   read_liberty [lsearch -inline -glob $libs *INVBUF_LVT_*]
-  set model [expr {$mode eq "func" ? "rsc_$top_corner" : "rsc_shift_$top_corner"}]
+  set model [expr {$mode eq "func" ? "${level}_$top_corner" : "${level}_shift_$top_corner"}]
   foreach side {max min} {
     set path [file join $views ${model}_$side.lib]
     if {![file exists $path]} {
@@ -38,7 +38,7 @@ if {$way eq "flat"} {
 
 # Link the pair, flat with the block's netlist and one SPEF for each copy
 if {$way eq "flat"} {
-  read_verilog [file join $views rsc.v]
+  read_verilog [file join $views $level.v]
 }
 read_verilog $::env(TOP_NETLIST)
 link_design rsc_pair
@@ -46,7 +46,7 @@ if {$way eq "flat"} {
   # Read the top's own nets first, because the top SPEF would replace what the copies' SPEF hangs on them
   read_spef [file rootname $::env(TOP_NETLIST)].spef
   foreach copy {u0 u1} {
-    read_spef -path $copy [file join $views rsc.spef]
+    read_spef -path $copy [file join $views $level.spef]
     puts "top timing: parasitics read for $copy, [expr {[clock seconds] - $started}] s"
   }
   report_parasitic_annotation

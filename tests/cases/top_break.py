@@ -6,18 +6,20 @@ import re
 import sys
 
 case, views, netlist, placement, folder = sys.argv[1:6]
+level = os.environ.get("FLOW_LEVEL", "rsc")
 os.makedirs(folder, exist_ok=True)
 
 if case == "slow_as_fast":
     # Give the second copy a cell of its own, read from the slow models, as a session at the fast corner would
     for side in ("max", "min"):
-        with open(os.path.join(views, f"rsc_slow_{side}.lib")) as handle:
+        with open(os.path.join(views, f"{level}_slow_{side}.lib")) as handle:
             text = handle.read()
         text, libraries = re.subn(r"^library\s*\(\s*(\w+)\s*\)", r"library (\1_u1)", text, count=1, flags=re.M)
         text, cells = re.subn(r"\bcell\s*\(\s*\"?rsc\"?\s*\)", "cell (rsc_slow_u1)", text)
         if libraries != 1 or cells != 1:
-            sys.exit(f"top case: rsc_slow_{side}.lib has {libraries} library and {cells} rsc cell groups, expected 1 each")
-        with open(os.path.join(folder, f"rsc_slow_u1_{side}.lib"), "w") as handle:
+            sys.exit(f"top case: {level}_slow_{side}.lib has {libraries} library and {cells} rsc cell groups, "
+                     f"expected 1 each")
+        with open(os.path.join(folder, f"{level}_slow_u1_{side}.lib"), "w") as handle:
             handle.write(text)
     with open(netlist) as handle:
         text = handle.read()

@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 case, views, copy = sys.argv[1:4]
+level = os.environ.get("FLOW_LEVEL", "rsc")
 
 
 def link_tree(source, target):
@@ -47,7 +48,7 @@ link_tree(views, copy)
 
 if case in ("slow_as_fast", "typical_as_fast", "shift_slow_as_fast"):
     # Give the fast views another corner's arcs, then read them as a top would
-    mode, prefix = ("shift", "rsc_shift") if case.startswith("shift_") else ("func", "rsc")
+    mode, prefix = ("shift", f"{level}_shift") if case.startswith("shift_") else ("func", level)
     other = case.split("_")[-3]
     for side in ("max", "min"):
         os.remove(os.path.join(copy, f"{prefix}_fast_{side}.lib"))
@@ -57,15 +58,16 @@ if case in ("slow_as_fast", "typical_as_fast", "shift_slow_as_fast"):
 
 elif case == "min_as_max":
     # Give the fast earliest view the latest arcs, which hides hold misses at the top
-    text = re.sub(r"library\s*\(rsc_fast_max\)", "library (rsc_fast_min)", original("rsc_fast_max.lib"))
-    rewrite("rsc_fast_min.lib", text)
+    text = re.sub(rf"library\s*\({level}_fast_max\)", f"library ({level}_fast_min)",
+                  original(f"{level}_fast_max.lib"))
+    rewrite(f"{level}_fast_min.lib", text)
     read_as_top("func", "fast")
     print("views case: the fast earliest view replaced by the latest one and read again as a top")
 
 elif case == "scan_en_untimed":
     # Drop scan_en's setup and hold arcs from the typical shift views
     for side in ("max", "min"):
-        name = f"rsc_shift_typical_{side}.lib"
+        name = f"{level}_shift_typical_{side}.lib"
         lines = original(name).split("\n")
         start = next((i for i, line in enumerate(lines) if re.match(r'\s*pin\("scan_en"\)', line)), None)
         if start is None:
@@ -96,7 +98,7 @@ elif case == "scan_en_untimed":
 
 elif case == "limit_changed":
     # Lower one output's max_capacitance in the earliest typical shift view by 10 fF
-    name = "rsc_shift_typical_min.lib"
+    name = f"{level}_shift_typical_min.lib"
     text = original(name)
     found = re.search(r"(max_capacitance : )([\d.]+)", text)
     if not found:
@@ -107,7 +109,7 @@ elif case == "limit_changed":
 
 elif case == "pin_moved":
     # Mirror the first rx_ pin from the west edge onto the east edge
-    lef = original("rsc.lef")
+    lef = original(f"{level}.lef")
     width = float(re.search(r"^\s*SIZE\s+([\d.]+)\s+BY", lef, re.M).group(1))
     pin = re.search(r"^\s*PIN\s+(rx_\S+)\s*\n.*?^\s*END\s+\1\s*$", lef, re.S | re.M)
     if not pin:
@@ -118,12 +120,12 @@ elif case == "pin_moved":
         return f"RECT  {width - x1:.3f} {y0:.3f} {width - x0:.3f} {y1:.3f}"
 
     moved = re.sub(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", mirror, pin.group(0))
-    rewrite("rsc.lef", lef[:pin.start()] + moved + lef[pin.end():])
+    rewrite(f"{level}.lef", lef[:pin.start()] + moved + lef[pin.end():])
     print(f"views case: LEF pin {pin.group(1)} moved to the east edge")
 
 elif case == "stripes_moved":
     # Move the M7 obstructions 5 um west, so that the free stripes fall on the block's own M7 straps
-    lef = original("rsc.lef")
+    lef = original(f"{level}.lef")
     obs = re.search(r"^    LAYER M7 ;\n((?:     RECT [^\n]*\n)+)", lef, re.M)
     if not obs:
         sys.exit("views case: the LEF has no M7 obstruction")
@@ -133,19 +135,19 @@ elif case == "stripes_moved":
         return f"RECT  {max(x0 - 5, 0):.3f} {y0:.3f} {max(x1 - 5, 0):.3f} {y1:.3f}"
 
     moved = re.sub(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", shift, obs.group(0))
-    rewrite("rsc.lef", lef[:obs.start()] + moved + lef[obs.end():])
+    rewrite(f"{level}.lef", lef[:obs.start()] + moved + lef[obs.end():])
     print("views case: the M7 obstructions moved 5 um west")
 
 elif case == "flops_swapped":
     # Swap the 10th and 11th elements of chain 2 in the DEF
-    lines = original("rsc_scan_chains.def").split("\n")
+    lines = original(f"{level}_scan_chains.def").split("\n")
     start = lines.index("- chain2")
     elements = [i for i in range(start, len(lines)) if "( IN SI )" in lines[i]][9:11]
     if len(elements) != 2:
         sys.exit("views case: chain 2 has fewer than 11 flops")
     first, second = elements
     lines[first], lines[second] = lines[second], lines[first]
-    rewrite("rsc_scan_chains.def", "\n".join(lines))
+    rewrite(f"{level}_scan_chains.def", "\n".join(lines))
     print(f"views case: chain 2 elements 10 and 11 swapped in the DEF")
 
 else:
