@@ -385,3 +385,15 @@ later, by a second reading of the plan and while writing the specification.
        the mutated value is never read.
      - None: equivalent.
      - Sign-off check ``mutants`` (CI, ``make signoff``).
+   * - R30
+     - low
+     - General-draw mutant 28 at level ``rsc4`` (``rsc_ctx``, bit 5 of a
+       constant inverted in Yosys's write of ``age_q`` that a reset makes)
+       survives the four-way bench. It changes the age stored at reset for
+       one way of one set. A way's age is read only while the way is valid,
+       and every claim writes the age as 0 at the edge that sets the valid
+       bit, so the stored value is never read. At level ``rsc`` the sign-off
+       command's own proof found the same mutant equivalent; at ``rsc4`` it
+       did not finish one.
+     - None: equivalent by the reading above, not by a proof.
+     - Sign-off check ``mutants`` (CI for both levels, ``make signoff``).

@@ -149,7 +149,7 @@ The cases below are where two requests meet on one resource.
 =====================================================  ==========================================================
 Case                                                   Outcome
 =====================================================  ==========================================================
-two writes to one host address                         never happens within a buffer while it is open, except that a rewrite overwrites header bytes that an open wrote earlier; the rewrite is later on ``wr_``
+two writes to one host address                         no byte is written twice while the buffer is open, but consecutive writes can share a 32-byte word with disjoint byte enables. The close rewrite writes header bytes again, later on ``wr_``. Bytes of a frame that fails its integrity check lie beyond the reported length or in a buffer taken again from offset 0, and can be written again
 the last write of a buffer and its completion          the completion appears on ``cpl_`` only after that write has been accepted on ``wr_``
 completions of one flow                                in the order in which the buffers were closed; a pass of a flow completes after the close of that flow's open buffer
 completions of different flows                         in the order of their last writes, which need not be the order of their frames

@@ -4,7 +4,7 @@ package rsc_model_pkg;
   import rsc_frame_pkg::*;
 
   localparam int SETS = 64;
-  localparam int WAYS = 3;
+  localparam int WAYS = rsc_pkg::CTX_WAYS;
 
   // Counter order follows the register map from 0x100
   localparam int C_RX = 0;
@@ -115,6 +115,7 @@ package rsc_model_pkg;
       i.cand &= (get8(f, l3) & 15) == 5 && (get16(f, l3 + 6) & 16'h3FFF) == 0 && get8(f, l3 + 9) == 6;
     i.cand &= f.l4 == l4;
     i.cand &= doff == 5 || i.ts;
+    i.cand &= (get8(f, l4 + 12) & 8'h0F) == 0;
     i.cand &= (i.flags & 8'h10) != 0 && (i.flags & ~8'h18 & 8'hFF) == 0;
     i.cand &= i.pay_len >= 1;
     i.cand &= l3 + i.iplen <= buf_size;
@@ -138,6 +139,8 @@ package rsc_model_pkg;
     bit optional;
     bit done;
     bit rewrite_exempt;
+    bit reused;
+    int undo_from = -1;
     int close_no;
     int uids[$];
     int beats;
@@ -344,6 +347,10 @@ package rsc_model_pkg;
     int single_closes;
     int multi_closes;
     bit took_held;
+    int last_way;
+    int last_from;
+    int last_upto;
+    int victims[WAYS];
 
     function new();
       if (WAYS != 3 && WAYS != 4)
@@ -502,6 +509,9 @@ package rsc_model_pkg;
       last_rec = null;
       last_rewrite_close = 0;
       last_close_count = 0;
+      last_way = -1;
+      last_from = 0;
+      last_upto = 0;
 
       // Runts and short bad frames change nothing
       if (i.bad && i.beats < 4) begin
@@ -557,6 +567,7 @@ package rsc_model_pkg;
           way = victim(s);
           closing = way_rec[s][way];
           closing_way = way;
+          victims[way]++;
         end
       end
 
@@ -583,7 +594,10 @@ package rsc_model_pkg;
           saved_psh = r.psh;
           saved_beats = r.beats;
           saved_bytes = r.bytes;
+          last_from = r.hdr_len + r.count;
           rec_append(r, f, i);
+          last_upto = r.len;
+          last_way = hw;
           touch(s, hw);
           if (undo) begin
             r.count = saved_count;
@@ -599,6 +613,9 @@ package rsc_model_pkg;
             r.len = r.hdr_len + r.count;
             void'(r.uids.pop_back());
             r.rewrite_exempt = 1;
+            if (r.undo_from < 0 || r.len < r.undo_from)
+              r.undo_from = r.len;
+            last_way = -1;
           end else begin
             cnt[C_APPENDED]++;
           end
@@ -607,6 +624,8 @@ package rsc_model_pkg;
           int slot = take();
           r = rec_open(f, i);
           store(r, slot);
+          last_upto = r.len;
+          last_way = way;
           valid[s][way] = 1;
           tag[s][way] = t;
           way_rec[s][way] = r;
@@ -616,6 +635,7 @@ package rsc_model_pkg;
             way_rec[s][way] = null;
             recs.delete(r.key);
             held_slot = slot;
+            last_way = -1;
           end else begin
             cnt[C_OPENED]++;
           end
@@ -624,6 +644,7 @@ package rsc_model_pkg;
           int slot = take();
           r = rec_pass(f, i, buf_size());
           store(r, slot);
+          last_upto = r.len;
           if (undo) begin
             recs.delete(r.key);
             held_slot = slot;
@@ -639,8 +660,10 @@ package rsc_model_pkg;
         plru_known[s] &= ~(plru_before ^ plru[s]);
 
       // A buffer reused after an undone operation may see its bytes written twice
-      if (r != null && took_held && action != A_APPEND)
+      if (r != null && took_held && action != A_APPEND) begin
         r.rewrite_exempt = 1;
+        r.reused = 1;
+      end
 
       if (undo) begin
         cnt[C_DROP_BAD]++;

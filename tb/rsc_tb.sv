@@ -178,7 +178,6 @@ module rsc_tb;
     real t_xfer;
     real t_last_write = -1.0;
     int writes;
-    bit twice_reported;
     bit rewritten;
     bit late_reported;
     int last_write_no = -1;
@@ -187,6 +186,8 @@ module rsc_tb;
     longint unsigned top_address;
     byte unsigned d[];
     bit w[];
+    logic [31:0] word_strobes[int];
+    logic [31:0] word_rewrites[int];
 
     function void ensure(int n);
       if (n > d.size()) begin
@@ -206,7 +207,6 @@ module rsc_tb;
   endclass
 
   host_buf hb[int];
-  int base_index[longint unsigned];
   int sup_count = 0;
   int sup_offer = 0;
   bit sup_en = 0;
@@ -224,8 +224,33 @@ module rsc_tb;
   bit order_check = 0;
   int marker_write_no = -1;
 
-  function automatic longint unsigned buf_base(int i);
+  // Every buffer index has its own region above bit 40. A buffer starts 64 KB aligned, or
+  // at a 4 KB page of its region while page_mode is set when it is first offered.
+  bit page_mode = 0;
+  int offer_page[int];
+  int page_carries = 0;
+  int page_appends = 0;
+
+  function automatic longint unsigned buf_region(int i);
     return (64'hF0E1_D2C3_0000_0000 ^ (64'(i) << 40)) + 64'(i) * 64'h1_0000;
+  endfunction
+
+  function automatic int page_of(int i);
+    if (offer_page.exists(i))
+      return offer_page[i];
+    return page_mode ? 15 - i % 4 : 0;
+  endfunction
+
+  function automatic longint unsigned buf_base(int i);
+    return buf_region(i) + 64'(page_of(i)) * 64'h1000;
+  endfunction
+
+  // Buffer index of a host address, -1 when no supplied buffer holds it
+  function automatic int buffer_at(longint unsigned addr);
+    int i = int'((addr >> 40) ^ 64'hF0_E1D2);
+    if (i < 0 || !hb.exists(i) || addr < hb[i].base || addr - hb[i].base >= 64'h1_0000)
+      return -1;
+    return i;
   endfunction
 
   // Epoch of a buffer index, -1 when it belongs to no known epoch
@@ -273,6 +298,8 @@ module rsc_tb;
         sup_taken = 0;
       end
       buf_valid = sup_en;
+      if (!offer_page.exists(sup_offer))
+        offer_page[sup_offer] = page_of(sup_offer);
       buf_addr = buf_base(sup_offer) | 64'((sup_offer * 32'h5A5) & 32'hFFF);
     end
   end
@@ -393,7 +420,6 @@ module rsc_tb;
       b.base = buf_base(sup_offer);
       b.t_xfer = now;
       hb[sup_offer] = b;
-      base_index[b.base] = sup_offer;
       sup_count++;
       sup_taken = 1;
       last_buf_xfer = now;
@@ -418,7 +444,6 @@ module rsc_tb;
   endtask
 
   task automatic host_write(logic [63:0] wa, logic [255:0] wd, logic [31:0] ws, real now);
-    longint unsigned base = wa & ~64'hFFFF;
     int idx;
     int off;
     host_buf b;
@@ -426,13 +451,15 @@ module rsc_tb;
     wr_total++;
     if (wa[4:0] != 0)
       fail($sformatf("host write address %016h is not 32-byte aligned", wa));
-    if (!base_index.exists(base)) begin
+    idx = buffer_at(wa);
+    if (idx < 0) begin
       fail($sformatf("host write to %016h, which is no supplied buffer", wa));
       return;
     end
-    idx = base_index[base];
     b = hb[idx];
-    off = int'(wa - base);
+    off = int'(wa - b.base);
+    if (b.base[15:12] != 0 && wa[63:16] != b.base[63:16])
+      page_carries++;
     if (b.completed) begin
       fail($sformatf("host write to %016h in buffer %0d after its completion", wa, idx));
       return;
@@ -486,21 +513,13 @@ module rsc_tb;
       if (header_again && !payload)
         b.rewritten = 1;
     end
+    check_strobes(b, r, wa, off, ws);
     for (int i = 0; i < 32; i++) begin
       if (ws[i]) begin
         if (off + i >= m.buf_size()) begin
           fail($sformatf("host write byte %0d of buffer %0d beyond the %0d-byte buffer", off + i, idx,
                          m.buf_size()));
         end else begin
-          if (b.w[off + i] && !b.twice_reported) begin
-            bit allowed = (r == null) ? (off + i < 96 || held_buffer(idx)) :
-                                        (r.rewrite_exempt || r.rewrite_byte(off + i));
-            if (!allowed) begin
-              b.twice_reported = 1;
-              fail($sformatf("byte %0d of buffer %0d written twice while open (strobes %08h at offset %0d; %s)",
-                             off + i, idx, ws, off, r == null ? "no record" : r.describe()));
-            end
-          end
           b.d[off + i] = wd[8 * i +: 8];
           b.w[off + i] = 1;
         end
@@ -523,6 +542,58 @@ module rsc_tb;
     end
   endtask
 
+  // Two writes to one 32-byte word of an open buffer must enable disjoint bytes. The
+  // exceptions are a close rewrite, which writes the header fields once more, bytes from
+  // where a failed append was undone, and a buffer reused after an undone open or pass.
+  int strobe_writes = 0;
+  int strobe_shared = 0;
+  int strobe_rewrites = 0;
+  int strobe_overlaps = 0;
+
+  function automatic void check_strobes(host_buf b, rsc_record r, logic [63:0] wa, int off, logic [31:0] ws);
+    logic [31:0] earlier = b.word_strobes.exists(off) ? b.word_strobes[off] : 32'h0;
+    logic [31:0] again = b.word_rewrites.exists(off) ? b.word_rewrites[off] : 32'h0;
+    logic [31:0] overlap = ws & earlier;
+    logic [31:0] header = 0;
+    logic [31:0] undone = 0;
+    bit reused = held_buffer(b.index);
+    string why = "";
+    strobe_writes++;
+
+    // Find the bytes of this word that a rewrite or an undone append may write again.
+    // Without a record the layout is unknown, so the three header words count.
+    if (r == null) begin
+      for (int i = 0; i < 32; i++)
+        header[i] = off + i < 96;
+    end else begin
+      if (r.reused)
+        reused = 1;
+      for (int i = 0; i < 32; i++) begin
+        if (!r.pass && r.segs >= 2)
+          header[i] = r.rewrite_byte(off + i);
+        if (r.undo_from >= 0)
+          undone[i] = off + i >= r.undo_from;
+      end
+    end
+    if (overlap == 0) begin
+      if (earlier != 0)
+        strobe_shared++;
+    end else if (!reused) begin
+      if ((ws & ~header) == 0 && (overlap & again) == 0) begin
+        strobe_rewrites++;
+        b.word_rewrites[off] = again | ws;
+      end else if ((overlap & ~undone) != 0) begin
+        why = (ws & ~header) == 0 ? "a header byte rewritten twice" : "not a close rewrite";
+      end
+    end
+    if (why != "") begin
+      strobe_overlaps++;
+      fail($sformatf("host address %016h of buffer %0d written again with byte enables %08h over %08h, %s (%s)", wa,
+                     b.index, ws, earlier, why, r == null ? "no record" : r.describe()));
+    end
+    b.word_strobes[off] = earlier | ws;
+  endfunction
+
   function automatic string cpl_text(logic [127:0] cd);
     return $sformatf("address %016h length %0d segments %0d flow %06h cause %0d error %0d header %0d",
                      {cd[51:0], 12'h000}, cd[68:52], cd[84:69], cd[108:85], cd[111:109], cd[112],
@@ -531,18 +602,17 @@ module rsc_tb;
 
   task automatic completion(logic [127:0] cd, real present, real now);
     longint unsigned addr = {cd[51:0], 12'h000};
-    longint unsigned base = addr & ~64'hFFFF;
     int idx;
     host_buf b;
     cpl_total++;
     cpl_cause_count[cd[111:109]]++;
     if (cd[111:109] != CAUSE_SINGLE)
       cpl_seg_sum += cd[84:69];
-    if (addr != base || !base_index.exists(base)) begin
+    idx = buffer_at(addr);
+    if (idx < 0 || hb[idx].base != addr) begin
       fail($sformatf("completion for no supplied buffer: %s", cpl_text(cd)));
       return;
     end
-    idx = base_index[base];
     b = hb[idx];
     if (b.completed) begin
       fail($sformatf("second completion of buffer %0d: %s", idx, cpl_text(cd)));
@@ -606,6 +676,8 @@ module rsc_tb;
       end
       b.d.delete();
       b.w.delete();
+      b.word_strobes.delete();
+      b.word_rewrites.delete();
       return;
     end
 
@@ -675,6 +747,8 @@ module rsc_tb;
     end
     b.d.delete();
     b.w.delete();
+    b.word_strobes.delete();
+    b.word_rewrites.delete();
   endfunction
 
   // Safety check: the buffer must be built from frames of its flow that were sent
@@ -861,6 +935,7 @@ module rsc_tb;
     m.process(f);
     while (m.problems.size() > 0)
       fail($sformatf("model: %s", m.problems.pop_front()));
+    track_lookup(f);
     if (m.last_rec != null && (m.last_action == A_OPEN || m.last_action == A_APPEND))
       m.last_rec.t_touch = f.t_capture;
     if (m.held_slot >= 0)
@@ -880,6 +955,37 @@ module rsc_tb;
       c.min_idx = ep_min.exists(m.epoch) ? ep_min[m.epoch] : 0;
       c.uid = f.uid;
       fw_q.push_back(c);
+    end
+  endfunction
+
+  // Count lookups that follow the frame before by two cycles in its set, so that SEL must
+  // take the way that frame wrote from the write-back buffer
+  int bypass_same[WAYS];
+  int bypass_other[WAYS];
+  int prev_set = -1;
+  int prev_way = -1;
+  real prev_capture = -1000.0;
+
+  function automatic void track_lookup(rsc_frame f);
+    int s = f.flow_id & 63;
+    if (prev_way >= 0 && s == prev_set && f.t_capture - prev_capture < 2.5 * core_period) begin
+      if (m.last_action == A_APPEND && m.last_way == prev_way)
+        bypass_same[prev_way]++;
+      else
+        bypass_other[prev_way]++;
+    end
+    prev_set = s;
+    prev_way = m.last_way;
+    prev_capture = f.t_capture;
+
+    // Count appends that cross the point where a buffer's pages pass bit 16 of the address
+    if (m.last_action == A_APPEND && m.last_rec != null) begin
+      int idx = index_of(m.last_rec);
+      if (idx >= 0 && page_of(idx) != 0) begin
+        int line = 65536 - 4096 * page_of(idx);
+        if (m.last_from < line && m.last_upto > line)
+          page_appends++;
+      end
     end
   endfunction
 
@@ -1282,6 +1388,10 @@ module rsc_tb;
   task automatic finish_bench();
     if (fw_passed == 0)
       fail("the first-write bound was never checked");
+    note($sformatf("byte enables: %0d host writes checked, %0d words shared with disjoint enables, %0d header rewrites, %0d overlaps",
+                   strobe_writes, strobe_shared, strobe_rewrites, strobe_overlaps));
+    if (strobe_writes == 0)
+      fail("the byte-enable check saw no host write");
     note($sformatf("first-write bound met by %0d frames; %0d host writes, %0d completions", fw_passed,
                    wr_total, cpl_total));
     #(20.0);
@@ -1576,11 +1686,138 @@ module rsc_tb;
     check_counters_exact("write budget");
   endtask
 
+  // Way of a set that holds a flow, -1 when it holds none
+  function automatic int way_of(rsc_flow x);
+    int s = x.id & 63;
+    for (int w = 0; w < WAYS; w++) begin
+      if (m.valid[s][w] && m.tag[s][w] == x.id >> 6)
+        return w;
+    end
+    return -1;
+  endfunction
+
+  // With every way of the set open, touch the other ways, the pair partner of the
+  // target first, so that the pseudo-LRU tree points at the target; then a miss evicts it
+  task automatic steer_victims(rsc_flow flows[WAYS + 1], int set_index);
+    for (int round = 0; round < 2; round++) begin
+      for (int target = 0; target < WAYS; target++) begin
+        int order[$];
+        int partner = WAYS == 4 ? target ^ 1 : (target == 0 ? -1 : 3 - target);
+        int outside = -1;
+        if (partner >= 0)
+          order.push_back(partner);
+        for (int w = 0; w < WAYS; w++) begin
+          if (w != target && w != partner)
+            order.push_back(w);
+        end
+        foreach (order[k]) begin
+          foreach (flows[i]) begin
+            if (way_of(flows[i]) == order[k])
+              send(flows[i].seg(i % 2 ? 20 : 10), 2);
+          end
+        end
+        wait_tx();
+        foreach (flows[i]) begin
+          if (way_of(flows[i]) < 0)
+            outside = i;
+        end
+        if (m.open_flows() < WAYS || m.victim(set_index) != target || outside < 0) begin
+          fail($sformatf("steering left way %0d as the victim of set %0d, not way %0d", m.victim(set_index),
+                         set_index, target));
+          continue;
+        end
+        send(flows[outside].seg(outside % 2 ? 20 : 10), 2);
+        wait_tx();
+        if (way_of(flows[outside]) != target)
+          fail($sformatf("model: flow %06h did not take way %0d", flows[outside].id, target));
+      end
+    end
+  endtask
+
+  // Two-beat segments of the flows in every way of one set, back to back, so that each
+  // lookup reads the set while the write-back of the frame before is still pending
+  task automatic bypass_ways();
+    rsc_flow bb[WAYS];
+    int same_before[WAYS];
+    int other_before[WAYS];
+    string counts = "";
+    note($sformatf("phase: back-to-back two-beat segments in all %0d ways of one set", WAYS));
+    for (int i = 0; i < WAYS; i++) begin
+      bb[i] = new_flow(fid(12'h014 + i, 5), 0, i % 2, 0);
+      send(bb[i].seg(10 - 4 * (i % 2)), 4);
+    end
+    wait_tx();
+    #(100.0);
+    same_before = bypass_same;
+    other_before = bypass_other;
+
+    // Each flow twice in a row, then the ways in turn
+    foreach (bb[i]) begin
+      send(bb[i].seg(10 - 4 * (i % 2)), 0);
+      send(bb[i].seg(10 - 4 * (i % 2)), 0);
+    end
+    for (int k = 0; k < 8 * WAYS; k++) begin
+      int i = k < 4 * WAYS ? k % WAYS : WAYS - 1 - k % WAYS;
+      send(bb[i].seg(10 - 4 * (i % 2)), 0);
+    end
+
+    // A new flow takes the victim's way and is hit again two cycles later
+    for (int k = 0; k < WAYS; k++) begin
+      rsc_flow x = new_flow(fid(12'h018 + k, 5), 0, 0, 0);
+      send(x.seg(10), 6);
+      send(x.seg(10), 0);
+      send(x.seg(10), 0);
+    end
+    wait_tx();
+    #(200.0);
+    for (int w = 0; w < WAYS; w++) begin
+      int n = bypass_same[w] - same_before[w];
+      counts = {counts, $sformatf(" %0d/%0d", n, bypass_other[w] - other_before[w])};
+      if (n == 0)
+        fail($sformatf("bypass: no append met a pending write-back of its own way %0d", w));
+    end
+    note($sformatf("bypass: lookups two cycles behind a write-back, same/other way, per way:%s", counts));
+    check_counters_exact("bypass");
+  endtask
+
+  // Open a flow in every way of every set, append to each, then close each
+  task automatic every_way_open();
+    rsc_flow all[$];
+    longint evictions_before = m.cnt[C_EVICTIONS];
+    longint appended_before = m.cnt[C_APPENDED];
+    note($sformatf("phase: %0d flows open at once, every way of every set", 64 * WAYS));
+    for (int i = 0; i < 64 * WAYS; i++)
+      all.push_back(new_flow(fid(12'h600 + i / 64, (5 * i) % 64), i % 3 == 1, i % 3, i % 2));
+    foreach (all[i])
+      send(all[i].seg(20 + i % 40), 1);
+    wait_tx();
+    #(200.0);
+    if (m.open_flows() != 64 * WAYS)
+      fail($sformatf("every way open: the model holds %0d flows, not %0d", m.open_flows(), 64 * WAYS));
+    foreach (all[i])
+      send(all[i].seg(30 + i % 50), 1);
+    wait_tx();
+    #(200.0);
+    check_counters_exact("every way open");
+    if (m.cnt[C_EVICTIONS] != evictions_before || m.cnt[C_APPENDED] - appended_before != 64 * WAYS)
+      fail($sformatf("every way open: %0d evictions and %0d appends, expected none and %0d",
+                     m.cnt[C_EVICTIONS] - evictions_before, m.cnt[C_APPENDED] - appended_before, 64 * WAYS));
+    note($sformatf("every way open: %0d flows open and appended to", m.open_flows()));
+    foreach (all[i])
+      send(all[i].pure_ack(), 4);
+    drain("every way open");
+    if (m.open_flows() != 0)
+      fail($sformatf("every way open: %0d flows left open", m.open_flows()));
+    check_counters_exact("every way closed");
+  endtask
+
   task automatic test_flows();
     rsc_flow a;
     rsc_flow two[3];
     rsc_flow rr[WAYS + 1];
     rsc_flow ev[$];
+    int victims_before[WAYS];
+    longint evictions_before;
     rsc_flow lru_a[$];
     rsc_flow lru_b[$];
     rsc_flow f;
@@ -1607,8 +1844,12 @@ module rsc_tb;
     wait_tx();
     #(200.0);
     check_counters_exact("two-beat segments");
+    bypass_ways();
 
-    note($sformatf("phase: %0d flows round robin in one set of %0d ways", WAYS + 1, WAYS));
+    note($sformatf("phase: %0d flows round robin in one set of %0d ways, then the victim steered to each way",
+                   WAYS + 1, WAYS));
+    victims_before = m.victims;
+    evictions_before = m.cnt[C_EVICTIONS];
     foreach (rr[i])
       rr[i] = new_flow(fid(12'h020 + i, 7), 0, 0, i % 2);
     for (int r = 0; r < 12; r++) begin
@@ -1616,8 +1857,22 @@ module rsc_tb;
         send(rr[i].seg(i % 2 ? 20 : 10), 1);
     end
     wait_tx();
+    steer_victims(rr, 7);
     #(200.0);
     check_counters_exact("round robin");
+    begin
+      string counts = "";
+      for (int w = 0; w < WAYS; w++) begin
+        int n = m.victims[w] - victims_before[w];
+        counts = {counts, $sformatf(" %0d", n)};
+        if (n == 0)
+          fail($sformatf("round robin: way %0d of set 7 was never the pseudo-LRU victim", w));
+      end
+      note($sformatf("round robin: victims per way%s, %0d evictions from a full set of %0d", counts,
+                     m.cnt[C_EVICTIONS] - evictions_before, WAYS));
+      if (m.cnt[C_EVICTIONS] - evictions_before < 2 * WAYS)
+        fail($sformatf("round robin: only %0d evictions", m.cnt[C_EVICTIONS] - evictions_before));
+    end
 
     note("phase: evicted flow returns two cycles later");
     for (int i = 0; i <= WAYS; i++) begin
@@ -1682,6 +1937,7 @@ module rsc_tb;
     drain("flows");
     resync("flows");
     check_counters_exact("flows");
+    every_way_open();
 
     note("phase: timeout close, return of the flow, and a lookup racing the flush");
     reg_write(12'h00C, 1);
@@ -1740,6 +1996,36 @@ module rsc_tb;
     drain("timeouts");
     flush_flows("end");
     check_counters_exact("flows end");
+  endtask
+
+  // 64 KB buffers that start at a 4 KB page other than 0 of their region, so that the
+  // packer's page sum carries into bit 16 part-way through the buffer
+  task automatic page_crossing();
+    rsc_flow pg[4];
+    int appends_before = page_appends;
+    int carries_before = page_carries;
+    note("phase: 4 KB-aligned 64 KB buffers, appends across the carry into address bit 16");
+    page_mode = 1;
+
+    // Use up the 64 KB-aligned buffers that the block holds already
+    while (page_of(ep_base[m.epoch] + m.next_slot) == 0 && m.next_slot < 64) begin
+      send(raw_frame(fid(12'h0D8, 0), 64), 2);
+      wait_tx();
+    end
+    foreach (pg[i])
+      pg[i] = new_flow(fid(12'h0D0 + i, 24 + i), i / 2, i % 3, i % 2);
+    for (int k = 0; k < 13; k++) begin
+      foreach (pg[i])
+        send(pg[i].seg(1448 - 7 * i + 3 * k), 0);
+    end
+    send(raw_frame(fid(12'h0D9, 28), 9000), 0);
+    send(pg[0].seg(8000), 0);
+    flush_flows("4 KB pages");
+    page_mode = 0;
+    note($sformatf("4 KB pages: %0d appends across the carry, %0d host writes above the start's 64 KB line",
+                   page_appends - appends_before, page_carries - carries_before));
+    if (page_appends - appends_before < 4 || page_carries == carries_before)
+      fail("4 KB pages: no append crossed into the next 64 KB line of its buffer");
   endtask
 
   task automatic test_closes();
@@ -1945,7 +2231,53 @@ module rsc_tb;
     end
     resync("4 KB");
     reg_write(12'h008, 16);
+    page_crossing();
     check_counters_exact("closes end");
+  endtask
+
+  // Set each reserved bit and NS of TCP byte 12 in a segment that would otherwise be
+  // appended: it must pass and close the flow as ineligible
+  task automatic reserved_bits();
+    int bits[4] = '{8'h08, 8'h04, 8'h02, 8'h01};
+    int refused = 0;
+    note("phase: TCP reserved bits and NS, each set in a segment that would be appended");
+    foreach (bits[b]) begin
+      rsc_flow rf = new_flow(fid(12'h138 + b, 48 + b), b % 2, b % 3, b < 2);
+      rsc_frame y;
+      rsc_info_t yi;
+      int w;
+      bit append_ok = 0;
+      send(rf.seg(200), 2);
+      send(rf.seg(200), 2);
+      wait_tx();
+      y = rf.seg(150);
+      yi = parse(y, m.coalesce, m.buf_size());
+      w = way_of(rf);
+      if (w >= 0)
+        append_ok = rec_refusal(m.way_rec[y.flow_id & 63][w], yi, m.buf_size()) < 0;
+      if (!append_ok)
+        fail($sformatf("reserved bits: segment of flow %06h would not be appended without bit %02h", rf.id,
+                       bits[b]));
+      y.data[y.l4 + 12] = y.data[y.l4 + 12] | 8'(bits[b]);
+      send(y, 2);
+      wait_tx();
+      if (m.last_action == A_PASS && m.last_close_count == 1)
+        refused++;
+      else
+        fail($sformatf("reserved bits: model did not pass segment %0d with bit %02h and close its flow", y.uid,
+                       bits[b]));
+
+      // The flow opens again, and a miss with the bit set passes alone
+      send(rf.seg(120), 2);
+      send(rf.seg(120), 2);
+      y = tcp_frame(tcp_spec(fid(12'h13C + b, 48 + b), b % 2, b % 3, b >= 2, 9000, 80));
+      y.data[y.l4 + 12] = y.data[y.l4 + 12] | 8'(bits[b]);
+      send(y, 2);
+    end
+    wait_tx();
+    note($sformatf("reserved bits: %0d of 4 segments passed and closed their flow", refused));
+    drain("reserved bits");
+    check_counters_exact("reserved bits");
   endtask
 
   task automatic test_pass();
@@ -2031,6 +2363,7 @@ module rsc_tb;
     q.ecn = 2;
     for (int k = 0; k < 3; k++)
       send(q.seg(700), 0);
+    reserved_bits();
     resync("pass, mid-flow closes");
 
     note("phase: coalescing switched off with a flow open");
