@@ -733,14 +733,18 @@ Part                                Width
 west strip (port registers)         17.7 um
 state block, two columns            66.5 um
 central channel                     29.8 um
-core-side crossing logic            26.7 um
+core-side crossing logic            28.9 um
 crossing column with halos          12.0 um
-host-side strip                     10.5 um
+host-side strip                     8.3 um
 total                               163.2 um
 ==================================  ========
 
 The wider core goes to the core-side crossing logic, which at four ways also
-holds the logic that three ways leave in the south-east quarter. The M7
+holds the logic that three ways leave in the south-east quarter. The crossing
+column stands 10.1 um inside the east edge rather than 12 um, so that a pair
+of M7 supply straps crosses every crossing macro, as it does at three ways.
+With the column 12 um inside, no strap crossed them and their static drop
+rose from 13.7 mV to 21.5 mV, past the 3% limit (run record r18). The M7
 stripes keep their 15 um pitch and cover 33.7% of the core width.
 
 Spare cells
@@ -801,7 +805,11 @@ is moved to the centre of the registers it drives before the trees are
 built. Placement had left the completion FIFO's gates in the south-east
 corner, below words that span the core's height, and the tree builder then
 delayed every ungated core register by seven buffers to match them (run
-record r18). Insertion delay is at
+record r18). At four ways each macro clock pin also gets a buffer of its own,
+driven from above the nearest leaf (two levels up in the core tree, one in
+the dma tree), since a macro pin of 25 fF on a leaf made that leaf and the
+macro the latest sinks of the domain. A register more than 40 um from its
+leaf's buffer gets a buffer beside it, driven from one level above the leaf. Insertion delay is at
 most 350 ps on ``core_clk`` and ``dma_clk``, and skew at most 80 ps in each
 domain, at the slow corner. An LVT tree is estimated at 370 to 400 ps, so the
 clock muxes, gates and tree buffers are SLVT, and clock wires are estimated at

@@ -155,7 +155,9 @@ set ways [dict get {rsc 3 rsc4 4} $level]
 set macro_halo 1.8
 set west_strip 18.0
 set central_channel 30.0
-set crossing_inset 12.0
+# The crossing column stands where an M7 supply strap pair crosses every macro. At rsc4's first inset of 12 um none
+# did, and the six macros' static drop rose from rsc's 13.7 mV to 21.5 mV, past the 3% limit (run record r18).
+set crossing_inset [dict get {rsc 12.0 rsc4 10.0} $level]
 set state_row_gap 3.6
 # Space between the halos of the two stacked tag macros
 set tag_gap 0.0

@@ -160,6 +160,8 @@ proc leaf_nets {} {
   return $leaves
 }
 set leaves [leaf_nets]
+set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set macro_buffers 0
 foreach entry $macro_clocks {
   lassign $entry iterm domain
   set pin [$iterm getBBox]
@@ -179,9 +181,72 @@ foreach entry $macro_clocks {
   if {$best eq ""} {
     error "no $domain leaf for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
   set macro_leaf([$best getName]) 1
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+  if {$level eq "rsc"} {
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+    continue
+  }
+
+  # Give the macro a buffer of its own, above the leaf's buffer
+  # At four ways a two-clock macro's 25 fF write clock on a leaf slowed that leaf to 58 ps of slew, and the macro and the
+  # leaf's registers arrived 60 to 70 ps after the domain's mean, past the 80 ps skew limit. A buffer takes about 70 ps
+  # into a macro's pin at SS, a leaf about 30 ps into its registers, so in the core tree the macro's buffer hangs on
+  # the net that drives the leaf buffer's driver. The dma tree's upper levels are shorter, and there one level above
+  # the leaf matched its registers' arrivals (run record r18).
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {$domain eq "core"} {
+    set branch_buffer [$parent getFirstOutput]
+    if {$branch_buffer eq "NULL"} {
+      error "no buffer drives [$leaf_buffer getName]"
+    }
+    set parent [[[$branch_buffer getInst] findITerm A] getNet]
+  }
+  set name clkbuf_macro_[incr macro_buffers]
+  set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "%s/%s on %s, above %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
+    [$leaf_buffer getName] [um $best_distance]]
+}
+
+# Buffer a register that its leaf reaches only over a long wire, beside the register, from the net above the leaf
+# At four ways the tree builder put a lone dma synchronizer 81 um from its leaf's buffer, and its clock pin reached
+# 72.8 ps of slew at TT after routing, past the 60 ps limit. Its buffer hangs one level up, so that the buffer's own
+# delay does not make it the domain's latest sink (run record r18).
+if {$level ne "rsc"} {
+  set sink_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set far_limit [dbu 40.0]
+  set sink_buffers 0
+  foreach leaf [leaf_nets] {
+    lassign $leaf net leaf_domain x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] sx sy
+      if {abs($sx - $x) + abs($sy - $y) <= $far_limit} continue
+      set name clkbuf_far_[incr sink_buffers]
+      set buffer [odb::dbInst_create $block $sink_buffer $name]
+      $buffer setLocation $sx $sy
+      $buffer setPlacementStatus PLACED
+      $iterm disconnect
+      [$buffer findITerm A] connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+      set far_net [odb::dbNet_create $block ${name}_net]
+      $far_net setSigType CLOCK
+      [$buffer findITerm Y] connect $far_net
+      $iterm connect $far_net
+      puts [format "%s on %s beside %s, %.1f um from %s" $name [$net getName] [$inst getName] \
+        [um [expr {abs($sx - $x) + abs($sy - $y)}]] [[[$net getFirstOutput] getInst] getName]]
+    }
+  }
+  puts "far clock sinks buffered: $sink_buffers"
 }
 
 # Repair the slew of the leaves that took a macro clock pin
