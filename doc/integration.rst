@@ -519,6 +519,79 @@ and new buffers. On the boundary paths, meet the hold conditions of Clocks
 with margin rather than exactly, so that a difference between your timing and
 the block's sign-off does not fail them.
 
+The four-way derivative
+-----------------------
+
+Level ``rsc4`` is a second hard macro built from the same RTL with four ways
+in the context store, 256 flows and 14 SRAM macros. Its ports, clocks,
+protocols, port budgets, scan chains' structure and shift procedure are
+those given above for ``rsc``, and so are the rules of this note: place the
+copies in R0, reach the pins along their layers, route over the block on M7
+only inside the stripes, and feed every M9 strap. Its views are built by
+``make LEVEL=rsc4 views`` into ``build/rsc4/views`` and carry the level's
+name (``rsc4.lef``, ``rsc4_slow_max.lib``, ``rsc4_shift_fast_min.lib``,
+``rsc4_func.sdc``, ``rsc4_scan_chains.def`` and so on). The cell inside
+every view is ``rsc``, the RTL's top module, as at three ways, so a top that
+uses both levels must rename one of them. The figures below are from
+development run D (run record r18), which was not built from a clean
+checkout, and were not judged by a release.
+
+The die is 167.508 x 216.54 um, 3,102 sites by 802 rows, with the same
+2.16 um margin. Its width is 36 nm past a multiple of 48 nm and its height
+12 nm past one, so a pin mirrored by MY lies 24 nm past the grid and one
+mirrored by MX on it. For pins on your tracks, an MY copy's origin moves to
+x 36 nm past a multiple of 48 nm and an MX copy's to y 12 nm past one.
+
+The pins keep their sides and layers, at these extents in run D's final DEF:
+
+==========================================================  =====  =====  =====  ====================================
+Group                                                       Side   Layer  Pins   Extent
+==========================================================  =====  =====  =====  ====================================
+``rx_`` (MAC stream)                                        west   M4     328    y 92.592 to 124.008 um
+``wr_``, ``cpl_``, ``buf_``, ``dma_clk``, ``dma_rst_n``     east   M4     552    y 5.040 to 133.608 um
+``reg_``, ``scan_``, other clocks and resets                south  M5     102    x 5.040 to 89.256 um
+==========================================================  =====  =====  =====  ====================================
+
+The ``rx_`` pins are confined to the middle half of the west edge (y 54.135
+to 162.405 um). On the south edge ``core_clk`` is at x 84.444 um,
+``scan_clk`` at 85.020 um and ``cfg_clk`` at 89.244 um, and on the east edge
+``dma_clk`` is at y 118.716 um (pin centres).
+
+The project's clock-tree check on run D's final database with its SPEF reads
+at SS:
+
+=============  ===================  ========  ========  ========  ========
+Clock          Sinks                Mean      Min       Max       Skew
+=============  ===================  ========  ========  ========  ========
+``core_clk``   11,076 (14 macros)   281.6 ps  260.5 ps  335.3 ps  74.8 ps
+``dma_clk``    2,605 (6 macros)     208.5 ps  187.8 ps  226.6 ps  38.8 ps
+``cfg_clk``    186                  145.9 ps  141.2 ps  161.0 ps  19.8 ps
+=============  ===================  ========  ========  ========  ========
+
+The earliest ``core_clk`` sink is the write clock of a crossing macro, and the
+registers alone spread from 269.7 to 335.3 ps.
+
+Eleven M7 stripes, 5 um wide on the 15 um pitch, span the full height at x
+7.160 + 15 k um (k = 0 to 10, the last 157.160 to 162.160 um), 55 um of the
+163.188 um core width (33.7%). Under MY they move to x 5.348 + 15 k um. The
+M9 straps, 15 per net, stand at x 6.16 + 10.8 k um (VSS, up to 157.36 um)
+and 9.76 + 10.8 k um (VDD, up to 160.96 um), from y 2.151 to 214.389 um; the
+M8 straps at y 6.16 + 10.8 k um (VSS, 20, up to 211.36 um) and 9.76 + 10.8 k
+um (VDD, 19, up to 204.16 um).
+
+Run D is not fit for integration yet: its functional setup at SS misses by
+46.4 ps (sign-off) on the paths from ``cpl_ready`` into the completion output
+registers, whose clock arrives 34 ps before the mean that the port budget
+counts from. Its worst hold, +5.5 ps at FF in both modes, is inside the block.
+Sign-off's static drop analysis read 2.76% on VDD and 2.33% on VSS, with
+128.6 mW from the workload run at TT; the worst point is a tag macro near the
+north edge, as at three ways.
+
+The two-copy check places the second ``rsc4`` copy 226.800 um north of the
+first, both in R0, which leaves a 10.26 um channel. That pitch is 21 times
+the 10.8 um strap pitch, 840 rows and 4,725 tracks of 48 nm, so both copies'
+stripes and straps lie on one grid.
+
 Limitations
 -----------
 

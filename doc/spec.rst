@@ -712,13 +712,13 @@ of cells and 7,980 um2 of macros, which fill 52.0% of a core of 163.188 x
 212.22 um (3,022 sites by 786 rows, 1.3:1). With the 2.16 um margin the die is
 167.508 x 216.54 um (36,272 um2, within its limit of 35,900 to 36,800 um2).
 
-==================  ======================  ===========  ======  ======
-Macro               Master                  Size (um)    rsc     rsc4
-==================  ======================  ===========  ======  ======
-State               ``fakeram7_64x256``     33.25 x 46.8 3       4
-Tag                 ``fakeram7_64x28``      14.63 x 6.0  3       4
-Two-clock crossing  ``fakeregfile_64x64``   8.36 x 28.0  6       6
-==================  ======================  ===========  ======  ======
+==================  ======================  ============  ======  ======
+Macro               Master                  Size (um)     rsc     rsc4
+==================  ======================  ============  ======  ======
+State               ``fakeram7_64x256``     33.25 x 46.8  3       4
+Tag                 ``fakeram7_64x28``      14.63 x 6.0   3       4
+Two-clock crossing  ``fakeregfile_64x64``   8.36 x 28.0   6       6
+==================  ======================  ============  ======  ======
 
 The four state macros form a 2 x 2 block against the west strip, the west
 column mirrored, so that both columns' pins face the channel, and the block
