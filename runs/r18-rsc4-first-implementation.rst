@@ -5,7 +5,7 @@ Level ``rsc4`` is the same RTL as ``rsc`` with ``WAYS`` at 4: 256 flows in
 64 sets, four state and four tag macros beside the six crossing macros. This
 record covers its first passes through the flow, in ``build/rsc4`` at the
 Makefile's thread counts, and one clean ``make signoff`` of ``rsc`` on the
-changed shared flow. Four development runs of ``rsc4`` each found a fault that
+changed common flow. Four development runs of ``rsc4`` each found a fault that
 the next one fixes:
 
 ====  ===============================  ===============================================================
@@ -243,7 +243,7 @@ mirroring described above. The two GDS files differ in 1,648 bytes, all in
 the date fields of the library and cell headers. Its ``--record`` wrote the
 same ``runs/signoff.csv`` as release 1.1's. The own checks, the view check,
 the two-copy check and both broken-case tests passed with release 1.1's
-figures. The commits after 56a8af0 change the shared flow only in branches
+figures. The commits after 56a8af0 change the common flow only in branches
 that ``rsc`` does not take (the crossing inset and the clock tree stage's
 four-way steps); ``rsc`` was not rebuilt at them.
 
