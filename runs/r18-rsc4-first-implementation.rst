@@ -229,7 +229,7 @@ flat, counted from the mean arrival), while TT, FF and the shift mode pass.
 
 Run M is ``make signoff SIGNOFF_ARGS=--record`` for ``rsc`` from a fresh
 clone at commit 56a8af0, with an empty build folder and an empty home, while
-runs C and D ran beside it. That commit holds the level switch in the shared
+runs C and D ran beside it. That commit holds the level switch in the common
 flow, the new testbench and the views named by level. It ended with exit
 status 0 after 6,917 s::
 
