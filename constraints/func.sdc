@@ -83,3 +83,12 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The acknowledge and the counter reads cross into cfg_clk: bounded, no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+# Crossings between cfg_clk and dma_clk
+# No functional path joins them. Scan chain 0 passes from the cfg tree into the dma tree through a lockup latch,
+# and the kit's scan flops keep their scan-data checks with scan_en low, so bound that hop like the other crossings
+# and drop its hold check: the shift mode times it.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks dma_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dma_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks dma_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks dma_clk] -to [get_clocks cfg_clk]

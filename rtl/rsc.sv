@@ -174,6 +174,7 @@ module rsc
   logic [6:0]  room_wr;
   logic [4:0]  room_cpl;
   logic        room_close;
+  logic        room_close_open;
   logic        op_valid;
   op_t         op;
 
@@ -206,6 +207,7 @@ module rsc
   rsc_rx_parse u_rx_parse (
     .clk          (core_clock),
     .rst          (unit_rst),
+    .core_rst     (core_reset),
     .rx_tvalid    (rx_tvalid),
     .rx_tdata     (rx_tdata),
     .rx_tkeep     (rx_tkeep),
@@ -233,7 +235,6 @@ module rsc
     .rst            (unit_rst),
     .cfg_timeout_en (cfg_timeout_en),
     .cfg_timeout    (cfg_timeout),
-    .cfg_buf_size   (cfg_buf_size),
     .lk_first       (lk_first),
     .lk_flow_id     (lk_flow_id),
     .hdr_valid      (hdr_valid),
@@ -246,6 +247,7 @@ module rsc
     .room_wr        (room_wr),
     .room_cpl       (room_cpl),
     .room_close     (room_close),
+    .room_close_open (room_close_open),
     .op_valid       (op_valid),
     .op             (op),
     .ev_append      (ev_append),
@@ -267,6 +269,7 @@ module rsc
     .room_wr       (room_wr),
     .room_cpl      (room_cpl),
     .room_close    (room_close),
+    .room_close_open (room_close_open),
     .wf_push       (wf_push),
     .wf_entry      (wf_entry),
     .wf_free       (wf_free),
@@ -382,6 +385,7 @@ module rsc
   logic [3:0]  count_index;
   logic        count_done;
   logic [31:0] count_value;
+  logic        exchange_busy;
   logic        core_offline;
   logic        core_ready_seen;
 
@@ -405,6 +409,7 @@ module rsc
     .count_index     (count_index),
     .count_done      (count_done),
     .count_value     (count_value),
+    .exchange_busy   (exchange_busy),
     .core_offline    (core_offline),
     .core_ready_seen (core_ready_seen)
   );
@@ -422,6 +427,7 @@ module rsc
     .count_index     (count_index),
     .count_done      (count_done),
     .count_value     (count_value),
+    .exchange_busy   (exchange_busy),
     .core_offline    (core_offline),
     .core_ready_seen (core_ready_seen),
     .core_clk        (core_clock),

@@ -13,6 +13,7 @@ module rsc_cfg_cdc (
   input  logic [3:0]  count_index,
   output logic        count_done,
   output logic [31:0] count_value,
+  output logic        exchange_busy,
   output logic        core_offline,
   output logic        core_ready_seen,
 
@@ -97,7 +98,11 @@ module rsc_cfg_cdc (
   assign cfg_zero  = !set_request && !count_request && !set_ack_seen && !count_ack_seen;
   assign core_zero = !set_ack && !count_ack && !set_request_seen && !count_request_seen;
 
-  assign core_offline = cfg_cross_reset;
+  // A cfg reset alone holds the crossing until its own exchange is done, while the
+  // core keeps running, so the register port waits for the exchange and answers
+  // as offline only for a core that is in reset.
+  assign exchange_busy = cfg_hold;
+  assign core_offline  = cfg_cross_reset;
 
   // ------------------------------------------------------------------
   // cfg side: settings transfer

@@ -9,7 +9,6 @@ module rsc_ctx
   input  logic        rst,
   input  logic        cfg_timeout_en,
   input  logic [15:0] cfg_timeout,
-  input  logic [16:0] cfg_buf_size,
   input  logic        lk_first,
   input  logic [23:0] lk_flow_id,
   input  logic        hdr_valid,
@@ -22,6 +21,7 @@ module rsc_ctx
   input  logic [6:0]  room_wr,
   input  logic [4:0]  room_cpl,
   input  logic        room_close,
+  input  logic        room_close_open,
   output logic        op_valid,
   output op_t         op,
   output logic        ev_append,
@@ -372,10 +372,10 @@ module rsc_ctx
     .evict         (ctx_evict),
     .flush_live    (flush_live),
     .flow_state    (ctx_state),
-    .buf_size      (cfg_buf_size),
     .room_wr       (room_wr),
     .room_cpl      (room_cpl),
     .room_close    (room_close),
+    .room_close_open (room_close_open),
     .buffer_ready  (buffer_ready),
     .buffer_addr   (buffer_addr),
     .issue         (issue),
@@ -455,7 +455,7 @@ module rsc_ctx
     op.dst_offset  <= dst_offset;
     op.src_start   <= src_start;
     op.src_end     <= src_end;
-    op.buf_size    <= cfg_buf_size;
+    op.buf_size    <= hdr.buf_size;
     op.flow_id     <= ctx_flush ? close_flow_id : {ctx_tag, ctx_set};
   end
 

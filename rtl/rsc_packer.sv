@@ -17,6 +17,7 @@ module rsc_packer
   output logic [6:0]   room_wr,
   output logic [4:0]   room_cpl,
   output logic         room_close,
+  output logic         room_close_open,
   output logic         wf_push,
   output logic [383:0] wf_entry,
   input  logic [6:0]   wf_free,
@@ -26,7 +27,9 @@ module rsc_packer
   output logic         ev_completion
 );
 
-  localparam int CQ_DEPTH = 4;
+  localparam int CQ_DEPTH = 8;
+  localparam int CQ_BITS  = $clog2(CQ_DEPTH);
+  localparam int CQ_COUNT_W = CQ_BITS + 1;
 
   typedef struct packed {
     action_e     action;
@@ -407,30 +410,53 @@ module rsc_packer
   logic         close_first;
   logic         close_valid_next;
   logic         close_own_next;
+  logic         close_older;
+  logic         close_older_next;
+  logic         close_saved_error;
+  logic         open_behind;
+  logic         close_held;
+  logic [5:0]   close_set_next;
+  logic [1:0]   close_way_next;
   logic [127:0] close_cpl_out;
   logic [1:0]   stage_count;
 
   assign close_marker = close_entry[E_KIND_LO +: 2] == KIND_MARKER;
 
-  // A close of the buffer now being written waits for its last write.
-  assign close_conflict = !gen_done && gen_buffer && gen_set == close_set && gen_way == close_way;
+  // A close of the buffer now being written waits for its last write. Once
+  // an open of the same way has started, the way's writes and error bit
+  // belong to the new buffer, so an older close neither waits for them nor
+  // takes their error.
+  assign close_conflict = !gen_done && gen_buffer && gen_set == close_set && gen_way == close_way && !close_older;
   assign close_fits     = {1'b0, stage_count} + 3'(write_wanted) <= 3'd2;
-  assign close_go       = close_valid && (close_own || ((!close_conflict || write_finish) && close_fits));
+  assign close_go       = close_valid && !close_held && (close_own || ((!close_conflict || write_finish) && close_fits));
   assign close_first    = close_valid && close_own;
 
-  assign close_error   = error_bits[close_set][close_way]
-                      || (write_dropped && gen_buffer && !close_own && gen_set == close_set && gen_way == close_way);
+  // Let the first write of an open go ahead of the close of the buffer that
+  // it replaces, where that close would otherwise wait behind other entries,
+  // so that the close and not the first write takes the delay.
+  assign open_behind = bound_action == ACT_OPEN && bound.set == close_set && bound.way == close_way;
+  assign close_held  = frame_start && open_behind && !close_own && (stage_count != '0 || write_wanted);
+
+  assign close_error   = close_older ? close_saved_error
+                       : error_bits[close_set][close_way]
+                         || (write_dropped && gen_buffer && !close_own && gen_set == close_set && gen_way == close_way);
   assign close_cpl_out = close_cpl | (128'(close_error) << 112);
 
   assign close_valid_next = (close_valid && !close_go) || (op_valid && op.close);
+  assign close_set_next   = (op_valid && op.close) ? op.set : close_set;
+  assign close_way_next   = (op_valid && op.close) ? op.way : close_way;
 
   always_comb begin
-    close_own_next = close_own;
+    close_own_next   = close_own;
+    close_older_next = close_older;
     if (op_valid && op.close) begin
-      close_own_next = op_frame && frame_start;
+      close_own_next   = op_frame && frame_start;
+      close_older_next = 1'b0;
     end else if (close_valid && !close_go && frame_start) begin
-      // A close still waiting when a frame starts goes ahead of its writes.
-      close_own_next = 1'b1;
+      // A close still waiting when a frame starts goes ahead of its writes,
+      // unless the frame opens a new buffer in its way.
+      close_own_next   = !open_behind;
+      close_older_next = open_behind;
     end
   end
 
@@ -446,7 +472,11 @@ module rsc_packer
       close_set   <= op.set;
       close_way   <= op.way;
     end
-    close_own <= close_own_next;
+    close_own   <= close_own_next;
+    close_older <= close_older_next;
+    if (!close_older) begin
+      close_saved_error <= close_error;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -614,6 +644,22 @@ module rsc_packer
     out_entry      <= out_entry_next;
   end
 
+  // The first write of every frame leaves the stage at most two cycles late.
+  logic first_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_pending <= 1'b0;
+    end else if (frame_start) begin
+      first_pending <= !bind_stop;
+    end else if (write_wanted) begin
+      first_pending <= 1'b0;
+    end
+    if (!rst && first_pending && write_wanted) begin
+      assert (!write_go || {1'b0, stage_count} + 3'(close_first && !merge_close) <= 3'd2);
+    end
+  end
+
   // The reservations keep both of these from ever happening.
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -629,11 +675,11 @@ module rsc_packer
   // completion queue, in marker order
 
   logic [127:0] cpl_queue [CQ_DEPTH];
-  logic [1:0]   cpl_write_pointer;
-  logic [1:0]   cpl_read_pointer;
-  logic [2:0]   cpl_count;
-  logic [2:0]   cpl_count_next;
-  logic [2:0]   credits;
+  logic [CQ_BITS-1:0] cpl_write_pointer;
+  logic [CQ_BITS-1:0] cpl_read_pointer;
+  logic [CQ_COUNT_W-1:0] cpl_count;
+  logic [CQ_COUNT_W-1:0] cpl_count_next;
+  logic [CQ_COUNT_W-1:0] credits;
   logic [1:0]   new_credits;
   logic         cpl_pop;
   logic         push_pass;
@@ -650,7 +696,7 @@ module rsc_packer
   assign new_credits = out_valid_next ? 2'(out_entry_next[E_MARK]) + 2'(out_entry_next[E_MARK2]) : 2'd0;
   assign cpl_pop     = credits != '0 && cpl_count != '0;
 
-  assign cpl_count_next = cpl_count + {1'b0, push_count} - 3'(cpl_pop);
+  assign cpl_count_next = cpl_count + CQ_COUNT_W'(push_count) - CQ_COUNT_W'(cpl_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -662,10 +708,10 @@ module rsc_packer
       cf_push_last      <= 1'b0;
       ev_completion     <= 1'b0;
     end else begin
-      cpl_write_pointer <= cpl_write_pointer + push_count;
-      cpl_read_pointer  <= cpl_read_pointer + 2'(cpl_pop);
+      cpl_write_pointer <= cpl_write_pointer + CQ_BITS'(push_count);
+      cpl_read_pointer  <= cpl_read_pointer + CQ_BITS'(cpl_pop);
       cpl_count         <= cpl_count_next;
-      credits           <= credits + {1'b0, new_credits} - 3'(cpl_pop);
+      credits           <= credits + CQ_COUNT_W'(new_credits) - CQ_COUNT_W'(cpl_pop);
       cf_push           <= cpl_pop;
       cf_push_last      <= cf_push;
       ev_completion     <= cpl_pop;
@@ -674,7 +720,7 @@ module rsc_packer
       cpl_queue[cpl_write_pointer] <= push_first;
     end
     if (push_count == 2'd2) begin
-      cpl_queue[cpl_write_pointer + 2'd1] <= push_second;
+      cpl_queue[cpl_write_pointer + CQ_BITS'(1)] <= push_second;
     end
     cf_data <= cpl_queue[cpl_read_pointer];
   end
@@ -683,6 +729,33 @@ module rsc_packer
   // reservations and room
 
   logic [7:0] room_write_next;
+  logic       gen_idle_next;
+  logic       gen_other_next;
+  logic       close_free_next;
+  logic       close_leaves;
+  logic       pending_valid_next;
+  frame_op_t  pending_next;
+  logic       open_behind_next;
+
+  // Predict that a close held next cycle goes at once: the stage then holds at
+  // most one entry, the generator is not writing the buffer that it closes,
+  // and a frame that starts then does not hold it back.
+  assign gen_idle_next   = !frame_start && (gen_done || write_finish);
+  assign gen_other_next  = frame_start ? (bound.set != close_set_next || bound.way != close_way_next)
+                                       : (gen_set != close_set_next || gen_way != close_way_next);
+  assign close_free_next = close_valid_next && !(stage_valid_next[0] && stage_valid_next[1])
+                           && (gen_idle_next || gen_other_next || close_older_next)
+                           && !(line_first[4] && open_behind_next && (stage_valid_next != '0 || !gen_idle_next));
+
+  // A held close leaves by the next operation if it goes first next cycle,
+  // its frame starts next cycle, or nothing can hold it next cycle.
+  assign close_leaves = !close_valid_next || close_own_next || (line_first[4] && !open_behind_next) || close_free_next;
+
+  // Decision that the next frame start binds, for a close that its open may hold
+  assign pending_valid_next = !frame_start && (op_frame || pending_valid);
+  assign pending_next       = (op_frame && !frame_start) ? op_part : pending;
+  assign open_behind_next   = pending_valid_next && pending_next.action == ACT_OPEN
+                              && pending_next.set == close_set_next && pending_next.way == close_way_next;
   logic [7:0] room_cpl_free;
   logic [7:0] room_cpl_queue;
 
@@ -691,9 +764,9 @@ module rsc_packer
 
   assign room_write_next = {1'b0, wf_free} - 8'(out_valid_last) - 8'(out_valid) - {6'b0, occupancy_next}
                          - {3'b0, reserve_write_next};
-  assign room_cpl_free   = {3'b0, cf_free} - 8'(cf_push_last) - 8'(cf_push) - 8'(cpl_pop) - {5'b0, cpl_count_next}
+  assign room_cpl_free   = {3'b0, cf_free} - 8'(cf_push_last) - 8'(cf_push) - 8'(cpl_pop) - 8'(cpl_count_next)
                          - {3'b0, reserve_cpl_next};
-  assign room_cpl_queue  = 8'(CQ_DEPTH) - {5'b0, cpl_count_next} - {3'b0, reserve_cpl_next};
+  assign room_cpl_queue  = 8'(CQ_DEPTH) - 8'(cpl_count_next) - {3'b0, reserve_cpl_next};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -702,6 +775,7 @@ module rsc_packer
       room_wr       <= '0;
       room_cpl      <= '0;
       room_close    <= 1'b0;
+      room_close_open <= 1'b0;
     end else begin
       reserve_write <= reserve_write_next;
       reserve_cpl   <= reserve_cpl_next;
@@ -713,10 +787,12 @@ module rsc_packer
       end else begin
         room_cpl <= room_cpl_queue[4:0];
       end
-      // A held close leaves by the next operation if it goes first next
-      // cycle or its frame starts next cycle. It still counts against the stage.
-      room_close <= (!close_valid_next || close_own_next || line_first[4])
-                    && {1'b0, occupancy_next} + 3'(close_valid_next) <= 3'd2;
+      // The held close still counts against the stage. A close that goes
+      // ahead of its frame's first write leaves that write two entries of
+      // delay. An open lets its first write pass the close of the buffer that
+      // it replaces, so it can take one entry more.
+      room_close      <= close_leaves && {1'b0, occupancy_next} + 3'(close_valid_next) <= 3'd2;
+      room_close_open <= close_leaves && {1'b0, occupancy_next} + 3'(close_valid_next) <= 3'd3;
     end
   end
 

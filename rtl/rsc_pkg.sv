@@ -65,7 +65,8 @@ package rsc_pkg;
     logic [6:0]  hdr_len;
     logic [15:0] payload_len;
     logic [16:0] frame_len;
-    logic [16:0] buf_room;     // buffer size less frame_len, at the size check's setting
+    logic [16:0] buf_room;     // buffer size less frame_len
+    logic [16:0] buf_size;     // taken with the header, for every check and write of the frame
   } hdr_t;
 
   // decision handed from CHK to the packer

@@ -22,6 +22,7 @@ module rsc_regs (
   output logic [3:0]  count_index,
   input  logic        count_done,
   input  logic [31:0] count_value,
+  input  logic        exchange_busy,
   input  logic        core_offline,
   input  logic        core_ready_seen
 );
@@ -73,7 +74,7 @@ module rsc_regs (
 
   assign is_setting = address == ADDR_CTRL || address == ADDR_BUF_SIZE || address == ADDR_TIMEOUT;
   assign is_counter = address[11:8] == 4'h1 && address[7:2] < 6'd10 && address[1:0] == 2'b00;
-  assign start      = state == IDLE && request;
+  assign start      = state == IDLE && request && !exchange_busy;
 
   assign count_index    = address[5:2];
   assign settings_write = start && write && is_setting;
@@ -131,7 +132,7 @@ module rsc_regs (
     finish_data = 32'd0;
     case (state)
       IDLE: begin
-        if (request) begin
+        if (start) begin
           if (write) begin
             finish = !is_setting;
           end else if (is_counter) begin

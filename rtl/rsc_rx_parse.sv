@@ -5,6 +5,7 @@ module rsc_rx_parse
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_rst,
   input  logic         rx_tvalid,
   input  logic [255:0] rx_tdata,
   input  logic [31:0]  rx_tkeep,
@@ -49,28 +50,24 @@ module rsc_rx_parse
   end
 
   // frame tracker
-  // While rst is high the tracker forgets the boundary every cycle and
-  // relearns it from the same cycle, so after release it knows the boundary
-  // only if the last reset cycle was idle or carried rx_tlast.
-  logic boundary_known;
+  // The core's own reset may start from any state, so while it is high every
+  // idle cycle or last beat is taken as a boundary and every other beat as
+  // part of a frame. From its release on, through the crossing exchange and
+  // the wait for settings, frames are followed as in operation, gaps included.
   logic inside_frame;
-  logic boundary_seen;
   logic first_beat;
   logic runt;
 
-  assign boundary_seen = !port_valid || port_last;
-
   always_ff @(posedge clk) begin
-    if (rst || !boundary_known) begin
-      boundary_known <= boundary_seen;
-      inside_frame   <= 1'b0;
+    if (core_rst) begin
+      inside_frame <= port_valid && !port_last;
     end else if (port_valid) begin
       inside_frame <= !port_last;
     end
   end
 
   // A one-beat frame is known to be a runt here, so it takes no lookup.
-  assign first_beat = port_valid && boundary_known && !inside_frame && !rst;
+  assign first_beat = port_valid && !inside_frame && !rst;
   assign lk_first   = first_beat && !port_last;
   assign runt       = first_beat && port_last;
   assign lk_flow_id = port_flow_id;
@@ -419,6 +416,7 @@ module rsc_rx_parse
       // For a candidate, size_ok holds, so the room is not negative. The CHK
       // stage tests the flow's bytes against it with one compare.
       header.buf_room    <= cfg_buf_size - mid_frame_length;
+      header.buf_size    <= cfg_buf_size;
     end
   end
 

@@ -13,10 +13,10 @@ module rsc_seg_check
   input  logic         evict,
   input  logic         flush_live,
   input  logic [250:0] flow_state,
-  input  logic [16:0]  buf_size,
   input  logic [6:0]   room_wr,
   input  logic [4:0]   room_cpl,
   input  logic         room_close,
+  input  logic         room_close_open,
   input  logic         buffer_ready,
   input  logic [51:0]  buffer_addr,
   output logic         issue,
@@ -122,7 +122,7 @@ module rsc_seg_check
   assign need_entries = {1'b0, want_close} + {1'b0, want_pass && chk_segment};
   assign short_room   = room_wr < {5'd0, need_entries}
                         || room_cpl < {3'd0, need_entries}
-                        || (want_close && !room_close);
+                        || (want_close && !((chk_segment && !want_pass) ? room_close_open : room_close));
 
   // Decision
   always_comb begin
@@ -207,7 +207,7 @@ module rsc_seg_check
         src_end = hdr.frame_len;
       end
       ACT_PASS: begin
-        src_end = buf_size;
+        src_end = hdr.buf_size;
       end
       default: begin
         src_end = '0;
