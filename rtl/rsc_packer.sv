@@ -433,9 +433,10 @@ module rsc_packer
 
   // Let the first write of an open go ahead of the close of the buffer that
   // it replaces, where that close would otherwise wait behind other entries,
-  // so that the close and not the first write takes the delay.
+  // so that the close and not the first write takes the delay. The held
+  // close fits, so it goes in the next cycle.
   assign open_behind = bound_action == ACT_OPEN && bound.set == close_set && bound.way == close_way;
-  assign close_held  = frame_start && open_behind && !close_own && (stage_count != '0 || write_wanted);
+  assign close_held  = frame_start && open_behind && !close_own && (stage_count != '0 || write_wanted) && close_fits;
 
   assign close_error   = close_older ? close_saved_error
                        : error_bits[close_set][close_way]
@@ -737,15 +738,15 @@ module rsc_packer
   frame_op_t  pending_next;
   logic       open_behind_next;
 
-  // Predict that a close held next cycle goes at once: the stage then holds at
-  // most one entry, the generator is not writing the buffer that it closes,
-  // and a frame that starts then does not hold it back.
+  // Predict that a close held next cycle leaves within two cycles: the stage
+  // then holds at most one entry, and the generator is not writing the buffer
+  // that it closes, or an open of its way starts, which lets it go one cycle
+  // later at the latest.
   assign gen_idle_next   = !frame_start && (gen_done || write_finish);
   assign gen_other_next  = frame_start ? (bound.set != close_set_next || bound.way != close_way_next)
                                        : (gen_set != close_set_next || gen_way != close_way_next);
   assign close_free_next = close_valid_next && !(stage_valid_next[0] && stage_valid_next[1])
-                           && (gen_idle_next || gen_other_next || close_older_next)
-                           && !(line_first[4] && open_behind_next && (stage_valid_next != '0 || !gen_idle_next));
+                           && (gen_idle_next || gen_other_next || close_older_next || (line_first[4] && open_behind_next));
 
   // A held close leaves by the next operation if it goes first next cycle,
   // its frame starts next cycle, or nothing can hold it next cycle.
