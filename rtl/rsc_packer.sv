@@ -27,7 +27,9 @@ module rsc_packer
   output logic         ev_completion
 );
 
-  localparam int CQ_DEPTH = 8;
+  // Two frames that each close a buffer and pass stay in the queue until
+  // their markers leave the stage, and the next frame reserves two more.
+  localparam int CQ_DEPTH = 6;
   localparam int CQ_BITS  = $clog2(CQ_DEPTH);
   localparam int CQ_COUNT_W = CQ_BITS + 1;
 
@@ -697,6 +699,12 @@ module rsc_packer
   assign new_credits = out_valid_next ? 2'(out_entry_next[E_MARK]) + 2'(out_entry_next[E_MARK2]) : 2'd0;
   assign cpl_pop     = credits != '0 && cpl_count != '0;
 
+  function automatic logic [CQ_BITS-1:0] cq_step(input logic [CQ_BITS-1:0] pointer, input logic [1:0] count);
+    logic [CQ_BITS:0] sum;
+    sum = {1'b0, pointer} + CQ_COUNT_W'(count);
+    return sum >= CQ_COUNT_W'(CQ_DEPTH) ? CQ_BITS'(sum - CQ_COUNT_W'(CQ_DEPTH)) : CQ_BITS'(sum);
+  endfunction
+
   assign cpl_count_next = cpl_count + CQ_COUNT_W'(push_count) - CQ_COUNT_W'(cpl_pop);
 
   always_ff @(posedge clk) begin
@@ -709,8 +717,8 @@ module rsc_packer
       cf_push_last      <= 1'b0;
       ev_completion     <= 1'b0;
     end else begin
-      cpl_write_pointer <= cpl_write_pointer + CQ_BITS'(push_count);
-      cpl_read_pointer  <= cpl_read_pointer + CQ_BITS'(cpl_pop);
+      cpl_write_pointer <= cq_step(cpl_write_pointer, push_count);
+      cpl_read_pointer  <= cq_step(cpl_read_pointer, 2'(cpl_pop));
       cpl_count         <= cpl_count_next;
       credits           <= credits + CQ_COUNT_W'(new_credits) - CQ_COUNT_W'(cpl_pop);
       cf_push           <= cpl_pop;
@@ -721,7 +729,7 @@ module rsc_packer
       cpl_queue[cpl_write_pointer] <= push_first;
     end
     if (push_count == 2'd2) begin
-      cpl_queue[cpl_write_pointer + CQ_BITS'(1)] <= push_second;
+      cpl_queue[cq_step(cpl_write_pointer, 2'd1)] <= push_second;
     end
     cf_data <= cpl_queue[cpl_read_pointer];
   end
