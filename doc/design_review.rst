@@ -42,9 +42,11 @@ later, by a second reading of the plan and while writing the specification.
        completion before its header rewrite.
      - A close is one compact rewrite entry, expanded into at most three host
        writes on the host side. A buffer of one segment gets a marker only.
-       The close entry of an operation precedes the frame's writes, and a
-       completion is released only after its marker has left. An elastic
-       stage takes collisions, and the first write is due at cycle 7.
+       The close entry of an operation precedes the frame's writes, except
+       that an open's first write may pass the close of the buffer that it
+       replaces, and a completion is released only after its marker has
+       left. An elastic stage takes collisions, and the first write is due
+       at cycle 7.
      - Every bench run (CI, ``make signoff``): completion order and the
        first-write bound. Bench run ``test=workload`` (CI, ``make signoff``):
        a 64 KB close followed by a pure ACK.
@@ -262,12 +264,18 @@ later, by a second reading of the plan and while writing the specification.
        start-of-frame signal, a parser in its reset state takes beat 20 as a
        first beat and reads payload as headers, which a remote sender can
        choose.
-     - The frame tracker keeps watching ``rx_tvalid`` and ``rx_tlast`` during
-       reset and learns the next frame start from an idle cycle or a last
-       beat. A frame starting in the first cycle after reset is still taken.
+     - The frame tracker follows the stream through every reset. While the
+       core's own reset is high it takes an idle cycle or a last beat as the
+       end of a frame, and from its release on it follows frames as in
+       operation, gaps included, so a frame in progress when the core becomes
+       ready is discarded up to ``rx_tlast``. A frame starting in the first
+       cycle after the core is ready is still taken.
      - Bench run ``test=resets`` (CI, ``make signoff``): a reset that ends in
        mid-frame, and frames from the release on, the first of which must be
-       taken once the core is ready.
+       taken once the core is ready. The same run starts a frame of 3,100 to
+       3,500 bytes in the first core cycle after a core or a host fabric
+       reset, with a gap of one to three cycles after beat 60 to 80, and
+       requires it discarded whole and the three frames after it taken.
    * - R24
      - medium
      - Even with second markers, a run of 65- to 96-byte frames that each
@@ -275,20 +283,31 @@ later, by a second reading of the plan and while writing the specification.
        one (three writes) needs 4 entries every 3.19 cycles at line rate, and
        their rewrites need three host writes each. The plan's claim that the
        worst mix fits is wrong for such runs.
-     - None in hardware: the write FIFO has one write port, fixed by the six
-       macros. The specification's Write budget states the mixes that fit,
-       and such runs lose frames whole and count them. Where the host side
-       is the limit rather than the write port (timestamped closes, frames
-       near 96 bytes), payload writes are dropped before whole frames, and
-       their buffers complete with the error flag, as the specification's
-       Losses section allows. This is a listed limitation.
+     - The write FIFO keeps its one write port, fixed by the six macros. The
+       first write of an open may pass the close of the buffer that it
+       replaces, so that the close and not the first write takes the elastic
+       stage's delay, and such a close is admitted with one entry more in the
+       stage. The block then takes the first 4 frames of such a burst at
+       every phase of the frame starts and 12 of every 16 after them at the
+       line rate, and the first write of every frame still enters the write
+       FIFO by cycle 9. The specification's Write budget states the mixes
+       that fit, and such runs lose frames whole and count them. Where the
+       host side is the limit rather than the write port (timestamped
+       closes, frames near 96 bytes, or such a burst after about 160
+       frames), payload writes are dropped before whole frames, and their
+       buffers complete with the error flag, as the specification's Losses
+       section allows. This is a listed limitation.
      - Reasoning in the specification's Write budget. Bench run
        ``test=smallseg`` (CI, ``make signoff``): a burst of 192 such 65-byte
        frames over 192 open flows at one frame every 3.1875 cycles, every
        frame either coalesced as the model says or dropped and counted in
        ``DROP_NOROOM``, at least one drop required, and a second burst of
-       the measured length (``FIGURE r24_burst_frames``, 4 frames) taken
-       without a drop. Bench run ``test=backpressure`` (CI,
+       the measured length (``FIGURE r24_burst_frames``, 5 frames with the
+       starts rounded up) taken without a drop. The same run repeats the
+       burst with the starts rounded down, back to back and as two-beat
+       frames one every two cycles, and requires the first 4 frames of each
+       taken. The packer's assertion checks the first-write bound for every
+       frame of every bench run. Bench run ``test=backpressure`` (CI,
        ``make signoff``): frames dropped for write room while ``wr_ready``
        is low are counted, and every completion is rebuilt from the sent
        frames.

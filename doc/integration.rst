@@ -157,6 +157,16 @@ other, and ``scan_clk`` is used only while the chains shift. Each functional
 clock passes a mux at the root of its tree, which selects ``scan_clk`` while
 ``scan_mode`` is high.
 
+In the functional constraints every pair of functional clocks is bounded in
+both directions by ``set_max_delay 1000 -ignore_clock_latency`` and has no
+hold check (``set_false_path -hold``). Between ``core_clk`` and each of the
+other two, these paths are the crossings' Gray pointers, handshakes and held
+words, which pass synchronizers. No functional path joins ``cfg_clk`` and
+``dma_clk``. That pair is bounded because scan chain 0 passes from the cfg
+tree into the dma tree through a lockup latch, and the kit's scan flops keep
+their scan input checks with ``scan_en`` low, so the functional mode would
+otherwise time that hop as a synchronous path. The shift mode times it.
+
 =============  ======================  ===========  =================  ================
 Clock          Source                  Period       Setup uncertainty  Hold uncertainty
 =============  ======================  ===========  =================  ================
@@ -241,10 +251,13 @@ Reset            Minimum low time             Until the domain takes transfers a
 ===============  ===========================  =============================================
 ``core_rst_n``   4 ``core_clk`` cycles        at most 12 ``cfg_clk`` cycles (96 ns) after release
 ``dma_rst_n``    4 ``dma_clk`` cycles         at most 8 ``dma_clk`` plus 8 ``core_clk`` cycles
-``cfg_rst_n``    4 ``cfg_clk`` cycles         4 ``cfg_clk`` cycles after release
+``cfg_rst_n``    4 ``cfg_clk`` cycles         at most 8 ``cfg_clk`` cycles (64 ns) after release
 ===============  ===========================  =============================================
 
-If you pulse all three together, the longest of the three governs. Inside the
+Where resets overlap, or are released at different times, each time counts
+from the last release. After ``cfg_rst_n`` the register port registers requests
+from the fourth ``cfg_clk`` cycle but acknowledges none until its crossing
+exchange with the core domain has completed, which the table gives. Inside the
 block each reset pin is bounded at 1,000 ps to its synchronizer and has no
 hold check. The timing models turn that bound into a setup arc against the
 reset's own clock (at SS in run r13, ``core_rst_n`` -249.6 ps, ``dma_rst_n``
@@ -612,10 +625,11 @@ design review or this note.
   each close a buffer of two or more segments and open a new one needs 4
   write entries every 3.19 core cycles at line rate, more than the write
   FIFO's single write port takes. The block takes the first 4 frames of such
-  a burst (run r13 bench, ``test=smallseg``), then drops and counts frames
-  whole in ``DROP_NOROOM``. In that run 120 of 192 such frames were taken and
-  72 dropped. Where the host side is the limit instead (timestamped closes,
-  frames near 96 bytes), payload writes are dropped first, and the
+  a burst at every phase of the frame starts (bench run ``test=smallseg``),
+  then 12 of every 16 at the line rate, and drops and counts the others whole
+  in ``DROP_NOROOM``. After about 160 such frames the host side's one write
+  per ns is the limit instead, and so it is where the closes are timestamped
+  or the frames near 96 bytes. Payload writes are then dropped first, and the
   completions of their buffers carry the error flag.
 - TCP checksum (design review, row R15). The engine does not verify segment
   checksums, and the TCP checksum of a buffer with a segment count above 1
@@ -628,8 +642,9 @@ design review or this note.
   beats of a frame in consecutive cycles, and a frame with a gap or of one
   beat is dropped and counted in ``DROP_BAD``. It must also give every TCP
   connection that may be open at the same time its own flow ID.
-- Host fabric. Buffers must be at least the ``BUF_SIZE`` in use and 4 KB
-  aligned, ``BUF_SIZE`` should change only while no flow is open, and the
+- Host fabric. Buffers must be 4 KB aligned and at least each ``BUF_SIZE``
+  that is set while they wait in the free-buffer FIFO, ``BUF_SIZE`` should
+  change only while no flow is open, and the
   fabric must keep writes accepted on ``wr_`` ahead of any completion
   accepted later on ``cpl_``.
 - Hold margin and test modes, as given above.

@@ -18,7 +18,11 @@ end, and changed since at 865b7da, 75e0503 and a393f80: the SEL stage's
 registered compares (a setup report), the guarded way reads (review row R26),
 the always-1 register bits (the rtl comparison), and the CHK stage's append
 limits as single compares with the SEL stage's flags taken one edge early (a
-setup report: run r12 missed by 21.7 ps at SS on 143 endpoints). A later RTL change needs a
+setup report: run r12 missed by 21.7 ps at SS on 143 endpoints). It changed
+again at fe34b84, 758101e and da27c9f for failing bench runs: the register port after a
+cfg reset, the frame tracker through resets, one buffer size per frame, the
+room for a close, the completion queue and the first writes of the write
+budget's listed mix. A later RTL change needs a
 reason from a report, a review or a failing test, which its commit message
 quotes.
 
@@ -80,14 +84,19 @@ Reset            Minimum low time             Time until the domain accepts tran
 ===============  ===========================  ========================================
 ``core_rst_n``   4 ``core_clk`` cycles        settings transfer and crossing exchange, at most 12 ``cfg_clk`` cycles after release
 ``dma_rst_n``    4 ``dma_clk`` cycles         crossing exchange, at most 8 ``dma_clk`` plus 8 ``core_clk`` cycles after release
-``cfg_rst_n``    4 ``cfg_clk`` cycles         4 ``cfg_clk`` cycles after release
+``cfg_rst_n``    4 ``cfg_clk`` cycles         crossing exchange, at most 8 ``cfg_clk`` cycles after release
 ===============  ===========================  ========================================
 
 The longest path is the core reset. Its release passes the reset synchronizer
 and the two plain stages (4 core cycles), a settings request into the cfg
 domain (3 cfg cycles), one register file read, and the settings transfer back
-(3 core cycles). The table rounds this up to 12 cfg cycles (96 ns). Where all
-resets are pulsed together, the longest of the three governs.
+(3 core cycles). The table rounds this up to 12 cfg cycles (96 ns). After a
+cfg reset the register port registers requests from the fourth cfg cycle, but
+holds them until the cfg side's own crossing exchange has completed: the
+synchronizer and the two plain stages (4 cfg cycles), then two settle edges
+and the hold flag (3 cfg cycles). The table allows one edge more for a
+release that the synchronizer takes late. Where resets overlap, or are
+released at different times, each time counts from the last release.
 
 What a reset of one domain alone does:
 
@@ -99,14 +108,19 @@ What a reset of one domain alone does:
   entries that it holds, including an unaccepted ``wr_valid``.
 - ``dma_rst_n``: the host side of all three crossings clears, which empties
   them on both sides. Frames on the MAC stream are discarded while the
-  crossing is in reset, as during a core reset, and counters keep counting.
+  crossing is in reset, as during a core reset. Frames discarded then are not
+  counted, and counters keep counting. The core domain enters the crossing
+  reset at most 3 ``dma_clk`` edges plus 3 ``core_clk`` edges after
+  ``dma_rst_n`` falls, so a frame whose first beat is captured before then is
+  counted in ``RX_FRAMES`` and lost with the reset.
   Open flows would stay open, but their
   buffers may now lack writes, so the core domain discards every open flow
   and every free buffer when it sees the host side in reset, as for a core
   reset, and closes nothing into the emptied FIFOs.
 - ``cfg_rst_n``: the register file returns to its reset values and transfers
-  them to the core domain. The core keeps running with ``STATUS.CORE_READY``
-  set, and counters keep counting.
+  them to the core domain. The core holds them within 10 ``cfg_clk`` cycles of
+  the release. The core keeps running with ``STATUS.CORE_READY`` set, and
+  counters keep counting.
 
 A hold flag clears after two edges at which both sides are in crossing reset
 and every pointer of the crossing, its own and the other side's, is zero. After
@@ -124,14 +138,27 @@ set. The last beat has ``rx_tkeep`` set from lane 0 upwards without a gap. The
 sideband (``rx_flow_id``, ``rx_l3_offset``, ``rx_l4_offset``) is read on the
 first beat only.
 
-The frame tracker keeps watching ``rx_tvalid`` and ``rx_tlast`` while the core
-domain is in reset or waiting for its settings. Each reset leaves it not
-knowing where the next frame begins. It learns this from a cycle with
-``rx_tvalid`` low or from a beat with ``rx_tlast``, and it discards the beats
-before that without counting them. A frame whose first beat arrives in the
-first cycle after the core is ready is therefore accepted, provided the cycle
-before it was idle or ended a frame, and the tail of a frame cut by a reset is
-never taken for a new frame.
+The frame tracker follows the stream in every cycle, also while the core
+domain is in reset or waiting for its settings. While the core's own reset
+(``core_rst_n`` after its synchronizer) is high, it takes every cycle with
+``rx_tvalid`` low and every beat with ``rx_tlast`` as the end of a frame, and
+every other beat as part of one. From the release of that reset on, through
+the crossing exchange and the wait for the settings, it follows frames as in
+operation, so a gap does not end a frame. Beats that arrive before the core
+is ready are discarded without being counted. After a core or a host fabric
+reset, a frame that is in progress when the core becomes ready is therefore
+discarded up to and including its last beat, gaps included, and a frame whose
+first beat arrives in the first cycle after the core is ready is accepted if
+no frame is in progress then. A cfg reset alone does not interrupt the
+stream.
+
+The tracker cannot tell a gap from the end of a frame while the core's own
+reset is high. A gap inside a frame at that time is taken as the frame's end,
+but the beats after it are still followed to ``rx_tlast`` and discarded, because
+the core is ready only well after that reset ends. Only a gap that starts
+while the core's own reset is high and lasts until the core is ready makes
+the beats after it a new frame. The steering stage's duty to send the beats
+of a frame in consecutive cycles rules that case out.
 
 An IP frame is one whose L3 offset is 14, 18 or 22 and whose EtherType and
 IP version agree (0x0800 and 4, or 0x86DD and 6). Every other frame is measured
@@ -228,7 +255,8 @@ Cycle   Stage   Work
 ======  ======  ==============================================================
 
 The elastic stage may delay an entry by two cycles, so the first write of a
-frame enters the write FIFO no later than cycle 9.
+frame enters the write FIFO no later than cycle 9. An assertion in the packer
+checks this for every frame of every bench run.
 
 Context store
 -------------
@@ -314,27 +342,32 @@ row therefore never pick the same way.
 Undo
 ~~~~
 
-The decision is written back at CHK, before the frame's integrity is known for
-frames of four beats or more. If the frame then fails its integrity check, the
-block undoes its open or append at the last beat, before the next frame's SEL:
-an append restores the flow's previous state, and an open leaves the way
-invalid and keeps the unused buffer for the next buffer that is taken. A close
-issued at CHK (the flow's own or an eviction) is final and is never undone, so
-a flow that has been completed is never hit again. An undone append also
-restores the flow's age. Pseudo-LRU bits are not restored. A frame of at most
-three beats has its integrity known at CHK: a failing one is dropped there and
-closes nothing. Writes already issued for the
+The decision is written back at CHK, which for a frame of five beats or more
+can come before its integrity is known. A frame whose failure is known by its
+CHK (a hole or gap in its first four beats, or the end of a four-beat frame)
+is dropped there and closes nothing, whatever its length. If a frame fails
+later, the block undoes its open or append at the last beat, before the next
+frame's SEL. An append restores the flow's previous state, and an open leaves
+the way invalid and keeps the unused buffer for the next buffer that is
+taken. A close issued at CHK (the flow's own or an eviction) is final and is
+never undone, so a flow that has been completed is never hit again. An undone
+append restores the age that the flow had at its CHK, so a tick during the
+failing frame is not counted and the flow can expire one period later.
+Pseudo-LRU bits are not restored. Writes already issued for the
 failed frame lie beyond the reported length of any buffer, or in a buffer that
 is reused from offset 0, so the host never reads them.
 
 Timeouts
 ~~~~~~~~
 
-A tick occurs every ``TIMEOUT`` x 256 core cycles (none while ``TIMEOUT`` is 0
-or ``CTRL.TIMEOUT_EN`` is clear). Each tick increments every valid flow's age,
-saturating at 3. An open or append sets the age to 0. A flow whose age is 2 or
-more has expired. A flow idle for more than two tick periods has therefore
-expired, and one idle for less than one has not.
+A tick occurs every ``TIMEOUT`` x 256 core cycles. ``TIMEOUT`` 0 or
+``CTRL.TIMEOUT_EN`` clear holds the tick counter at 0 and stops the ticks and
+the scan, so expired flows then stay open. A write of ``TIMEOUT`` keeps the
+tick counter running, so the next tick comes within one period of the new
+value. Each tick increments every valid flow's age, saturating at 3. An open
+or append sets the age to 0. A flow whose age is 2 or more has expired. A flow
+idle for more than two tick periods has therefore expired, and one idle for
+less than one has not (see Undo for an undone append).
 
 The scan walks the sets in order, one per cycle, and stops at a set with an
 expired flow until a flush operation for that way has been issued. A flush
@@ -380,8 +413,8 @@ is the frame's IP length, and the header length plus the payload is the frame
 length. So the first limit holds when the stored byte count is at most 65,535
 less the IP length, and the second when it is at most the buffer room: the
 buffer size less the frame length, which the parser registers with the header
-one cycle before CHK, at the setting that its size check uses. Each limit is
-one compare of two registers.
+one cycle before CHK, from the buffer size that it takes with the header. Each
+limit is one compare of two registers.
 
 When several causes apply to a candidate that hits, the first of out of
 order, ineligible, length and full is reported. A non-candidate that hits is
@@ -410,11 +443,13 @@ Buffers
 ~~~~~~~
 
 The host supplies buffers on ``buf_``. Each is ``2**BUF_SIZE.LOG2`` bytes long
-(4 KB to 64 KB) and 4 KB aligned. The engine takes buffers in the order in
-which they were supplied, one for each open and each pass, except that a buffer
-left unused by an undone open, or by a pass dropped at its end, is taken first
-by the next open or pass. No write ever falls outside the buffer that it
-belongs to.
+(4 KB to 64 KB) and 4 KB aligned. A buffer is used at the ``BUF_SIZE`` in
+force when it is taken, so every buffer must be at least each ``BUF_SIZE``
+that is set while it waits in the free-buffer FIFO. The engine takes buffers
+in the order in which they were supplied, one for each open and each pass,
+except that a buffer left unused by an undone open, or by a pass dropped at
+its end, is taken first by the next open or pass. No write ever falls outside
+the buffer that it belongs to.
 
 An open writes its frame at offset 0, up to the L3 offset plus the IP length,
 so Ethernet padding does not reach the buffer. An append writes its payload at
@@ -501,7 +536,10 @@ register. A lone marker-only entry that enters it empty waits one cycle for a
 write to ride on.
 
 Entries of one operation are issued in this order: its close entry, then the
-frame's writes. A close entry for the buffer that is still being written (a
+frame's writes. Where the close entry would wait behind other entries, the
+first write of an open may go ahead of the close of the buffer that it
+replaces in the same way, so that the close and not the first write takes the
+delay. A close entry for the buffer that is still being written (a
 timeout in the middle of that buffer's long last frame) waits for that
 buffer's last write and is issued with it. The close entry therefore follows every write of the buffer it
 closes, and a pass of a flow completes after that flow's close. Completions of
@@ -533,9 +571,11 @@ those that are reserved but not yet pushed:
   of a pass;
 - one completion FIFO entry for a close and one for a pass;
 - a free buffer for an open or a pass;
-- room in the elastic stage for its close entry.
+- room in the elastic stage for its close entry, with one entry more where
+  the frame opens a buffer in the way that it closes, because the open's first
+  write can then pass the close.
 
-If any of these is short, the frame is dropped whole and counted
+If any of these is short, and only then, the frame is dropped whole and counted
 (``DROP_NOBUF`` when a buffer is missing, else ``DROP_NOROOM``), and no flow
 changes, not even the flow it would have closed. A frame is counted in
 ``APPENDED``, ``OPENED``, ``PASSED`` or a drop counter only once its integrity
@@ -569,10 +609,22 @@ bytes that each close a buffer of two or more segments and open a new one costs
 4 entries every 3.19 cycles, and after the elastic stage is full such frames
 are dropped and counted. The write FIFO's single write port sets that limit,
 not its depth. Of 65-byte frames without timestamps, each closing a buffer of
-two segments out of order, the block takes the first 4 of a burst and then 10
-of every 16 (bench run ``test=smallseg``, ``FIGURE r24_burst_frames``). The same holds at the peak rate of one segment every
-two cycles. The bulk workload (mostly 1,514-byte segments) needs 47 or 48
-entries in 57.5 cycles.
+two segments out of order, the block takes at least the first 4 of a burst,
+at every phase of the frame starts that the line rate allows, and then 12 of
+every 16. Where an idle cycle follows the first frame it takes the first 5
+(bench run ``test=smallseg``, ``FIGURE r24_burst_frames``). Back to back, one
+such frame every three cycles, it takes the first 4 and then 2 of every 3,
+and the same holds at the peak rate of two-beat (64-byte) frames, one every
+two cycles. Each frame taken costs three host writes for the rewrite and two
+or three for its own bytes, more than one host write per ns, so the host side
+limits such a burst after about 160 frames at the line rate and about 80 at
+the peak rate, as described below. Every frame that is dropped is
+counted in ``DROP_NOROOM``, and the first write of every frame still enters
+the write FIFO by cycle 9. Frames that each close a buffer of one segment and
+pass lose none at the line rate, because the marker-only close rides on the
+pass's writes. Above the line rate, with such frames back to back, frames can
+be dropped and are counted. The bulk workload (mostly 1,514-byte segments)
+needs 47 or 48 entries in 57.5 cycles.
 
 On the host side a payload write is one host write and a rewrite up to three,
 so a rewrite costs two host writes more than its entry. The 64-entry FIFO
@@ -588,15 +640,16 @@ Registers
 ---------
 
 The register port works in ``cfg_clk``. Addresses are byte addresses of 32-bit
-registers. Addresses that are not listed read as zero and ignore writes.
+registers. Addresses that are not listed read as zero and ignore writes. Bits
+outside the listed fields read as 0 and ignore writes.
 
 =======  ===============  ====  ===========  ========================================
 Address  Name             Type  Reset        Fields
 =======  ===============  ====  ===========  ========================================
 0x000    ``ID``           RO    0x52534301   block identifier and version
-0x004    ``CTRL``         RW    0x00000003   bit 0 ``COALESCE``, bit 1 ``TIMEOUT_EN``
-0x008    ``BUF_SIZE``     RW    0x00000010   bits 4:0 ``LOG2``: 12 to 16; a smaller value acts as 12 and a larger one as 16
-0x00C    ``TIMEOUT``      RW    0x00000080   bits 15:0 tick period in units of 256 core cycles; 0 stops the scan
+0x004    ``CTRL``         RW    0x00000003   bit 0 ``COALESCE``, bit 1 ``TIMEOUT_EN``: clear stops the ticks and the scan, as ``TIMEOUT`` 0 does, and expired flows stay open
+0x008    ``BUF_SIZE``     RW    0x00000010   bits 4:0 ``LOG2``: 12 to 16; a smaller value acts as 12 and a larger one as 16, and reads back as written
+0x00C    ``TIMEOUT``      RW    0x00000080   bits 15:0 tick period in units of 256 core cycles; 0 stops the ticks and the scan
 0x010    ``STATUS``       RO    0            bit 0 ``CORE_READY``: the core domain is out of reset and holds the settings
 0x100    ``RX_FRAMES``    RO    0            frames received, including dropped ones
 0x104    ``APPENDED``     RO    0            segments appended to an open buffer
@@ -611,13 +664,14 @@ Address  Name             Type  Reset        Fields
 =======  ===============  ====  ===========  ========================================
 
 Counters are 32 bits, wrap, live in the core domain and clear with
-``core_rst_n``. Settings take effect in the core domain when the write
-completes. A change of ``BUF_SIZE`` applies to every later check, including
-those of flows already open, so you should change it only while no flow is
-open. The buffer room of the append limit is taken one core cycle before CHK;
-a write completes only after the core domain has taken the setting and its
-acknowledge has passed a synchronizer into the register port's domain, so every
-frame whose CHK follows the completion uses the new size.
+``core_rst_n``. A write completes only after the core domain has taken the
+setting and its acknowledge has passed a synchronizer into the register port's
+domain, so every frame whose CHK follows the completion uses the new value.
+A frame takes ``BUF_SIZE`` with its header, one core cycle before CHK, and
+uses that one value for its candidate test, its append limit, the cut of a
+pass and every write. A change of ``BUF_SIZE`` applies to every later frame,
+including those of flows already open, so you should change it only while no
+flow is open.
 
 Floorplan
 ---------

@@ -140,6 +140,7 @@ package rsc_model_pkg;
     bit done;
     bit rewrite_exempt;
     bit reused;
+    bit write_lost;
     int undo_from = -1;
     int close_no;
     int uids[$];

@@ -221,6 +221,8 @@ module rsc_tb;
   real last_timeout_cpl[int unsigned];
   int wr_total = 0;
   int unsigned watch_flow = 32'hFFFF_FFFF;
+  int watch_buf = -1;
+  real watch_write = -1.0;
   bit order_check = 0;
   int marker_write_no = -1;
 
@@ -342,6 +344,8 @@ module rsc_tb;
   } held_cpl_t;
   held_cpl_t held_cpl[$];
   bit hold_cpl = 0;
+  event release_event;
+  bit releasing = 0;
 
   rsc_frame safety_sent[int unsigned][$];
   int delivered_uid[int];
@@ -353,6 +357,11 @@ module rsc_tb;
 
   logic [31:0] rdata_expect = 0;
   bit rdata_known = 0;
+  real reg_ack_rise = -1.0;
+
+  // Record where each acknowledge starts
+  always @(posedge reg_ack)
+    reg_ack_rise = $realtime;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n)
@@ -481,6 +490,8 @@ module rsc_tb;
 
     r = record_of(idx);
     b.ensure(off + 32);
+    if (idx == watch_buf && watch_write < 0.0)
+      watch_write = now;
 
     // Check that the payload writes of a buffer come in address order
     if (order_check && r != null && !held_buffer(idx)) begin
@@ -719,6 +730,8 @@ module rsc_tb;
       int first_differ = -1;
       for (int i = 0; i < r.len && i < r.bytes.size(); i++) begin
         if (!b.written(i)) begin
+          if (r.write_lost && !r.rewrite_byte(i))
+            continue;
           unwritten++;
           if (first_unwritten < 0)
             first_unwritten = i;
@@ -750,6 +763,27 @@ module rsc_tb;
     b.word_strobes.delete();
     b.word_rewrites.delete();
   endfunction
+
+  // Check the held completions in arrival order once a test releases them. Verilator
+  // inlines every task at each call site, so the check has one caller here.
+  initial begin
+    held_cpl_t h;
+    forever begin
+      @(release_event);
+      while (held_cpl.size() > 0) begin
+        h = held_cpl.pop_front();
+        check_completion(h.idx, h.data);
+      end
+      hold_cpl = 0;
+      releasing = 0;
+    end
+  end
+
+  task automatic release_completions();
+    releasing = 1;
+    -> release_event;
+    wait (!releasing);
+  endtask
 
   // Safety check: the buffer must be built from frames of its flow that were sent
   function automatic string reconstruct(int idx, logic [127:0] cd);
@@ -1006,11 +1040,14 @@ module rsc_tb;
   // ---------------------------------------------------------------------------
   // Register port
 
+  // An access raises reg_req one ns after the next cfg_clk edge, or at once when now is set
   task automatic reg_access(input bit we, input int addr, input int unsigned wdata,
-                            output int unsigned rdata, input int limit = 12);
+                            output int unsigned rdata, input int limit = 12, input bit now = 0);
     int n = 0;
-    @(posedge cfg_clk);
-    #(1.0);
+    if (!now) begin
+      @(posedge cfg_clk);
+      #(1.0);
+    end
     reg_req = 1;
     reg_we = we;
     reg_addr = 12'(addr);
@@ -1049,9 +1086,9 @@ module rsc_tb;
   endtask
 
   // Settings change only while no flow is open, so the model follows at the acknowledge
-  task automatic reg_write(int addr, int unsigned value);
+  task automatic reg_write(int addr, int unsigned value, int limit = 12);
     int unsigned v;
-    reg_access(1, addr, value, v, 12);
+    reg_access(1, addr, value, v, limit);
     case (addr)
       12'h004: begin
         ctrl_shadow = value & 3;
@@ -1321,11 +1358,7 @@ module rsc_tb;
       for (int k = first; k < count; k++)
         model_frame(probes[k], 0, 0);
     end
-    hold_cpl = 0;
-    while (held_cpl.size() > 0) begin
-      held_cpl_t h = held_cpl.pop_front();
-      check_completion(h.idx, h.data);
-    end
+    release_completions();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1549,13 +1582,31 @@ module rsc_tb;
     if (m.cnt[C_DROP_NOROOM] != 0 || m.cnt[C_EVICTIONS] == 0)
       fail("smallseg expects evictions and no loss");
     budget_runs();
+    budget_mixes();
   endtask
+
+  // Frame starts of a burst: the 200 Gb/s frame rate rounded up or down, or back to back
+  localparam int START_CEIL = 0;
+  localparam int START_FLOOR = 1;
+  localparam int START_BACK = 2;
+
+  // The Write budget has the host side limit the listed mix after about 160 frames at the
+  // line rate and about 80 at the peak rate
+  localparam int HOST_LIMITED_FROM = 80;
 
   // Send a run of 65-byte segments at the 200 Gb/s frame rate, each closing a buffer of
   // two segments out of order and opening a new one. Completions are held until the run
   // has drained, and the flows whose buffers closed tell which frames were taken.
   task automatic budget_burst(rsc_flow flows[$], int count, string where, output int first_drop,
                               output int drops);
+    burst_run(flows, count, where, 2, 0, 11, START_CEIL, first_drop, drops);
+  endtask
+
+  // Give every flow a buffer of one or two short segments, then send one segment of
+  // each flow on the given schedule. The segment either closes the buffer out of order
+  // and opens a new one, or carries FIN, which closes it as ineligible and passes the frame.
+  task automatic burst_run(rsc_flow flows[$], int count, string where, int held, bit fin, int payload,
+                           int schedule, output int first_drop, output int drops);
     rsc_frame burst[$];
     bit closed[int unsigned];
     string pattern = "";
@@ -1563,16 +1614,17 @@ module rsc_tb;
     int unsigned noroom_after;
     int writes_before;
     int writes_expected = 0;
+    int lost_writes = 0;
     int held_last = -1;
     longint prev_start = 0;
     real t_end;
     first_drop = -1;
     drops = 0;
 
-    // Open a buffer of two segments in every flow
+    // Open a buffer of the given segments in every flow
     for (int k = 0; k < count; k++) begin
-      send(flows[k].seg(11), 4);
-      send(flows[k].seg(11), 4);
+      for (int j = 0; j < held; j++)
+        send(flows[k].seg(held == 1 ? 10 : 11), 4);
     end
     wait_tx();
     #(300.0);
@@ -1582,21 +1634,32 @@ module rsc_tb;
     writes_before = wr_total;
     hold_cpl = 1;
 
-    // Send out-of-order segments at the frame rate, 0.0375 cycles a byte with 20 bytes of gap
+    // Send the segments at the frame rate, 0.0375 cycles a byte with 20 bytes of gap
     for (int k = 0; k < count; k++) begin
       rsc_frame f;
       longint start;
-      flows[k].seq += 32'd1000;
-      f = flows[k].seg(11);
+      if (fin) begin
+        f = flows[k].seg(payload, 8'h11);
+      end else begin
+        flows[k].seq += 32'd1000;
+        f = flows[k].seg(payload);
+      end
       f.defer = 1;
       burst.push_back(f);
-      start = (longint'(k) * (f.data.size() + 20) * 3 + 79) / 80;
+      case (schedule)
+        START_FLOOR:
+          start = longint'(k) * (f.data.size() + 20) * 3 / 80;
+        START_BACK:
+          start = longint'(k) * f.beats();
+        default:
+          start = (longint'(k) * (f.data.size() + 20) * 3 + 79) / 80;
+      endcase
       send(f, k == 0 ? 40 : int'(start - prev_start - f.beats()));
       prev_start = start;
     end
     wait_tx();
     note($sformatf("%s: %0d frames sent in %0.1f ns", where, count,
-                   burst[$].t_capture - burst[0].t_capture + 3.0 * core_period));
+                   burst[$].t_capture - burst[0].t_capture + burst[$].beats() * core_period));
 
     // Wait until host writes and completions have stopped
     t_end = $realtime + 20000.0;
@@ -1619,8 +1682,8 @@ module rsc_tb;
           if (m.valid[s][w] && m.tag[s][w] == burst[k].flow_id >> 6)
             old = m.way_rec[s][w];
         end
-        if (old == null || old.segs < 2) begin
-          fail($sformatf("%s: frame %0d does not close a buffer of two or more segments", where, k));
+        if (old == null || old.segs != held) begin
+          fail($sformatf("%s: frame %0d does not close a buffer of %0d segments", where, k, held));
         end else begin
           for (int pos = 0; pos < 96; pos++)
             window[pos / 32] |= old.rewrite_byte(pos);
@@ -1628,6 +1691,26 @@ module rsc_tb;
         writes_expected += window[0] + window[1] + window[2] + (burst[k].data.size() + 31) / 32;
         model_frame(burst[k], 0, 0);
         pattern = {pattern, "+"};
+
+        // Once the host side limits the listed mix, a payload write that finds no room is
+        // dropped and flagged in its buffer's completion. That is allowed only there.
+        if (m.last_rec != null && index_of(m.last_rec) >= 0 && hb.exists(index_of(m.last_rec))) begin
+          host_buf nb = hb[index_of(m.last_rec)];
+          int missing = 0;
+          for (int w = 0; w < (m.last_rec.len + 31) / 32; w++) begin
+            bit seen = 0;
+            for (int i = 32 * w; i < 32 * w + 32 && i < m.last_rec.len; i++)
+              seen |= nb.written(i);
+            missing += !seen;
+          end
+          if (missing > 0 && (fin || k < HOST_LIMITED_FROM))
+            fail($sformatf("%s: %0d payload writes of frame %0d missing", where, missing, k));
+          if (missing > 0) begin
+            m.last_rec.err = 1;
+            m.last_rec.write_lost = 1;
+            lost_writes += missing;
+          end
+        end
       end else begin
         pattern = {pattern, "-"};
         drops++;
@@ -1637,23 +1720,21 @@ module rsc_tb;
         m.cnt[C_DROP_NOROOM]++;
       end
     end
-    hold_cpl = 0;
-    while (held_cpl.size() > 0) begin
-      held_cpl_t h = held_cpl.pop_front();
-      check_completion(h.idx, h.data);
-    end
+    release_completions();
 
     // Dropped frames leave no write behind, taken ones write exactly their own
     reg_read(12'h11C, noroom_after);
     if (noroom_after - noroom_before != drops)
       fail($sformatf("%s: %0d frames dropped but DROP_NOROOM rose by %0d", where, drops,
                      noroom_after - noroom_before));
-    if (wr_total - writes_before != writes_expected)
+    if (wr_total - writes_before != writes_expected - lost_writes)
       fail($sformatf("%s: %0d host writes, %0d expected for %0d taken frames", where, wr_total - writes_before,
-                     writes_expected, count - drops));
+                     writes_expected - lost_writes, count - drops));
     note($sformatf("%s: %0d of %0d frames taken, %0d dropped%s, DROP_NOROOM %0d to %0d, %0d host writes", where,
                    count - drops, count, drops, drops > 0 ? $sformatf(" (first at frame %0d)", first_drop) : "",
                    noroom_before, noroom_after, wr_total - writes_before));
+    if (lost_writes > 0)
+      note($sformatf("%s: %0d payload writes dropped where the host side limits the burst", where, lost_writes));
     note($sformatf("%s: frames taken (+) and dropped (-) in order: %s", where, pattern));
   endtask
 
@@ -1674,6 +1755,8 @@ module rsc_tb;
       fail("write budget run: no frame dropped, the run should exceed the write budget");
     else
       $display("FIGURE r24_burst_frames %0d", first_drop);
+    if (first_drop >= 0 && first_drop < 4)
+      fail($sformatf("write budget run: frame %0d of the burst dropped, the first four must be taken", first_drop));
     flush_flows("write budget run");
     if (first_drop > 0) begin
       note($sformatf("phase: repeated run of %0d frames", first_drop));
@@ -1684,6 +1767,37 @@ module rsc_tb;
       flush_flows("repeated run");
     end
     check_counters_exact("write budget");
+  endtask
+
+  // Bursts beside the measured run, one segment for each flow. The listed mix must keep
+  // its first four frames at every phase of the frame starts and at the peak rate of
+  // two-beat frames every two cycles. FIN segments that close one-segment buffers and
+  // pass must all be taken at the line rate. Above it their count is only reported, and
+  // the burst checks that every drop is counted.
+  task automatic budget_mixes();
+    rsc_flow flows[$];
+    int count = 64 * WAYS;
+    string names[7] = '{"65-byte closes, starts rounded down", "65-byte closes back to back",
+                        "64-byte closes every two cycles", "65-byte FIN closes at the line rate",
+                        "65-byte FIN closes back to back", "60-byte FIN closes back to back",
+                        "64-byte FIN closes back to back"};
+    int schedules[7] = '{START_FLOOR, START_BACK, START_BACK, START_FLOOR, START_BACK, START_BACK, START_BACK};
+    int payloads[7] = '{11, 11, 10, 11, 11, 6, 10};
+    for (int k = 0; k < count; k++)
+      flows.push_back(new_flow(fid(12'h3C8 + k / 64, k % 64), 0, 0, 0));
+    foreach (names[i]) begin
+      bit fin = i >= 3;
+      int first_drop;
+      int drops;
+      note($sformatf("phase: %0d %s", count, names[i]));
+      burst_run(flows, count, names[i], fin ? 1 : 2, fin, payloads[i], schedules[i], first_drop, drops);
+      if (!fin && first_drop >= 0 && first_drop < 4)
+        fail($sformatf("%s: frame %0d of the burst dropped, the first four must be taken", names[i], first_drop));
+      if (i == 3 && drops != 0)
+        fail($sformatf("%s: %0d of %0d frames dropped, first at frame %0d", names[i], drops, count, first_drop));
+      flush_flows(names[i]);
+    end
+    check_counters_exact("write budget mixes");
   endtask
 
   // Way of a set that holds a flow, -1 when it holds none
@@ -2924,6 +3038,78 @@ module rsc_tb;
     drain(where);
   endtask
 
+  // A long frame starts in the first core cycle after the release of a core or host
+  // fabric reset and has a gap once the block is ready. The whole frame is discarded,
+  // so the host sees only the writes and completions of the three frames after it.
+  task automatic gap_after_release(bit core, int length, int gap_after, int gap_len, int unsigned tag_value);
+    rsc_frame cut;
+    rsc_frame after[3];
+    real t_fall;
+    real t_release;
+    int writes_before;
+    int completions_before;
+    int writes_expected = 0;
+    string kind = core ? "core" : "dma";
+    string where = $sformatf("%s reset, %0d-byte frame from the release with a %0d-cycle gap after beat %0d", kind,
+                             length, gap_len, gap_after);
+    note({"phase: ", where});
+    wait_tx();
+    #(200.0);
+    writes_before = wr_total;
+    completions_before = cpl_total;
+
+    // Release just after a core edge, so that the frame's first beat is captured at the next one
+    @(posedge core_clk);
+    #(0.05);
+    t_fall = $realtime;
+    t_release = t_fall + (core ? 4.0 * core_period : 4.0 * DMA_PERIOD) + 0.01;
+    fork
+      pulse_resets(core, !core, 0, 4.0 * core_period + 0.01, 4.0 * DMA_PERIOD + 0.01, 0.0);
+      begin
+        while ($realtime + core_period <= t_release)
+          @(posedge core_clk);
+        cut = raw_frame(fid(tag_value, 7), length);
+        cut.gap_after = gap_after;
+        cut.gap_len = gap_len;
+        cut.model_skip = 1;
+        send(cut, 0);
+        rx_window = 0;
+        foreach (after[i]) begin
+          after[i] = raw_frame(fid(tag_value, 8 + i), 64 + 36 * i);
+          writes_expected += after[i].beats();
+          send(after[i], 0);
+        end
+      end
+    join
+    wait_tx();
+    if (cut.t_capture < t_release || cut.t_capture > t_release + core_period)
+      fail($sformatf("%s: frame captured %0.3f ns after the release, not in the first core cycle", where,
+                     cut.t_capture - t_release));
+    if (after[0].t_capture < ready_bound(core, !core, 0))
+      fail($sformatf("%s: the frames after the cut one started before the block must be ready", where));
+    drain(where);
+    #(200.0);
+    if (wr_total - writes_before != writes_expected || cpl_total - completions_before != 3)
+      fail($sformatf("%s: %0d host writes and %0d completions, expected %0d and 3 for the frames after it", where,
+                     wr_total - writes_before, cpl_total - completions_before, writes_expected));
+    else
+      note($sformatf("%s: frame discarded, %0d host writes and 3 completions for the frames after it", where,
+                     writes_expected));
+
+    // The core takes first beats until it sees the host side's reset, 3 dma_clk plus 3 core_clk edges after the
+    // fall, so a frame captured before then is counted in RX_FRAMES and lost with the reset
+    if (!core && cut.t_capture <= t_fall + 3.0 * DMA_PERIOD + 3.0 * core_period) begin
+      int unsigned received;
+      reg_read(12'h100, received);
+      if (received == m.cnt[C_RX] + 1) begin
+        m.cnt[C_RX]++;
+        note($sformatf("%s: frame captured %0.3f ns after the fall, before the core saw the reset, counted in RX_FRAMES",
+                       where, cut.t_capture - t_fall));
+      end
+    end
+    check_counters_exact(where);
+  endtask
+
   task automatic test_resets();
     rsc_flow r[4];
     real bound;
@@ -2953,9 +3139,9 @@ module rsc_tb;
           fail($sformatf("ID read across a cfg reset returned %08h", v));
         if ($realtime < cfg_release)
           fail("register access acknowledged during the cfg reset");
-        else if ($realtime > cfg_release + 8.0 * CFG_PERIOD)
+        else if (reg_ack_rise > cfg_release + 9.0 * CFG_PERIOD)
           fail($sformatf("register access held over a cfg reset acknowledged %0.1f ns after release",
-                         $realtime - cfg_release));
+                         reg_ack_rise - cfg_release));
       end
     join
     while ($realtime < cfg_release + 4.0 * CFG_PERIOD)
@@ -3047,6 +3233,11 @@ module rsc_tb;
     if (last_beat_time < ready_bound(1, 0, 0))
       fail("jumbo frame ended before the core could be ready");
     check_traffic(12'h1F8, "after the cut frame");
+    resync("cut frame");
+
+    // Gap positions and lengths across both resets
+    for (int k = 0; k < 8; k++)
+      gap_after_release(k % 2, 3100 + 55 * k, 60 + 20 * (k / 2) / 3, 1 + k % 3, 12'h2F0 + k);
     flush_flows("resets");
     check_counters_exact("resets end");
   endtask
@@ -3093,8 +3284,13 @@ module rsc_tb;
           end_window(bound);
         join
       end
+      // A write requested before the cfg side's crossing exchange has completed is bounded from the release
       if (cfg) begin
-        reg_write(12'h004, 1);
+        bit early = $realtime < cfg_release + 8.0 * CFG_PERIOD;
+        reg_write(12'h004, 1, early ? -1 : 12);
+        if (early && reg_ack_rise > cfg_release + 15.0 * CFG_PERIOD)
+          fail($sformatf("CTRL write after a cfg reset acknowledged %0.1f ns after the release", reg_ack_rise -
+                         cfg_release));
       end
       check_traffic(12'h400 + 16 * k, $sformatf("trial %0d", k));
       resync($sformatf("trial %0d", k));
@@ -3139,6 +3335,215 @@ module rsc_tb;
     reg_req = 0;
     @(posedge cfg_clk);
     @(posedge cfg_clk);
+  endtask
+
+  // Hold cfg_rst_n low for four cfg_clk edges and release it one ns after the fourth
+  task automatic cfg_reset_alone();
+    @(posedge cfg_clk);
+    #(1.0);
+    pulse_resets(0, 0, 1, 0.0, 0.0, 4.0 * CFG_PERIOD);
+  endtask
+
+  // Wait so that reg_req, raised next, is first sampled the given number of cfg_clk
+  // cycles after the first edge that follows the release
+  task automatic cfg_cycles_after_release(int cycles);
+    repeat (cycles) begin
+      @(posedge cfg_clk);
+      #(1.0);
+    end
+  endtask
+
+  // After a cfg reset alone the core keeps running and counting, so counter reads
+  // requested right after the release return the counts
+  task automatic cfg_reset_reads();
+    note("phase: counter reads 0 to 4 cfg_clk cycles after a cfg reset alone");
+    for (int k = 0; k < 10; k++) begin
+      int addr = k % 2 ? 12'h108 : 12'h100;
+      int delay = k / 2;
+      int unsigned expect_value = 32'(m.cnt[k % 2 ? C_OPENED : C_RX]);
+      int unsigned v;
+      real t_release;
+      cfg_reset_alone();
+      t_release = cfg_release;
+      cfg_cycles_after_release(delay);
+
+      // A counter read requested before the cfg side's crossing exchange has completed is
+      // acknowledged at most 13 cycles after the release
+      reg_access(0, addr, 0, v, -1, 1);
+      if (v != expect_value)
+        fail($sformatf("%s read %0d cfg_clk cycles after a cfg reset returned %0d, expected %0d",
+                       counter_name[addr[5:2]], delay, v, expect_value));
+      else if (reg_ack_rise > t_release + 13.0 * CFG_PERIOD)
+        fail($sformatf("%s read %0d cfg_clk cycles after a cfg reset acknowledged %0.1f ns after the release",
+                       counter_name[addr[5:2]], delay, reg_ack_rise - t_release));
+      else
+        note($sformatf("%s read %0d cfg_clk cycles after a cfg reset: %0d, acknowledged %0.0f ns after the release",
+                       counter_name[addr[5:2]], delay, v, reg_ack_rise - t_release));
+    end
+    reg_write(12'h004, 1);
+  endtask
+
+  // A BUF_SIZE write from 16 KB to 4 KB requested 0 to 4 cfg_clk cycles after a cfg reset
+  // alone. Two-beat segments of one flow, whose buffer ends 6 bytes short of 4 KB, arrive
+  // back to back throughout: each is appended while the size is above 4 KB and closes the
+  // buffer as full at 4 KB. Every segment captured after the acknowledge must be handled
+  // at 4 KB, and none whose CHK precedes the request.
+  task automatic cfg_reset_size_write();
+    note("phase: BUF_SIZE writes 0 to 4 cfg_clk cycles after a cfg reset alone");
+    for (int delay = 0; delay < 5; delay++) begin
+      rsc_flow x = new_flow(fid(12'h270 + delay, 36 + delay), 0, 0, 0);
+      rsc_frame probes[$];
+      bit stop = 0;
+      int unsigned v;
+      int full_at = -1;
+      int after_ack = -1;
+      int before_request = -1;
+      real t_request;
+      real t_ack;
+      string where = $sformatf("BUF_SIZE write %0d cfg_clk cycles after a cfg reset", delay);
+      reg_write(12'h008, 14);
+      send(x.seg(1400), 2);
+      send(x.seg(1400), 2);
+      send(x.seg(4090 - x.header() - 2800), 2);
+      wait_tx();
+      #(200.0);
+      hold_cpl = 1;
+      fork
+        begin
+          while (!stop) begin
+            rsc_frame f = x.seg(10);
+            f.defer = 1;
+            probes.push_back(f);
+            send(f, 0);
+            while (tx_q.size() != 0)
+              @(posedge core_clk);
+          end
+        end
+        begin
+          #(20.0);
+          cfg_reset_alone();
+          cfg_cycles_after_release(delay);
+          t_request = $realtime;
+          reg_access(1, 12'h008, 12, v, -1, 1);
+          t_ack = reg_ack_rise;
+          if (t_ack > cfg_release + 15.0 * CFG_PERIOD)
+            fail($sformatf("%s: acknowledged %0.1f ns after the release", where, t_ack - cfg_release));
+          #(30.0);
+          stop = 1;
+        end
+      join
+      wait_tx();
+      #(300.0);
+
+      // Find the segment that closed the buffer as full
+      foreach (held_cpl[h]) begin
+        if (held_cpl[h].data[108:85] == x.id && held_cpl[h].data[111:109] == CAUSE_FULL)
+          full_at = int'(held_cpl[h].data[84:69]) - 3;
+      end
+      // A segment whose CHK, four cycles after its first beat at the latest, precedes the request keeps the old size
+      foreach (probes[k]) begin
+        if (after_ack < 0 && probes[k].t_capture > t_ack)
+          after_ack = k;
+        if (probes[k].t_capture + 4.0 * core_period < t_request)
+          before_request = k;
+      end
+      if (full_at < 0 || full_at >= probes.size()) begin
+        fail($sformatf("%s: no segment closed the buffer as full", where));
+        full_at = probes.size();
+      end else if (after_ack >= 0 && full_at > after_ack) begin
+        fail($sformatf("%s: segment %0d, captured %0.1f ns after the acknowledge, was appended at a size above 4 KB",
+                       where, after_ack, probes[after_ack].t_capture - t_ack));
+      end else if (full_at <= before_request) begin
+        fail($sformatf("%s: segment %0d, captured %0.1f ns before the request, was handled at 4 KB", where,
+                       full_at, t_request - probes[full_at].t_capture));
+      end else begin
+        note($sformatf("%s: acknowledged %0.1f ns after the request, 4 KB from the segment captured %0.1f ns after it",
+                       where, t_ack - t_request, probes[full_at].t_capture - t_request));
+      end
+
+      // Model the segments at the size that each one met
+      foreach (probes[k]) begin
+        m.log2 = k < full_at ? 14 : 12;
+        model_frame(probes[k], 0, 0);
+      end
+      m.log2 = 12;
+      buf_size_shadow = 12;
+      release_completions();
+      send(x.pure_ack(), 2);
+      drain(where);
+    end
+    reg_write(12'h004, 1);
+    reg_write(12'h008, 16);
+    check_counters_exact("BUF_SIZE after a cfg reset");
+  endtask
+
+  // A BUF_SIZE write from 4 KB to 64 KB while a 5,000-byte candidate starts 19 to 30 core
+  // cycles after reg_req rises, of a fresh flow and of an open one. The frame is handled
+  // at one size, either as a pass cut at 4 KB or as a segment at 64 KB.
+  task automatic size_change_frames();
+    note("phase: 5,000-byte candidates across BUF_SIZE writes from 4 KB to 64 KB");
+    reg_write(12'h008, 12);
+    for (int t = 0; t < 24; t++) begin
+      bit open_flow = t >= 12;
+      int offset = 19 + t % 12;
+      rsc_flow x = new_flow(fid(12'h2C0 + t, 30 + t), 0, 0, 0);
+      rsc_frame f;
+      int unsigned v;
+      int pass_idx = -1;
+      int beyond = 0;
+      real t_request;
+      string kind = open_flow ? "open" : "fresh";
+      string where;
+      if (open_flow) begin
+        send(x.seg(100), 2);
+        wait_tx();
+        #(60.0);
+      end
+      f = x.seg_len(5000);
+      f.defer = 1;
+      m.log2 = 16;
+      hold_cpl = 1;
+      fork
+        reg_access(1, 12'h008, 16, v, 12);
+        begin
+          @(posedge reg_req);
+          t_request = $realtime;
+          repeat (offset - 1)
+            @(posedge core_clk);
+          send(f, 0);
+        end
+      join
+      wait_tx();
+      #(100.0);
+      where = $sformatf("%s flow, frame captured %0.1f ns after the BUF_SIZE request", kind, f.t_capture - t_request);
+
+      // A pass of the frame means 4 KB, which it must keep for its writes
+      foreach (held_cpl[h]) begin
+        if (held_cpl[h].data[108:85] == x.id && held_cpl[h].data[111:109] == CAUSE_SINGLE)
+          pass_idx = held_cpl[h].idx;
+      end
+      if (pass_idx >= 0) begin
+        for (int i = 4096; i < hb[pass_idx].w.size(); i++)
+          beyond += hb[pass_idx].w[i];
+        if (beyond > 0)
+          fail($sformatf("%s: the pass wrote %0d bytes beyond the 4 KB buffer", where, beyond));
+      end
+      if (pass_idx >= 0)
+        note($sformatf("%s: passed at 4 KB", where));
+      else
+        note($sformatf("%s: taken at 64 KB", where));
+      m.log2 = pass_idx >= 0 ? 12 : 16;
+      model_frame(f, 0, 0);
+      m.log2 = 16;
+      buf_size_shadow = 16;
+      release_completions();
+      if (way_of(x) >= 0)
+        send(x.pure_ack(), 2);
+      drain(where);
+      reg_write(12'h008, 12);
+    end
+    reg_write(12'h008, 16);
+    check_counters_exact("BUF_SIZE changes under a frame");
   endtask
 
   task automatic test_regs();
@@ -3228,6 +3633,9 @@ module rsc_tb;
     m.limited = 0;
     flush_flows("counters");
     check_counters_exact("counters");
+    cfg_reset_reads();
+    cfg_reset_size_write();
+    size_change_frames();
 
     note("phase: buffer sizes");
     for (int k = 0; k < 3; k++) begin
@@ -3273,6 +3681,102 @@ module rsc_tb;
     send(x.seg(30), 0);
     wait_tx();
     r = m.last_rec;
+  endtask
+
+  // Flow A holds a buffer of two segments and expires, while two-beat frames back to back
+  // leave the scan no slot for its flush. They fail integrity at CHK, so they write
+  // nothing. Flow B of another set is open and was touched 80 cycles before its segment,
+  // which closes B (out of order, or FIN with a pass) a few cycles after the stream ends,
+  // where A's flush takes the first free slot. Every FIFO is empty, so B's frame is taken.
+  task automatic close_after_flush(int gaps[$]);
+    note("phase: closes whose CHK falls just after a timeout flush");
+    reg_write(12'h00C, 1);
+    tick_period = 256.0 * core_period;
+    foreach (gaps[k]) begin
+      for (int v = 0; v < 2; v++) begin
+        rsc_flow a = new_flow(fid(12'h3E0 + 2 * k + v, 44), 0, 0, 0);
+        rsc_flow b = new_flow(fid(12'h3F0 + 2 * k + v, 45), 0, 0, 0);
+        rsc_frame f;
+        rsc_frame last;
+        bit taken = 0;
+        int lead;
+        int unsigned noroom_before;
+        int unsigned noroom_after;
+        real t_end;
+        string kind = v ? "FIN" : "out-of-order segment";
+        string where;
+        wait_tx();
+        #(100.0);
+        send(a.seg(100), 0);
+        send(a.seg(100), 0);
+        wait_tx();
+        #(60.0);
+        watch_buf = index_of(m.last_rec);
+        watch_write = -1.0;
+        reg_read(12'h11C, noroom_before);
+
+        // Two tick periods and the scan at half speed cover A's expiry
+        for (int j = 0; j < 340; j++) begin
+          last = raw_frame(fid(12'h3D8, 50 + j % 4), 64);
+          last.hole_beat = 1;
+          last.hole_lane = 3;
+          send(last, 0);
+          if (j == 300) begin
+            send(b.seg(10), 0);
+            send(b.seg(10), 0);
+          end
+        end
+        if (v) begin
+          f = b.seg(10, 8'h11);
+        end else begin
+          b.seq += 32'd1000;
+          f = b.seg(10);
+        end
+        f.defer = 1;
+        hold_cpl = 1;
+        send(f, gaps[k]);
+        wait_tx();
+        where = $sformatf("%s of flow %06h after %0d idle cycles", kind, b.id, gaps[k]);
+        if (watch_write >= 0.0 && watch_write < last.t_capture) begin
+          fail($sformatf("%s: flow %06h closed by timeout during the stream", where, a.id));
+        end
+        t_end = $realtime + 2.0 * tick_period;
+        while (watch_write < 0.0 && $realtime < t_end)
+          #(5.0);
+        #(100.0);
+
+        // B is taken if its buffer completed. Close B at once, so that it cannot expire.
+        foreach (held_cpl[h]) begin
+          if (held_cpl[h].data[108:85] == b.id && held_cpl[h].data[111:109] != CAUSE_SINGLE)
+            taken = 1;
+        end
+        lead = $rtoi((watch_write - f.t_capture) / core_period + 0.5);
+        if (watch_write >= 0.0)
+          where = $sformatf("%s, %0d cycles before the rewrite of flow %06h", where, lead, a.id);
+        if (taken) begin
+          model_frame(f, 0, 0);
+        end else begin
+          m.cnt[C_RX]++;
+          m.cnt[C_DROP_NOROOM]++;
+        end
+        release_completions();
+        if (way_of(b) >= 0)
+          send(b.pure_ack(), 2);
+        drain(where);
+        reg_read(12'h11C, noroom_after);
+        if (watch_write < 0.0)
+          fail($sformatf("%s: flow %06h never closed by timeout", where, a.id));
+        else if (taken)
+          note({where, ": taken"});
+        else
+          fail($sformatf("%s: dropped with every FIFO empty, DROP_NOROOM %0d to %0d", where, noroom_before,
+                         noroom_after));
+      end
+    end
+    watch_buf = -1;
+    reg_write(12'h00C, 16'h80);
+    tick_period = 0.0;
+    check_counters_exact("closes after a flush");
   endtask
 
   task automatic test_timeouts();
@@ -3347,6 +3851,7 @@ module rsc_tb;
     drain("long frames");
     tick_period = 0.0;
     flush_flows("timeouts");
+    close_after_flush('{0, 1, 2, 3, 4});
     check_counters_exact("timeouts end");
   endtask
 
