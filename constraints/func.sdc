@@ -84,11 +84,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
-# Crossings between cfg_clk and dma_clk
+# Crossing from cfg_clk into dma_clk
 # No functional path joins them. Scan chain 0 passes from the cfg tree into the dma tree through a lockup latch,
 # and the kit's scan flops keep their scan-data checks with scan_en low, so bound that hop like the other crossings
-# and drop its hold check: the shift mode times it.
+# and drop its hold check: the shift mode times it. No path runs from dma_clk into cfg_clk, so that direction has
+# no exception, which sign-off would refuse as matching nothing.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks dma_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dma_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks dma_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks dma_clk] -to [get_clocks cfg_clk]

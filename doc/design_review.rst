@@ -377,10 +377,12 @@ later, by a second reading of the plan and while writing the specification.
        survivor within the control draw's bar.
    * - R28
      - low
-     - Control-draw mutant 99 (``rsc_packer``, ``!close_conflict ||
+     - Control-draw mutant 100 (``rsc_packer``, ``!close_conflict ||
        write_finish`` stuck at 1 in the logic of ``close_go``) survives. It
        differs only when a close of another frame arrives while a buffer is
-       still being written and that cycle is not its last write. A frame
+       still being written and that cycle is not its last write. A close
+       that an open of its way has made older is outside the conflict by
+       design, since the generator then writes the new buffer. A frame
        close from the next frame reaches the close register six cycles after
        the last beat at the earliest, when an open's last write is due and
        an append's is past, and a flush cannot take the way before the

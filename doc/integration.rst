@@ -157,15 +157,17 @@ other, and ``scan_clk`` is used only while the chains shift. Each functional
 clock passes a mux at the root of its tree, which selects ``scan_clk`` while
 ``scan_mode`` is high.
 
-In the functional constraints every pair of functional clocks is bounded in
-both directions by ``set_max_delay 1000 -ignore_clock_latency`` and has no
-hold check (``set_false_path -hold``). Between ``core_clk`` and each of the
-other two, these paths are the crossings' Gray pointers, handshakes and held
-words, which pass synchronizers. No functional path joins ``cfg_clk`` and
-``dma_clk``. That pair is bounded because scan chain 0 passes from the cfg
-tree into the dma tree through a lockup latch, and the kit's scan flops keep
-their scan input checks with ``scan_en`` low, so the functional mode would
-otherwise time that hop as a synchronous path. The shift mode times it.
+In the functional constraints the paths between functional clocks are
+bounded by ``set_max_delay 1000 -ignore_clock_latency`` and have no hold check
+(``set_false_path -hold``). Between ``core_clk`` and each of the other two,
+in both directions, these paths are the crossings' Gray pointers, handshakes
+and held words, which pass synchronizers. No functional path joins
+``cfg_clk`` and ``dma_clk``. The direction from ``cfg_clk`` into ``dma_clk``
+is bounded because scan chain 0 passes from the cfg tree into the dma tree
+through a lockup latch, and the kit's scan flops keep their scan input checks
+with ``scan_en`` low, so the functional mode would otherwise time that hop as
+a synchronous path. The shift mode times it. No path runs the other way, so
+that direction has no exception.
 
 =============  ======================  ===========  =================  ================
 Clock          Source                  Period       Setup uncertainty  Hold uncertainty
