@@ -194,8 +194,10 @@ ci-flow:
 ci-flow-rsc4:
 	@$(MAKE) --no-print-directory LEVEL=rsc4 place ci-early check-floorplan
 
-ci-early: $(OUT)/4_place.odb
-	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(OUT)/4_place.odb --out build/ci/early_$(LEVEL)
+# The early sign-off reads the placed database with its scan chains stitched, because the cfg-to-dma exception
+# pair bounds a scan hop that exists only after stitching, and an exception that matches no path fails
+ci-early: $(OUT)/5_stitch.odb
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(OUT)/5_stitch.odb --out build/ci/early_$(LEVEL)
 
 clean-flow:
 	rm -rf $(OUT)/stamps $(OUT)/*.odb $(OUT)/*.v
