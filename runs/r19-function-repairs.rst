@@ -164,7 +164,12 @@ VDD and 2.32% on VSS, and 16 figures went to the clone's
   ``dma_clk`` into ``cfg_clk`` matches no path, since no scan hop or
   functional path runs that way. It was removed from
   ``constraints/func.sdc`` after the run; the committed
-  ``views/rsc_func.sdc``, written by run N, still carries it.
+  ``views/rsc_func.sdc``, written by run N, still carries it. A check of the
+  CI targets at that commit then found the early sign-off failing the
+  remaining pair at the placed database, where the chains are not yet
+  stitched and the hop does not exist. The early run now reads the stitched
+  database; on run N's and run E's stitched databases it passes lock,
+  placement, exceptions, constrained and sdc.
 
 Sign-off's worst slacks, from its timing reports:
 
