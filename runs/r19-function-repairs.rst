@@ -83,7 +83,7 @@ fe34b84) read 53.2% start utilization at the floorplan of the fixed die,
 outside the project's check of 1% around the planned 52%; with six entries
 the floorplan reads 52.6% and the check passes.
 
-The stages took 4 h 13 min (r17: 1 h 13 min), because run E, two helpers'
+The stages took 4 h 13 min (r17: 1 h 13 min), because run E, other
 bench and mutation runs and up to 26% steal time shared the machine. Global
 routing took 52 minutes, most of it in hold repair on the global routes
 (3,858 endpoints below the 15 ps margin, mostly the packer's payload delay
