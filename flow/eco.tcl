@@ -305,18 +305,33 @@ if {$mode ne "func"} {
 }
 
 # Apply the pass's changes to the database it started from and route them there, in sessions of their own
-# On DRT-1231 the router is started again with the named pin's nets routed again too, up to three times.
+# On DRT-1231 the router is started again with the named pin's nets routed again too, up to three times. A router
+# ended by a signal is started again as it was: in run N the kernel killed it for memory (14 GB resident, beside a
+# second level's ECO), and the stage then went on with flavour swaps only and a worse layout. Each attempt keeps a log
+# of its own, and the pass with flavour swaps only writes its logs under _swaps.
+proc ended_by_signal {options} {
+  set code [dict get $options -errorcode]
+  return [expr {[lindex $code 0] eq "CHILDKILLED" || ([lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] > 128)}]
+}
 proc route_session {tag base changes} {
   set pins {}
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log [stage_path logs/8_3_eco_${tag}_route_$attempt.log]
+    set log [stage_path logs/8_3_eco_${tag}[expr {$::insert ? "" : "_swaps"}]_route_$attempt.log]
     set ::env(ECO_BASE) $base
     set ::env(ECO_CHANGES) $changes
     set ::env(ECO_TAG) $tag
     set ::env(ECO_EXTRA_PINS) [join $pins " "]
-    if {![catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco_route.tcl > $log 2>@1}]} {
+    if {![catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco_route.tcl > $log 2>@1} \
+      message options]} {
       puts "ECO, $tag: changes routed, log in $log"
       return 1
+    }
+    if {[ended_by_signal $options]} {
+      puts "ECO, $tag: attempt $attempt ended by a signal ([dict get $options -errorcode]), log in $log; the router starts again"
+      if {$attempt == 3} {
+        error "ECO, $tag: the router was ended by a signal in three attempts"
+      }
+      continue
     }
     set fd [open $log]
     set text [read $fd]
@@ -389,7 +404,13 @@ refresh_parasitics func
 foreach corner {slow typical fast} {
   set log [stage_path logs/8_3_eco_shift_$corner.log]
   step "shift mode at the $corner corner"
-  if {[catch {eco_session shift $corner $log}]} {
+  set failed [catch {eco_session shift $corner $log} message options]
+  if {$failed && [ended_by_signal $options]} {
+    puts "ECO: shift mode at the $corner corner ended by a signal ([dict get $options -errorcode]), started again"
+    set log [stage_path logs/8_3_eco_shift_${corner}_2.log]
+    set failed [catch {eco_session shift $corner $log}]
+  }
+  if {$failed} {
     puts "ECO: shift mode at the $corner corner failed with new cells, again with flavour swaps only"
     set ::env(ECO_INSERT) 0
     eco_session shift $corner [stage_path logs/8_3_eco_shift_${corner}_swaps_only.log]
