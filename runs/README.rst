@@ -30,4 +30,7 @@ r17  3     sign-off   +10.0 / +11.9   0 / 0           +6.2  0         0    32,41
 r18  4     sign-off   +7.9 / -45.6    0 / -540        +5.5  0         0    36,272 (die)  rsc4 run D: FAIL on the cpl_ready setup paths; rsc rebuilt
 r19  3     sign-off   +5.5 / +6.8     0 / 0           -5.1  0         0    32,414 (die)  mended RTL, run N: FAIL on shift hold, scan_clk slew, old views
 r19  4     final      +16.4 / +14.0   0 / 0           +8.1  0         0    36,272 (die)  mended RTL, rsc4 run E: stopped before views and sign-off
+r20  3     ECO        +5.5 / +8.0     0 / 0           +5.6  0         0    32,414 (die)  run O: run N's routes through the ECO stage again; reference views
+r20  3     sign-off   +5.5 / +8.0     0 / 0           +5.6  0         0    32,414 (die)  mended RTL, run Q from a clean clone: PASS, rebuilt; two-copy fails
+r20  4     sign-off   +16.4 / +14.1   0 / 0           +5.1  0         0    36,272 (die)  rsc4 run E finished: FAIL only on rebuilt (run D's views) and record
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================

@@ -120,7 +120,8 @@ reference register::
                              -5.1   slack (VIOLATED)
 
 The failed route's log was overwritten by the swaps-only pass, which writes
-the same file name, so the cause of the failure was not read.
+the same file name, so the cause of the failure was not read. *Correction (r20): the kernel had killed the
+router for memory; r20 gives the kernel log's line.*
 
 Sign-off (run N)
 ----------------
@@ -149,6 +150,12 @@ passed (hold cells 5.79%, chains, scan shift, X propagation, clock trees,
 SLVT share, utilization), as did the view check. Static drop was 2.83% on
 VDD and 2.32% on VSS, and 16 figures went to the clone's
 ``runs/signoff.csv``, which is not merged here because the run failed.
+*Correction (r20): this record left out that run N's two-copy check
+(``make top-check``) failed: in both modes at every corner 8 or 9 port paths
+of each copy differed by more than 3 ps between the models and flat timing,
+worst 13.9 ps on ``buf_addr[49]`` setup, and in the shift mode at FF
+``reg_rdata[16]`` missed hold at the pair by 4.6 ps (30 endpoints below
+zero). Its broken cases failed as they should.*
 
 - ``rebuilt`` compared the views committed at 9dcc936, which were release
   1.1's, with run N's; it was bound to fail. Run N's views are committed
@@ -159,6 +166,10 @@ VDD and 2.32% on VSS, and 16 figures went to the clone's
   case analysis on ``scan_mode`` turns that net off, and in the shift mode it
   is a clock net, which repair leaves to the tree. Release 1.1's placement
   had the same net within the limit.
+  *Correction (r20): B2 is the select input of each mux's AO22, so the net
+  over the limit is ``scan_mode``'s, driven from its port without a buffer;
+  the ECO stage's port buffer for it was among the cells that the killed
+  router did not route.*
 - ``slack``: the shift-mode hold misses above.
 - ``exceptions``: of the cfg/dma pairs added at fe34b84, the one from
   ``dma_clk`` into ``cfg_clk`` matches no path, since no scan hop or
@@ -203,7 +214,7 @@ Open
 - Run N's shift-mode hold misses (the ECO stage's routing of new cells
   failed, and its swaps alone did not reach them). The next run needs the
   cause of that routing failure, with the log kept under its own name.
-- ``scan_clk``'s slew into the clock muxes, which the flow must buffer.
+- ``scan_clk``'s slew into the clock muxes, which the flow must buffer. *(r20: the ``scan_mode`` net.)*
 - The constraint change after run N: no run has used it yet.
 - The views of run N are committed with this record; no second clean run has
   rebuilt them, so ``rebuilt`` has compared them only with the build that
