@@ -33,8 +33,8 @@ step "detailed placement"
 detailed_placement
 # Mirror cells to shorten wires at rsc only
 # This OpenROAD build orders tied nets by pointer hash when it mirrors, so the flips changed between runs at four
-# threads (run record r18), and the next detailed placement drops them anyway. rsc keeps the step until its next
-# rebuild so that its released layout stays as it is.
+# threads (run record r18), and the next detailed placement drops them anyway. rsc keeps the step: its signed-off
+# layout (run record r20) was built with it, and there it repeated in the runs of r20.
 if {$level eq "rsc"} {
   optimize_mirroring
 }
