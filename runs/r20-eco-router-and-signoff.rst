@@ -78,8 +78,8 @@ Run O (rsc, the ECO stage again on run N's routed database)
 
 Run O copied run N's build folder and ran the ECO stage on its
 ``8_2_route.odb`` with the flow of 9dcc936 and the route logs named per pass
-(the logging half of b2f91e3), alone on the machine but for two placement
-repeats. Fill, final, GDS, the own hold check and ``make views`` followed
+(the logging half of b2f91e3), beside two placement repeats and, from
+20:30, run Q's first stages and the finish of run E. Fill, final, GDS, the own hold check and ``make views`` followed
 with the checkout at b2f91e3. The stage took 101 minutes, with three
 routing sessions of 22 to 33 minutes (the shift pass at SS changed no
 wire).
@@ -116,8 +116,11 @@ the list.
 
 ``make views`` with the final database marked old (``-o``) kept run N's
 copies of the netlist, SPEF, GDS and hold-fix table, whose rules depend on
-that database alone; they were removed and built again before the views
-were committed (9f345a7, 8cd1b15). Run O's view check passed.
+that database alone. They were removed and built again, with the view
+check's tables that read them; the hold-fix table is committed at 8cd1b15,
+and the Liberty and SDC views of 9f345a7, which the views script writes from
+the database itself, did not depend on them. Run O's view check passed on
+the rebuilt set.
 
 Run O's own checks (``make own-clock own-vt own-utilization``, final
 database marked old) passed: clock insertion mean / max / skew 297 / 331 /
