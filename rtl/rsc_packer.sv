@@ -436,7 +436,8 @@ module rsc_packer
   // Let the first write of an open go ahead of the close of the buffer that
   // it replaces, where that close would otherwise wait behind other entries,
   // so that the close and not the first write takes the delay. The held
-  // close fits, so it goes in the next cycle.
+  // close is then older: it waits for room in the stage, as many cycles as
+  // the open's writes take, behind the writes of any later frame.
   assign open_behind = bound_action == ACT_OPEN && bound.set == close_set && bound.way == close_way;
   assign close_held  = frame_start && open_behind && !close_own && (stage_count != '0 || write_wanted) && close_fits;
 
@@ -455,9 +456,11 @@ module rsc_packer
     if (op_valid && op.close) begin
       close_own_next   = op_frame && frame_start;
       close_older_next = 1'b0;
-    end else if (close_valid && !close_go && frame_start) begin
+    end else if (close_valid && !close_go && frame_start && !close_older) begin
       // A close still waiting when a frame starts goes ahead of its writes,
-      // unless the frame opens a new buffer in its way.
+      // unless the frame opens a new buffer in its way. A close that an open
+      // has passed stays older until it leaves: the way's writes and error
+      // bit are the new buffer's from then on.
       close_own_next   = !open_behind;
       close_older_next = open_behind;
     end
