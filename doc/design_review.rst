@@ -287,14 +287,14 @@ later, by a second reading of the plan and while writing the specification.
        first write of an open may pass the close of the buffer that it
        replaces, so that the close and not the first write takes the elastic
        stage's delay, and such a close is admitted with one entry more in the
-       stage. The block then takes the first 4 frames of such a burst at
-       every phase of the frame starts and 12 of every 16 after them at the
-       line rate, and the first write of every frame still enters the write
-       FIFO by cycle 9. The specification's Write budget states the mixes
-       that fit, and such runs lose frames whole and count them. Where the
-       host side is the limit rather than the write port (timestamped
-       closes, frames near 96 bytes, or such a burst after about 160
-       frames), payload writes are dropped before whole frames, and their
+       stage. The block then takes the first 4 frames of such a burst at every
+       phase of the frame starts, and then at least 11 of the next 16 and 12 of
+       every 16 after that at the line rate, and the first write of every frame
+       still enters the write FIFO by cycle 9. The specification's Write budget
+       states the mixes that fit, and such runs lose frames whole and count
+       them. Where the host side is the limit rather than the write port
+       (timestamped closes, frames near 96 bytes, or such a burst after about
+       160 frames), payload writes are dropped before whole frames, and their
        buffers complete with the error flag, as the specification's Losses
        section allows. This is a listed limitation.
      - Reasoning in the specification's Write budget. Bench run

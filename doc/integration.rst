@@ -624,15 +624,16 @@ design review or this note.
   and 0.77 V (FF).
 
 - Traffic mix (design review, row R24). A run of 65- to 96-byte frames that
-  each close a buffer of two or more segments and open a new one needs 4
-  write entries every 3.19 core cycles at line rate, more than the write
-  FIFO's single write port takes. The block takes the first 4 frames of such
-  a burst at every phase of the frame starts (bench run ``test=smallseg``),
-  then 12 of every 16 at the line rate, and drops and counts the others whole
-  in ``DROP_NOROOM``. After about 160 such frames the host side's one write
-  per ns is the limit instead, and so it is where the closes are timestamped
-  or the frames near 96 bytes. Payload writes are then dropped first, and the
-  completions of their buffers carry the error flag.
+  each close a buffer of two or more segments and open a new one needs 4 write
+  entries every 3.19 core cycles at line rate, more than the write FIFO's
+  single write port takes. The block takes the first 4 frames of such a burst
+  at every phase of the frame starts (bench run ``test=smallseg``), and then at
+  least 11 of the next 16 and 12 of every 16 after that at the line rate, and
+  drops and counts the others whole in ``DROP_NOROOM``. After about 160 such
+  frames the host side's one write per ns is the limit instead, and so it is
+  where the closes are timestamped or the frames near 96 bytes. Payload writes
+  are then dropped first, and the completions of their buffers carry the error
+  flag.
 - TCP checksum (design review, row R15). The engine does not verify segment
   checksums, and the TCP checksum of a buffer with a segment count above 1
   is the first segment's. The host must not trust it.

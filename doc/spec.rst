@@ -342,20 +342,21 @@ row therefore never pick the same way.
 Undo
 ~~~~
 
-The decision is written back at CHK, which for a frame of five beats or more
-can come before its integrity is known. A frame whose failure is known by its
-CHK (a hole or gap in its first four beats, or the end of a four-beat frame)
-is dropped there and closes nothing, whatever its length. If a frame fails
-later, the block undoes its open or append at the last beat, before the next
-frame's SEL. An append restores the flow's previous state, and an open leaves
-the way invalid and keeps the unused buffer for the next buffer that is
-taken. A close issued at CHK (the flow's own or an eviction) is final and is
-never undone, so a flow that has been completed is never hit again. An undone
-append restores the age that the flow had at its CHK, so a tick during the
-failing frame is not counted and the flow can expire one period later.
-Pseudo-LRU bits are not restored. Writes already issued for the
-failed frame lie beyond the reported length of any buffer, or in a buffer that
-is reused from offset 0, so the host never reads them.
+The decision is written back at CHK, which for a frame of four beats or more
+can come before its integrity is known. A frame whose failure shows in its
+first three cycles (a hole in beats 0 to 2, or ``rx_tvalid`` low before its
+third beat) is dropped at CHK and closes nothing, whatever its length. A
+failure that shows later, also at the last beat of a four-beat frame, is found
+after CHK. If a frame fails after CHK, the block undoes its open or append at
+the last beat, before the next frame's SEL. An append restores the flow's
+previous state, and an open leaves the way invalid and keeps the unused buffer
+for the next buffer that is taken. A close issued at CHK (the flow's own or an
+eviction) is final and is never undone, so a flow that has been completed is
+never hit again. An undone append restores the age that the flow had at its
+CHK, so a tick during the failing frame is not counted and the flow can expire
+one period later. Pseudo-LRU bits are not restored. Writes already issued for
+the failed frame lie beyond the reported length of any buffer, or in a buffer
+that is reused from offset 0, so the host never reads them.
 
 Timeouts
 ~~~~~~~~
@@ -610,8 +611,8 @@ bytes that each close a buffer of two or more segments and open a new one costs
 are dropped and counted. The write FIFO's single write port sets that limit,
 not its depth. Of 65-byte frames without timestamps, each closing a buffer of
 two segments out of order, the block takes at least the first 4 of a burst,
-at every phase of the frame starts that the line rate allows, and then 12 of
-every 16. Where an idle cycle follows the first frame it takes the first 5
+at every phase of the frame starts that the line rate allows, and then at
+least 11 of the next 16 and 12 of every 16 after that. Where an idle cycle follows the first frame it takes the first 5
 (bench run ``test=smallseg``, ``FIGURE r24_burst_frames``). Back to back, one
 such frame every three cycles, it takes the first 4 and then 2 of every 3,
 and the same holds at the peak rate of two-beat (64-byte) frames, one every
