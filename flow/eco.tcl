@@ -66,6 +66,13 @@ foreach corner $corners {
 # reference, and chosen on wireless timing that register sat 11.5 ps off sign-off's in r12's shift mode at SS.
 read_built_sdc $sdc
 
+# Hold the shift mode's outputs also against the scan clock's mean arrival, which a top's budgets count from
+# The SDC's reference register takes its early arrival into an output's hold check, 16.7 ps before the mean at FF in
+# run Q, and there 18 outputs that kept their margin in sign-off missed hold by up to 3.9 ps in the two-copy check.
+if {$mode eq "shift"} {
+  set_output_delay -clock scan_clk -min [expr {-[mean_clock_arrival scan_clk]}] -add_delay [all_outputs]
+}
+
 # Time the functional mode on the final wires and leave
 if {$mode eq "check"} {
   report_stage_timing 8_3_eco_func_after $corners 0
@@ -89,8 +96,11 @@ set setup_worst [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Slew is repaired in the functional mode only, since both modes share the wires
 set slew_misses [expr {$mode eq "func" ? [sta::max_slew_violation_count] : 0}]
-puts [format "ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over their slew limit on the routed wires" \
-  $tag $setup_worst $hold_worst $slew_misses]
+# Port nets are buffered in the functional mode only, before any repair
+set port_reach 25
+set far_ports [expr {$mode eq "func" ? [far_input_ports $port_reach] : {}}]
+puts [format "ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over their slew limit on the routed wires, %d input ports whose net reaches more than %d um from the pin" \
+  $tag $setup_worst $hold_worst $slew_misses [llength $far_ports] $port_reach]
 set cell_area_start [cell_area]
 # Swap threshold-voltage flavours on the failing paths first: the flavours share their layout, so no wire changes
 proc flavour_twin {inst faster} {
@@ -164,7 +174,7 @@ set repaired 0
 set inserted 0
 # A second pass on the same corner adds its line to the first pass's
 set changes_access [expr {[info exists ::env(ECO_AGAIN)] && $::env(ECO_AGAIN) ? "a" : "w"}]
-if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses} {
+if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses || [llength $far_ports]} {
   step "flavour swaps"
   set repaired 1
   set cells_before [cell_snapshot]
@@ -240,9 +250,13 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses} 
   # Setup is repaired in the functional mode only, and hold repair keeps the setup margin there.
   set setup_left [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : 1e6}]
   set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$insert && ($setup_left < $setup_margin || $hold_left < $hold_margin || $slew_misses)} {
+  if {$insert && ($setup_left < $setup_margin || $hold_left < $hold_margin || $slew_misses || [llength $far_ports])} {
     step "repair with new cells"
     set failed [catch {
+      if {[llength $far_ports]} {
+        buffer_far_input_ports $far_ports
+        set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      }
       # Split the nets whose routed wires slow their transitions past the limit, first, since the buffers change
       # setup and hold. In run I a placement buffer drove 186 loads at 385 ps at SS against the 320 ps limit.
       if {$slew_misses} {

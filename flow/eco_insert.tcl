@@ -236,7 +236,52 @@ proc buffer_slow_input_ports {report} {
   return $buffered
 }
 
-# Write the new cells with their purpose (hold class, slew or setup) and area
+# Data input ports whose net runs far from the pin to its first cell
+# The timing model lumps a port net into its pin's capacitance, so a top driving a long resistive port net times it
+# up to 13.9 ps apart from flat timing (buf_addr[49] in run Q, 92 um to a BUFx16f that placement's timing-driven
+# repair put there before buffer_ports, which then left the port alone).
+proc far_input_ports {limit} {
+  set block [ord::get_db_block]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_ports || [string match *_rst_n [$bterm getName]]} continue
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports [$bterm getName]]]] in {0 1}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {[um $reach] > $limit} {
+      lappend far [list $bterm $pin_x $pin_y [um $reach]]
+    }
+  }
+  return $far
+}
+
+# Buffer each such port at its pin
+proc buffer_far_input_ports {ports} {
+  foreach entry $ports {
+    lassign $entry bterm x y reach
+    set name port_buffer_[$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [um $x] [um $y]] -buffer_name $name
+    puts [format "ECO: %s inserted on %s, whose net reached %.1f um from the pin" $name [$bterm getName] $reach]
+  }
+  return [llength $ports]
+}
+
+# Write the new cells with their purpose (hold class, slew, port or setup) and area
 proc write_new_cells {path cells_before} {
   set fd [open $path w]
   foreach inst [dict get [cell_changes $cells_before] new] {
@@ -247,6 +292,8 @@ proc write_new_cells {path cells_before} {
       set purpose hold_[protected_class $inst]
     } elseif {[regexp {^(wire|load_slew|max_cap|fanout|port_slew_buffer)} $name]} {
       set purpose slew
+    } elseif {[string match port_buffer_* $name]} {
+      set purpose port
     } else {
       set purpose setup
     }
