@@ -220,6 +220,9 @@ module rsc_tb;
   int last_close_no[int unsigned];
   real last_timeout_cpl[int unsigned];
   int wr_total = 0;
+  logic [127:0] cpl_of[int];
+  int cpl_unwritten[int];
+  int cpl_errors = 0;
   int unsigned watch_flow = 32'hFFFF_FFFF;
   int watch_buf = -1;
   real watch_write = -1.0;
@@ -638,6 +641,25 @@ module rsc_tb;
                      idx, present, b.t_last_write));
     b.completed = 1;
 
+    // A completion without the error flag needs every byte of its length written
+    begin
+      int unwritten = 0;
+      int first_unwritten = -1;
+      for (int i = 0; i < int'(cd[68:52]); i++) begin
+        if (!b.written(i)) begin
+          unwritten++;
+          if (first_unwritten < 0)
+            first_unwritten = i;
+        end
+      end
+      cpl_of[idx] = cd;
+      cpl_unwritten[idx] = unwritten;
+      cpl_errors += int'(cd[112]);
+      if (unwritten > 0 && !cd[112])
+        fail($sformatf("completion of buffer %0d without the error flag, %0d bytes never written, first at %0d: %s",
+                       idx, unwritten, first_unwritten, cpl_text(cd)));
+    end
+
     // Check that passes and rewrite closes complete in the order of their last host writes, which carry the markers
     if (order_check) begin
       rsc_record r = record_of(idx);
@@ -803,14 +825,21 @@ module rsc_tb;
         rsc_frame f = safety_sent[flow][k];
         int flen = f.data.size();
         bit ok;
+        int missing = 0;
         if (f.delivered || hdr != 0 || segs != 1)
           continue;
-        if (len != (flen > bs ? bs : flen) || err != (flen > bs))
+        if (len != (flen > bs ? bs : flen) || (flen > bs && !err))
           continue;
+
+        // A pass may lose payload writes other than its last, and then carries the error flag
         ok = 1;
-        for (int i = 0; i < len && ok; i++)
-          ok = b.written(i) && b.d[i] == f.data[i];
-        if (ok) begin
+        for (int i = 0; i < len && ok; i++) begin
+          if (b.written(i))
+            ok = b.d[i] == f.data[i];
+          else
+            missing++;
+        end
+        if (ok && err == (flen > bs || missing > 0)) begin
           f.delivered = 1;
           return "";
         end
@@ -2878,6 +2907,362 @@ module rsc_tb;
     check_counters_exact("evictions with wr_ready low");
   endtask
 
+  // Flows of the replaced-close runs, and the buffers expected to carry the error flag
+  rsc_flow flow_by_id[int unsigned];
+  int lost_buffers = 0;
+
+  // Fill sets with flows that each hold a buffer of two segments
+  task automatic fill_sets(int first_set, int sets, int unsigned tag_base);
+    for (int s = 0; s < sets; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        rsc_flow x = new_flow(fid(tag_base + 8 * s + w, first_set + s), (s + w) % 2, (s + w) % 3, w != 1);
+        flow_by_id[x.id] = x;
+        send(x.seg(40 + 30 * w), 2);
+        send(x.seg(20 + 10 * (s % 5)), 2);
+      end
+    end
+    wait_tx();
+    #(200.0);
+  endtask
+
+  // Expect the error flag on a buffer that lost payload writes, and return the bytes lost
+  function automatic int expect_lost(rsc_record r, int idx);
+    int lost = 0;
+    if (r == null || idx < 0 || !hb.exists(idx))
+      return 0;
+    for (int i = 0; i < r.len; i++) begin
+      if (!hb[idx].written(i) && !r.rewrite_byte(i))
+        lost++;
+    end
+    if (lost > 0 && !r.write_lost) begin
+      r.err = 1;
+      r.write_lost = 1;
+      lost_buffers++;
+    end
+    return lost;
+  endfunction
+
+  // Tell whether a frame of a burst was taken, before the model takes it. An append reserves
+  // nothing and an open that closes nothing needs only a buffer, so both are always taken. A
+  // frame that closes a buffer was taken if that buffer completed, unless the buffer that its
+  // open would use holds bytes of another frame.
+  function automatic bit burst_taken(rsc_frame f);
+    rsc_info_t info = parse(f, m.coalesce, m.buf_size());
+    int s = f.flow_id & 63;
+    int hit = -1;
+    int used = 0;
+    int idx;
+    rsc_record closing = null;
+    for (int w = 0; w < WAYS; w++) begin
+      if (m.valid[s][w] && m.tag[s][w] == f.flow_id >> 6)
+        hit = w;
+      used += int'(m.valid[s][w]);
+    end
+    if (hit >= 0) begin
+      if (rec_refusal(m.way_rec[s][hit], info, m.buf_size()) < 0)
+        return 1;
+      closing = m.way_rec[s][hit];
+    end else if (used == WAYS) begin
+      closing = m.way_rec[s][m.victim(s)];
+    end
+    if (closing == null)
+      return 1;
+    idx = index_of(closing);
+    if (idx < 0 || !hb.exists(idx) || !hb[idx].completed)
+      return 0;
+    idx = ep_base[m.epoch] + (m.held_slot >= 0 ? m.held_slot : m.next_slot);
+    if (hb.exists(idx)) begin
+      for (int k = 0; k < f.l3 + info.iplen && k < f.data.size(); k++) begin
+        if (hb[idx].written(k) && hb[idx].d[k] != f.data[k])
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Send frames back to back behind an idle gap and hold their completions until the host
+  // side is quiet, then model the frames that were taken. With stalled set, a closed buffer
+  // that lost payload writes must complete with the error flag.
+  task automatic replaced_burst(rsc_frame frames[$], bit stalled, output int drops);
+    int held_last = -1;
+    real t_end;
+    drops = 0;
+    hold_cpl = 1;
+    foreach (frames[k]) begin
+      frames[k].defer = 1;
+      send(frames[k], k == 0 ? 40 : 0);
+    end
+    wait_tx();
+
+    // Wait for the stall to end and the host writes and completions to stop
+    t_end = $realtime + 20000.0;
+    while ((held_cpl.size() != held_last || !wr_ready || $realtime - last_wr_valid_seen < 60.0) &&
+           $realtime < t_end) begin
+      held_last = held_cpl.size();
+      #(30.0);
+    end
+
+    // Model the taken frames in stream order and count the others
+    foreach (frames[k]) begin
+      if (burst_taken(frames[k])) begin
+        model_frame(frames[k], 0, 0);
+      end else begin
+        drops++;
+        m.cnt[C_RX]++;
+        m.cnt[C_DROP_NOROOM]++;
+      end
+    end
+    if (stalled) begin
+      foreach (held_cpl[h])
+        void'(expect_lost(record_of(held_cpl[h].idx), held_cpl[h].idx));
+    end
+    release_completions();
+  endtask
+
+  // Three opens that each evict a buffer of two segments, back to back, leave the write port
+  // two entries behind. Flow Y's first segment then evicts in the fourth set, so that its first
+  // write passes the close of the buffer that it replaces, and Y's next segment follows at
+  // once. Both of Y's segments must be written whole. With lost set, the buffer that Y replaces
+  // is flow X's, whose third segment lost its payload writes while wr_ready was low, and X's
+  // completion must carry the error flag.
+  task automatic passed_close(string where, int first_set, int unsigned tag_base, bit lost, int y_first,
+                              int y_next);
+    int lengths[3] = '{322, 230, 316};
+    int sx = first_set + 3;
+    rsc_flow x;
+    rsc_flow fill;
+    rsc_flow mates[$];
+    rsc_flow y;
+    rsc_frame burst[$];
+    rsc_record xr = null;
+    rsc_record yr = null;
+    int x_idx = -1;
+    int y_idx = -1;
+    int x_lost = 0;
+    int drops;
+    note($sformatf("phase: %s", where));
+    fill_sets(first_set, lost ? 3 : 4, tag_base);
+    if (lost) begin
+      x = new_flow(fid(tag_base + 32, sx), 0, 0, 1);
+      send(x.seg(250), 2);
+      send(x.seg(249), 2);
+      for (int w = 1; w < WAYS; w++) begin
+        mates.push_back(new_flow(fid(tag_base + 32 + w, sx), w % 2, w % 3, 1));
+        send(mates[$].seg(80), 2);
+        send(mates[$].seg(60), 2);
+      end
+      fill = new_flow(fid(tag_base + 40, first_set + 4), 0, 0, 0);
+      wait_tx();
+      #(200.0);
+
+      // Fill the write FIFO with wr_ready low, then append X's third segment
+      @(posedge dma_clk);
+      #(DRIVE);
+      wr_ready = 0;
+      for (int k = 0; k < 3; k++)
+        send(fill.seg_len(1514), 2);
+      send(x.seg(390), 0);
+      wait_tx();
+      #(100.0);
+      @(posedge dma_clk);
+      #(DRIVE);
+      wr_ready = 1;
+      #(100.0);
+      while ($realtime - last_wr_valid_seen < 60.0)
+        #(30.0);
+      if (way_of(x) >= 0)
+        xr = m.way_rec[sx][way_of(x)];
+      x_idx = index_of(xr);
+      x_lost = expect_lost(xr, x_idx);
+      if (way_of(fill) >= 0) begin
+        rsc_record fr = m.way_rec[first_set + 4][way_of(fill)];
+        void'(expect_lost(fr, index_of(fr)));
+      end
+      note($sformatf("%s: X's third segment lost %0d bytes with wr_ready low", where, x_lost));
+      if (x_lost == 0)
+        fail($sformatf("%s: X lost no payload write, the stall did not fill the write FIFO", where));
+
+      // Point the set's pseudo-LRU tree at X
+      foreach (mates[i])
+        send(mates[i].seg(40), 2);
+      wait_tx();
+      #(100.0);
+      if (way_of(x) < 0 || m.victim(sx) != way_of(x))
+        fail($sformatf("%s: X is not the victim of set %0d", where, sx));
+    end
+
+    // Send the evictions and Y's two segments back to back
+    y = new_flow(fid(tag_base + 48, sx), 0, 1, 1);
+    for (int i = 0; i < 3; i++) begin
+      rsc_flow fresh = new_flow(fid(tag_base + 56 + i, first_set + i), i == 1, i, i != 2);
+      burst.push_back(fresh.seg_len(lengths[i]));
+    end
+    burst.push_back(y.seg_len(y_first));
+    burst.push_back(y.seg_len(y_next));
+    replaced_burst(burst, 0, drops);
+    if (way_of(y) >= 0)
+      yr = m.way_rec[sx][way_of(y)];
+    y_idx = index_of(yr);
+
+    // Close Y and the flows of X's set
+    send(y.pure_ack(), 4);
+    if (lost) begin
+      send(x.pure_ack(), 4);
+      foreach (mates[i])
+        send(mates[i].pure_ack(), 4);
+      send(fill.pure_ack(), 4);
+    end
+    drain(where);
+
+    // Check Y's buffer, and X's error flag
+    if (yr == null || yr.segs != 2) begin
+      if (drops == 0)
+        fail($sformatf("%s: Y does not hold a buffer of two segments, and no frame was dropped", where));
+      note($sformatf("%s: %0d of %0d frames dropped for room", where, drops, burst.size()));
+    end else if (!cpl_of.exists(y_idx)) begin
+      fail($sformatf("%s: Y's buffer %0d never completed", where, y_idx));
+    end else begin
+      logic [127:0] cd = cpl_of[y_idx];
+      note($sformatf("%s: %0d frames dropped; Y: %s, %0d bytes never written", where, drops, cpl_text(cd),
+                     cpl_unwritten[y_idx]));
+      if (cd[84:69] != 2 || cd[68:52] != y_first + y_next - y.header() || cd[112] || cpl_unwritten[y_idx] != 0)
+        fail($sformatf("%s: Y must complete with 2 segments, %0d bytes all written and no error flag", where,
+                       y_first + y_next - y.header()));
+    end
+    if (lost) begin
+      if (!cpl_of.exists(x_idx)) begin
+        fail($sformatf("%s: X's buffer %0d never completed", where, x_idx));
+      end else begin
+        logic [127:0] cd = cpl_of[x_idx];
+        note($sformatf("%s: X: %s, %0d bytes never written", where, cpl_text(cd), cpl_unwritten[x_idx]));
+        if (!cd[112] || cd[84:69] != 3 || cpl_unwritten[x_idx] != x_lost)
+          fail($sformatf("%s: X must complete with 3 segments, the error flag and its %0d lost bytes", where,
+                         x_lost));
+        if (drops == 0 && cd[111:109] != CAUSE_EVICTION)
+          fail($sformatf("%s: X was not closed by Y's eviction", where));
+      end
+    end
+  endtask
+
+  // Bursts of four to six frames back to back, each in a set of its own, most of them new
+  // flows that evict a buffer of two or more segments from one of sixteen sets. The last frame
+  // can instead be the next segment of the new flow before it, or a segment of a flow that an
+  // earlier burst opened. With stalls set, wr_ready falls for 50 to 400 ns in two bursts of three, and a
+  // buffer that lost payload writes must complete with the error flag. Without them, every
+  // taken frame must be written whole.
+  task automatic eviction_bursts(string where, int first_set, int unsigned tag_base, int bursts, bit stalls);
+    rsc_rand pick = new(tag_base);
+    rsc_flow young[$];
+    int frames = 0;
+    int drops_total = 0;
+    int stalled = 0;
+    int pairs = 0;
+    int next_tag = 0;
+    int lost_before = lost_buffers;
+    int errors_before = cpl_errors;
+    longint evictions_before = m.cnt[C_EVICTIONS];
+    longint appends_before = m.cnt[C_APPENDED];
+    bit saved_fw = fw_enable;
+
+    // The first-write bound assumes a host that takes every write
+    fw_enable = !stalls && fw_enable;
+    note($sformatf("phase: %s", where));
+    fill_sets(first_set, 16, tag_base);
+    for (int b = 0; b < bursts; b++) begin
+      rsc_frame burst[$];
+      rsc_flow last_new = null;
+      bit busy[int];
+      int count = pick.range(4, 6);
+      bit pair = !stalls && pick.range(0, 1) == 1;
+      int delay = pick.range(0, 40);
+      int low = pick.range(50, 400);
+      int drops;
+      for (int k = 0; k < count; k++) begin
+        int s = first_set + pick.range(0, 15);
+        while (busy.exists(s))
+          s = first_set + (s - first_set + 1) % 16;
+        if (k == count - 1 && pair && last_new != null) begin
+          burst.push_back(last_new.seg_len(pick.range(200, 600)));
+          pairs++;
+        end else if (k == count - 1 && young.size() > 0 && pick.range(0, 1) == 1 &&
+                     !busy.exists(young[0].id & 63)) begin
+          burst.push_back(young[0].seg_len(pick.range(200, 600)));
+          void'(young.pop_front());
+        end else begin
+          rsc_flow nf = new_flow(fid(tag_base + 128 + next_tag, s), pick.range(0, 1), pick.range(0, 2),
+                                 pick.range(0, 1));
+          next_tag++;
+          busy[s] = 1;
+          flow_by_id[nf.id] = nf;
+
+          // Give every flow of the set a second segment, so that the victim's close is a rewrite
+          for (int w = 0; w < WAYS; w++) begin
+            if (m.valid[s][w] && m.way_rec[s][w].segs < 2 && flow_by_id.exists(m.way_rec[s][w].flow_id))
+              send(flow_by_id[m.way_rec[s][w].flow_id].seg(pick.range(20, 200)), 2);
+          end
+          burst.push_back(nf.seg_len(pick.range(200, 600)));
+          last_new = nf;
+          young.push_back(nf);
+        end
+      end
+      while (young.size() > 16)
+        void'(young.pop_front());
+      wait_tx();
+      if (stalls && pick.range(0, 2) != 0) begin
+        stalled++;
+        fork
+          begin
+            #(delay);
+            @(posedge dma_clk);
+            #(DRIVE);
+            wr_ready = 0;
+            #(low);
+            @(posedge dma_clk);
+            #(DRIVE);
+            wr_ready = 1;
+          end
+        join_none
+      end
+      replaced_burst(burst, stalls, drops);
+      frames += burst.size();
+      drops_total += drops;
+    end
+
+    // Expect the error flag on the open buffers that lost writes, then close every flow
+    if (stalls) begin
+      for (int s = 0; s < 64; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (m.valid[s][w])
+            void'(expect_lost(m.way_rec[s][w], index_of(m.way_rec[s][w])));
+        end
+      end
+    end
+    fw_enable = saved_fw;
+    flush_flows(where);
+    note($sformatf("%s: %0d frames in %0d bursts, %0d with wr_ready low, %0d ending in the new flow's next segment",
+                   where, frames, bursts, stalled, pairs));
+    note($sformatf("%s: %0d dropped for room, %0d evictions, %0d appends, %0d buffers with lost writes", where,
+                   drops_total, m.cnt[C_EVICTIONS] - evictions_before, m.cnt[C_APPENDED] - appends_before,
+                   lost_buffers - lost_before));
+    if (m.cnt[C_EVICTIONS] - evictions_before < frames / 2)
+      fail($sformatf("%s: only %0d of %0d frames evicted a buffer", where, m.cnt[C_EVICTIONS] - evictions_before,
+                     frames));
+    if (stalls && lost_buffers == lost_before)
+      fail($sformatf("%s: no buffer lost a payload write, the stalls did not fill the write FIFO", where));
+    if (!stalls && cpl_errors != errors_before)
+      fail($sformatf("%s: %0d completions carry the error flag with the host ready throughout", where,
+                     cpl_errors - errors_before));
+  endtask
+
+  // Closes of replaced buffers that wait behind the open's writes
+  task automatic passed_closes();
+    passed_close("Y's append behind a passed close", 8, 32'h1000, 0, 279, 425);
+    passed_close("X's lost writes behind a passed close", 12, 32'h1100, 1, 279, 425);
+    eviction_bursts("evictions back to back", 20, 32'h1200, 120, 0);
+    eviction_bursts("evictions back to back with wr_ready stalls", 40, 32'h1400, 120, 1);
+    check_counters_exact("passed closes");
+  endtask
+
   task automatic test_backpressure();
     rsc_flow z;
     rsc_flow sf[$];
@@ -2942,6 +3327,7 @@ module rsc_tb;
     completion_room();
     ready_toggling();
     eviction_under_stall();
+    passed_closes();
 
     note("phase: wr_ready low for 2 us with timeouts due (safety checks only)");
     read_counters(c0);
