@@ -30,7 +30,8 @@ CORE_PERIOD_NS := $(shell python3 flow/design_info.py $(DESIGN_JSON) period_ns)
 
 .PHONY: all synth scan floorplan macros pins reserve pdn place flow check-floorplan test-floorplan test-flow \
 	image ci ci-bench ci-bench-rsc4 ci-flow ci-flow-rsc4 ci-early clean-flow FORCE \
-	spares stitch cts restitch repair shift_hold groute route eco fill final gds signoff own-checks views test-views
+	spares stitch cts restitch repair shift_hold groute route eco fill final gds signoff own-checks views test-views \
+	close-order-probe
 
 all: place
 
@@ -175,6 +176,10 @@ image: $(OUT)/4_place.odb
 	@klayout -zz -r flow/image.py -rd shapes=$(OUT)/reports/4_place_shapes.txt \
 	  -rd png=$(OUT)/reports/4_place.png >> $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 	@echo "image: $(OUT)/reports/4_place.png"
+
+# Sweep of closes that an open has passed, outside CI and sign-off, because it fails at rsc4
+close-order-probe:
+	@scripts/close_order_probe.sh $(LEVEL)
 
 # Continuous integration: both levels' function checks, and each level's placement with its floorplan check, side by
 # side, each with the early sign-off; rsc also runs the broken-flow and broken-floorplan cases

@@ -4241,6 +4241,300 @@ module rsc_tb;
     check_counters_exact("timeouts end");
   endtask
 
+  // Closes that an open has passed, followed by short frames and by opens that close at once
+
+  // Tell from the host writes whether a frame of a burst was taken, before the model takes it.
+  // An append is always taken. Any other frame starts the next buffer, so it was taken if that
+  // buffer holds its bytes and no others. Compare the payload only, because a later frame of the
+  // burst can close the buffer and rewrite its header. The drop counter then checks the count.
+  function automatic bit frame_written(rsc_frame f);
+    rsc_info_t info = parse(f, m.coalesce, m.buf_size());
+    int s = f.flow_id & 63;
+    int idx = ep_base[m.epoch] + (m.held_slot >= 0 ? m.held_slot : m.next_slot);
+    int first = info.pay_len > 0 ? info.hdr_len : 0;
+    int seen = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (m.valid[s][w] && m.tag[s][w] == f.flow_id >> 6 && rec_refusal(m.way_rec[s][w], info, m.buf_size()) < 0)
+        return 1;
+    end
+    if (!hb.exists(idx))
+      return 0;
+    for (int k = first; k < f.l3 + info.iplen && k < f.data.size(); k++) begin
+      if (hb[idx].written(k)) begin
+        if (hb[idx].d[k] != f.data[k])
+          return 0;
+        seen++;
+      end
+    end
+    return seen > 0;
+  endfunction
+
+  // Send frames with the given idle cycles before each and hold their completions until the
+  // host side is quiet, then model the frames that were taken. Read the drop counter after
+  // every burst, so that a frame taken but never written is reported at its own burst.
+  task automatic gapped_burst(rsc_frame frames[$], int gaps[$], output int drops);
+    int held_last = -1;
+    int unsigned noroom;
+    real t_end;
+    drops = 0;
+    hold_cpl = 1;
+
+    // Let the frames sent before the burst settle
+    wait_tx();
+    #(20.0);
+    foreach (frames[k]) begin
+      frames[k].defer = 1;
+      send(frames[k], gaps[k]);
+    end
+    wait_tx();
+
+    // Wait for the host writes and completions to stop
+    t_end = $realtime + 20000.0;
+    while ((held_cpl.size() != held_last || $realtime - last_wr_valid_seen < 60.0) && $realtime < t_end) begin
+      held_last = held_cpl.size();
+      #(30.0);
+    end
+
+    // Model the taken frames in stream order
+    foreach (frames[k]) begin
+      if (frame_written(frames[k])) begin
+        model_frame(frames[k], 0, 0);
+      end else begin
+        drops++;
+        m.cnt[C_RX]++;
+        m.cnt[C_DROP_NOROOM]++;
+      end
+    end
+    reg_read(12'h100 + 4 * C_DROP_NOROOM, noroom);
+    if (noroom != (m.cnt[C_DROP_NOROOM] & 64'hFFFF_FFFF))
+      fail($sformatf("older closes: DROP_NOROOM reads %0d after a burst of %0d frames, model %0d", noroom,
+                     frames.size(), m.cnt[C_DROP_NOROOM]));
+    release_completions();
+  endtask
+
+  // Flow of the bench that holds a way of the set, or null
+  function automatic rsc_flow resident(int s, int w);
+    if (!m.valid[s][w] || m.way_rec[s][w] == null || !flow_by_id.exists(m.way_rec[s][w].flow_id))
+      return null;
+    return flow_by_id[m.way_rec[s][w].flow_id];
+  endfunction
+
+  function automatic rsc_flow any_resident(rsc_rand pick, int first_set, int sets, int avoid);
+    for (int n = 0; n < 4 * sets; n++) begin
+      int s = first_set + pick.range(0, sets - 1);
+      rsc_flow f = resident(s, pick.range(0, WAYS - 1));
+      if (f != null && s != avoid)
+        return f;
+    end
+    return null;
+  endfunction
+
+  function automatic bit single_segment(rsc_flow f);
+    int s = f.id & 63;
+    for (int w = 0; w < WAYS; w++) begin
+      if (m.valid[s][w] && m.way_rec[s][w] != null && m.way_rec[s][w].flow_id == f.id)
+        return m.way_rec[s][w].segs < 2;
+    end
+    return 0;
+  endfunction
+
+  // Segment that skips ahead of the flow's next sequence number
+  function automatic rsc_frame skipped(rsc_flow f, int len);
+    f.seq += 32'(7 + len % 50);
+    return f.seg_len(len);
+  endfunction
+
+  function automatic int pick_len(rsc_rand pick, int kind);
+    case (kind)
+      0: return pick.range(64, 96);
+      1: return pick.range(97, 400);
+      2: return pick.range(401, 900);
+      default: return pick.range(901, 1514);
+    endcase
+  endfunction
+
+  // One try: evictions that fill the elastic stage, then flow X's append and X's segment out of
+  // order, whose close the open's first write passes, then a short frame G1 and a frame G2 that
+  // opens and closes, each behind 0 to 4 idle cycles
+  task automatic older_try(rsc_rand pick, int first_set, int sets, int plain_set, int unsigned tag_base,
+                           ref int next_tag, ref int drops_total);
+    rsc_frame burst[$];
+    int gaps[$];
+    rsc_flow x;
+    rsc_flow p;
+    rsc_flow z;
+    int sx;
+    int lead = pick.range(0, 3) == 0 ? pick.range(0, 1) : pick.range(2, 5);
+    bit short_lead = pick.range(0, 1);
+    bit own_close = pick.range(0, 2) != 0;
+    int g1_kind = pick.range(0, 4);
+    int g2_kind = pick.range(0, 4);
+    int drops;
+    x = any_resident(pick, first_set, sets, -1);
+    if (x == null)
+      return;
+    sx = x.id & 63;
+    p = resident(plain_set + pick.range(0, 3), pick.range(0, WAYS - 1));
+
+    // Give X and the plain flow a second segment first, because a buffer that the burst both
+    // appends to and closes is rewritten before the model takes the append. Repeat while a
+    // full buffer makes the extra segment open a new one.
+    for (int round = 0; round < 3; round++) begin
+      if (single_segment(x))
+        send(x.seg(pick.range(20, 200)), 2);
+      if (p != null && single_segment(p))
+        send(p.seg(pick.range(10, 40)), 2);
+      wait_tx();
+    end
+
+    // Evict ahead, each in a set of its own
+    for (int k = 0; k < lead; k++) begin
+      int s = first_set + pick.range(0, sets - 1);
+      rsc_flow nf;
+      if (s == sx)
+        continue;
+
+      // Give every flow of the set a second segment, so that the victim's close is a rewrite
+      for (int w = 0; w < WAYS; w++) begin
+        rsc_flow f = resident(s, w);
+        if (f != null && single_segment(f))
+          send(f.seg(pick.range(20, 200)), 2);
+      end
+      nf = new_flow(fid(tag_base + next_tag, s), pick.range(0, 1), pick.range(0, 2), pick.range(0, 1));
+      next_tag++;
+      flow_by_id[nf.id] = nf;
+      burst.push_back(nf.seg_len(short_lead ? pick.range(200, 600) : pick_len(pick, pick.range(1, 3))));
+      gaps.push_back(burst.size() == 1 ? 40 : 0);
+    end
+
+    // X's append, then X's segment out of order
+    if (own_close && pick.range(0, 3) != 0) begin
+      burst.push_back(x.seg_len(pick_len(pick, pick.range(1, 3))));
+      gaps.push_back(burst.size() == 1 ? 40 : 0);
+    end
+    if (own_close || burst.size() == 0) begin
+      burst.push_back(skipped(x, pick_len(pick, pick.range(1, 3))));
+      gaps.push_back(burst.size() == 1 ? 40 : (pick.range(0, 4) != 0 ? 0 : pick.range(1, 2)));
+    end
+
+    // G1, a frame of two or three beats
+    z = any_resident(pick, first_set, sets, sx);
+    case (g1_kind)
+      0, 1: begin
+        if (p != null)
+          burst.push_back(p.seg_len(g1_kind == 0 ? pick.range(60, 64) : pick.range(65, 96)));
+      end
+      2: begin
+        if (z != null)
+          burst.push_back(z.pure_ack());
+      end
+      3: begin
+        if (p != null)
+          burst.push_back(skipped(p, pick.range(60, 96)));
+      end
+      default: begin
+        burst.push_back(x.seg_len(pick.range(x.header() + 1, 96)));
+      end
+    endcase
+    if (burst.size() > gaps.size())
+      gaps.push_back(pick.range(0, 1) == 0 ? 0 : pick.range(1, 4));
+
+    // G2, a frame that opens and closes
+    case (g2_kind)
+      0: begin
+        int s = first_set + pick.range(0, sets - 1);
+        rsc_flow nf = new_flow(fid(tag_base + next_tag, s), pick.range(0, 1), pick.range(0, 2), pick.range(0, 1));
+        next_tag++;
+        flow_by_id[nf.id] = nf;
+        burst.push_back(nf.seg_len(pick_len(pick, pick.range(0, 3))));
+      end
+      1: begin
+        rsc_flow other = any_resident(pick, first_set, sets, sx);
+        if (other != null)
+          burst.push_back(skipped(other, pick_len(pick, pick.range(0, 3))));
+      end
+      2: begin
+        burst.push_back(skipped(x, pick_len(pick, pick.range(0, 3))));
+      end
+      3: begin
+        rsc_flow nf = new_flow(fid(tag_base + next_tag, sx), pick.range(0, 1), pick.range(0, 2), pick.range(0, 1));
+        next_tag++;
+        flow_by_id[nf.id] = nf;
+        burst.push_back(nf.seg_len(pick_len(pick, pick.range(0, 3))));
+      end
+      default: begin
+        if (p != null)
+          burst.push_back(skipped(p, pick.range(60, 96)));
+      end
+    endcase
+    if (burst.size() > gaps.size())
+      gaps.push_back(pick.range(0, 1) == 0 ? 0 : pick.range(1, 4));
+
+    // Add a third frame that opens and closes in one try of three
+    if (pick.range(0, 2) == 0) begin
+      rsc_flow other = any_resident(pick, first_set, sets, -1);
+      if (other != null) begin
+        burst.push_back(skipped(other, pick_len(pick, pick.range(0, 3))));
+        gaps.push_back(pick.range(0, 4));
+      end
+    end
+    gapped_burst(burst, gaps, drops);
+    drops_total += drops;
+  endtask
+
+  // The host takes every write, so every taken frame must be written whole and no completion
+  // may carry the error flag
+  task automatic older_sweep();
+    int tries = 300;
+    int sweep_seed = 1;
+    int next_tag = 0;
+    int drops_total = 0;
+    int first_set = 8;
+    int sets = 16;
+    int plain_set = 40;
+    int errors_before;
+    longint evictions_before;
+    rsc_rand pick;
+    void'($value$plusargs("tries=%d", tries));
+    void'($value$plusargs("sweep_seed=%d", sweep_seed));
+    pick = new(32'h5100 + sweep_seed);
+    start_bench(0);
+    reg_write(12'h004, 1);
+    send_isolated(raw_frame(fid(12'h160, 0), 64));
+    fw_enable = 0;
+    note($sformatf("phase: older closes, %0d tries, sweep seed %0d", tries, sweep_seed));
+
+    // Fill sets with mixed flows, and open plain flows for the short frames
+    fill_sets(first_set, sets, 32'h2000);
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        rsc_flow f = new_flow(fid(32'h2400 + 8 * s + w, plain_set + s), 0, 0, 0);
+        flow_by_id[f.id] = f;
+        send(f.seg(30), 2);
+      end
+    end
+    wait_tx();
+    #(200.0);
+    errors_before = cpl_errors;
+    evictions_before = m.cnt[C_EVICTIONS];
+
+    for (int t = 0; t < tries; t++) begin
+      older_try(pick, first_set, sets, plain_set, 32'h3000 + 32'h1000 * sweep_seed, next_tag, drops_total);
+      if (t % 50 == 49)
+        note($sformatf("older closes: %0d tries, %0d frames dropped for room, %0d errors so far", t + 1, drops_total,
+                       errors));
+    end
+    flush_flows("older closes");
+    note($sformatf("older closes: %0d evictions, %0d frames dropped for room", m.cnt[C_EVICTIONS] - evictions_before,
+                   drops_total));
+    if (m.cnt[C_EVICTIONS] - evictions_before < tries)
+      fail($sformatf("older closes: only %0d evictions in %0d tries", m.cnt[C_EVICTIONS] - evictions_before, tries));
+    if (cpl_errors != errors_before)
+      fail($sformatf("older closes: %0d completions carry the error flag with the host ready throughout",
+                     cpl_errors - errors_before));
+    check_counters_exact("older closes");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":
@@ -4265,6 +4559,8 @@ module rsc_tb;
         test_regs();
       "timeouts":
         test_timeouts();
+      "older_sweep":
+        older_sweep();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
@@ -4274,6 +4570,7 @@ module rsc_tb;
     real limit = 400000.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("limit_ns=%f", limit));
     rng = new(seed);
     m = new();
     while (m.problems.size() > 0)
