@@ -6,15 +6,10 @@ is the same flat hard macro of 158.382 x 204.66 um, with its own clocks,
 resets, MAC stream, host fabric port, register port and scan chains, and the
 two copies share nothing. This note gives what you provide around a copy in
 the NIC top. Ports, protocols and the host's duties are in the interface
-specification. Measured figures below are read from the reports of run r13,
-and the others from the block's constraints and its layout in that run. Run
-r14, the release 1.0 run, rebuilt every stage of that layout byte for byte,
-so those figures hold for the views of release 1.0. The views of release 1.1,
-committed under ``views/``, come from run r17, the release 1.1 run, whose
-layout adds spare cells and the ECO stage's new cells to the same floorplan:
-the die, the pins, the reserved stripes and the supply straps are r13's, but
-figures of the placed and routed logic (clock arrivals, slacks, chains) move.
-Where a section names r17, its figures are that run's.
+specification. The views of ``rsc`` committed under ``views/`` come from
+run R (run record r21). Every figure below that the placed and routed layout
+decides is read from that run's reports, views or final database, and the
+others follow from the block's constraints and its floorplan.
 
 Views
 -----
@@ -76,11 +71,10 @@ as follows:
 - The clock-to-output arcs are nominal and indexed by the total load on the
   pin's net, the pin's own capacitance included. With 5 fF outside the pin
   they give the block's latest arrival in the ``_max`` file and its earliest
-  in the ``_min`` file. In run r13 the two differ by 18 ps on a typical
-  output at SS and by up to 26 ps (``scan_out[4]``). They come from the same
-  path, but the earliest arrival takes the fastest transition at every
-  stage.
-  Your own early and late cell derates apply to these arcs (a global
+  in the ``_min`` file. In run R the two differ by 18 ps on a typical output
+  at SS and by up to 26 ps (``wr_valid``). They come from the same path, but
+  the earliest arrival takes the fastest transition at every stage. Your own
+  early and late cell derates apply to these arcs (a global
   ``set_timing_derate -cell_delay`` does), and with the block's 0.95 and 1.05
   they give the block's own derated clock-to-output times.
 - Every input pin has a ``max_transition`` and every output pin a
@@ -90,9 +84,9 @@ as follows:
   and an unread input gets the kit's default. In this kit that is 320 ps on
   every input at every corner. An output's limit is the ``max_capacitance``
   of its driving cell less the wire and pin capacitance already on its net
-  inside the block, so it is what is left for your load outside the pin. It
-  ranges from 89.9 to 91.9 fF at every corner. ``make views`` fails if any
-  output has less than the budget's 5 fF left.
+  inside the block, so it is what is left for your load outside the pin. In
+  run R it ranges from 90.3 to 91.9 fF at every corner. ``make views`` fails
+  if any output has less than the budget's 5 fF left.
 
 The functional models (``rsc_CORNER_max.lib`` and ``rsc_CORNER_min.lib``)
 time the functional mode. Each reset has one setup arc, for its rising
@@ -111,11 +105,11 @@ static pin with no arcs, as the header of each shift file states, and
 ``scan_en`` at 1, as sign-off does for the block's own timing, but the shift
 models are built with ``scan_en`` free. Its arcs give the requirement at the
 scan flops and clock gates when ``scan_en`` changes while ``scan_clk`` runs.
-At SS they ask for up to 1,815 ps of setup and 320 ps of hold, so the
-budget's 0 ps minimum input delay would not meet them. They do not bind if
-you change ``scan_en`` only with the clocks stopped, as in the steps under
-Test. The functional clock pins have no arcs in the shift models, because
-the clock muxes pass ``scan_clk``.
+At SS they ask for up to 2,079 ps of setup and 316 ps of hold, so the budget's
+0 ps minimum input delay would not meet them. They do not bind if you change
+``scan_en`` only with the clocks stopped, as in the steps under Test. The
+functional clock pins have no arcs in the shift models, because the clock
+muxes pass ``scan_clk``.
 
 Read one mode's pair of a corner at a time, ``read_liberty -max`` for the
 ``_max`` file and ``read_liberty -min`` for the ``_min`` file, and time the
@@ -180,36 +174,41 @@ Clock          Source                  Period       Setup uncertainty  Hold unce
 
 The insertion delay that each tree adds at the slow corner, from the clock
 pin to the clock pins of its registers and macros, was measured by the
-project's clock-tree check on run r13's final database with its SPEF:
+project's clock-tree check on run R's final database with its SPEF:
 
-=============  ===================  ========  ========  ========  ========
-Clock          Sinks                Mean      Min       Max       Skew
-=============  ===================  ========  ========  ========  ========
-``core_clk``   10,701 (12 macros)   288.0 ps  269.2 ps  326.2 ps  57.0 ps
-``dma_clk``    2,605 (6 macros)     207.9 ps  196.7 ps  231.4 ps  34.8 ps
-``cfg_clk``    186                  141.0 ps  134.1 ps  149.0 ps  14.9 ps
-=============  ===================  ========  ========  ========  ========
+============  ==================  ========  ========  ========  =======
+Clock         Sinks               Mean      Min       Max       Skew
+============  ==================  ========  ========  ========  =======
+``core_clk``  11,011 (12 macros)  300.5 ps  285.3 ps  334.9 ps  49.6 ps
+``dma_clk``   2,605 (6 macros)    205.4 ps  193.3 ps  238.2 ps  44.9 ps
+``cfg_clk``   186                 142.8 ps  138.8 ps  150.0 ps  11.2 ps
+============  ==================  ========  ========  ========  =======
 
-The latest ``core_clk`` sink is the clock pin of a tag macro, and the
-registers alone reach 324.1 ps. ``scan_clk`` drives all three trees through
-the muxes. Over its 13,474 sinks, sign-off's shift-mode timing of run r13
-reads 346.8 ps mean, 194.2 ps min and 396.4 ps max at SS (202.2 ps spread),
-and spreads of 171.4 ps at TT and 155.3 ps at FF. The shift mode's budgets
-allow for this with 30% of a 10 ns period.
+The latest ``core_clk`` sink is the write clock of a crossing macro, and the
+registers alone reach 329.6 ps. ``scan_clk`` drives all three trees through
+the muxes. Over its 13,784 register clock pins, sign-off's shift-mode timing
+of run R reads 339.0 ps mean, 184.5 ps min and 371.8 ps max at SS (187.3 ps
+spread), and spreads of 151.9 ps at TT and 135.1 ps at FF. The shift mode's
+budgets allow for this with 30% of a 10 ns period.
 
 The port budgets count from the mean clock arrival at the block's
-registers, macros left out, which sign-off measured in run r13 at each
+registers, macros left out, which sign-off measured in run R at each
 corner. The last column is the port register whose clock arrives furthest
 from that mean:
 
-=============  ==============  ==========  ==========  ==========  ===================
-Clock          Port registers  SS          TT          FF          Furthest from mean
-=============  ==============  ==========  ==========  ==========  ===================
-``core_clk``   341             288.0 ps    224.8 ps    192.1 ps    18.5 ps (SS)
-``dma_clk``    2,522           207.9 ps    160.6 ps    135.5 ps    23.6 ps (SS)
-``cfg_clk``    64              141.0 ps    109.4 ps    92.9 ps     3.0 ps (SS)
-``scan_clk``   2,927           346.8 ps    264.2 ps    221.5 ps    147.8 ps (SS)
-=============  ==============  ==========  ==========  ==========  ===================
+============  ==============  ========  ========  ========  ==================
+Clock         Port registers  SS        TT        FF        Furthest from mean
+============  ==============  ========  ========  ========  ==================
+``core_clk``  341             300.5 ps  236.5 ps  202.8 ps  12.9 ps (SS)
+``dma_clk``   2,523           205.3 ps  158.4 ps  133.2 ps  24.2 ps (SS)
+``cfg_clk``   63              142.8 ps  110.4 ps  93.2 ps   4.4 ps (SS)
+``scan_clk``  2,927           339.0 ps  262.6 ps  221.5 ps  151.2 ps (SS)
+============  ==============  ========  ========  ========  ==================
+
+Sign-off times the block with the budgets' ``BUFx2_ASAP7_75t_L`` on the clock
+ports as well as on the data inputs. The timing models and ``make top-check``
+take the clock pins as ideal, and from an ideal pin each mean is 2.3 ps
+(``scan_clk`` at FF) to 12.1 ps (``dma_clk`` at SS) lower than in the table.
 
 The spread of the port registers about the mean is timed inside the block,
 so you do not count it. What you hold is the offset of your register's clock
@@ -232,7 +231,7 @@ mean arrival by no more than its shortest path, and your capturing register
 may trail it by no more than its shortest path. The block's clock uncertainty
 is charged to the block's part, so you add only your own. For a zero offset,
 deliver the clock to the block's pin earlier than to your registers by the
-mean arrival in the table above at that corner. The Liberty views carry only
+mean arrival from an ideal pin at that corner. The Liberty views carry only
 each tree's earliest and latest path, not this mean.
 
 Resets
@@ -262,14 +261,13 @@ from the fourth ``cfg_clk`` cycle but acknowledges none until its crossing
 exchange with the core domain has completed, which the table gives. Inside the
 block each reset pin is bounded at 1,000 ps to its synchronizer and has no
 hold check. The timing models turn that bound into a setup arc against the
-reset's own clock (at SS in run r13, ``core_rst_n`` -249.6 ps, ``dma_rst_n``
--140.7 ps, ``cfg_rst_n`` -110.7 ps), which any reset that settles within a
-cycle meets. If your reset is asynchronous to the block's clock, declare the
-path false at the top instead, since the block's synchronizer takes the
-release.
-After ``core_rst_n`` the block ignores the MAC stream until
-``STATUS.CORE_READY`` is set. While the host side is in crossing reset,
-after either ``core_rst_n`` or ``dma_rst_n``, ``wr_valid``, ``cpl_valid`` and
+reset's own clock (at SS in run R, ``core_rst_n`` -262.4 ps,
+``dma_rst_n`` -83.7 ps, ``cfg_rst_n`` -115.7 ps), which any reset that settles
+within a cycle meets. If your reset is asynchronous to the block's clock,
+declare the path false at the top instead, since the block's synchronizer
+takes the release. After ``core_rst_n`` the block ignores the MAC stream until
+``STATUS.CORE_READY`` is set. While the host side is in crossing reset, after
+either ``core_rst_n`` or ``dma_rst_n``, ``wr_valid``, ``cpl_valid`` and
 ``buf_ready`` are low. Buffers supplied before a core or host fabric reset and
 not yet completed are lost, so the host reclaims them from its own list. In
 functional use you tie ``scan_mode`` and ``scan_en`` low.
@@ -280,8 +278,8 @@ Pins and port budgets
 Pins are 24 nm wide and 84 nm deep, on the kit's 48 nm routing grid of their
 layer, and each touches the die edge. The LEF obstructs M4 and M5 over the
 whole block, pins included, so reach each pin from outside the block along
-its layer. In run r13's LEF they lie as follows (block coordinates, origin at
-the lower left corner of the die):
+its layer. In the LEF they lie as follows (block coordinates, origin at the
+lower left corner of the die):
 
 ==========================================================  =====  =====  =====  ====================================
 Group                                                       Side   Layer  Pins   Extent
@@ -334,7 +332,7 @@ anywhere clear of the supply pins with the layer's spacing.
 
 The M7 stripes are 5 um wide on a 15 um pitch, starting 5 um east of the
 core's west edge. The core starts at x 2.16 um (a 2.16 um margin on every
-side, run r13's floorplan log), so the stripes span the full die height at:
+side), so the stripes span the full die height at:
 
 =======  ==================  =======  ==================
 Stripe   x (um)              Stripe   x (um)
@@ -346,8 +344,8 @@ Stripe   x (um)              Stripe   x (um)
 5        67.160 to 72.160    10       142.160 to 147.160
 =======  ==================  =======  ==================
 
-The ten stripes cover 50.00 um of the 154.06 um core width (32.5%, run r13's
-reservation log), the third of M7 left free for your host interface buses.
+The ten stripes cover 50.00 um of the 154.06 um core width (32.5%), the
+third of M7 left free for your host interface buses.
 At the 64 nm M7 pitch and 32 nm spacing to the obstruction, each stripe
 holds 76 or 77 tracks, 766 to 768 in all, depending on where your track grid
 falls. The block's own M7 supply straps lie in the other two thirds, 0.728 to
@@ -365,8 +363,7 @@ Supply hookup
 VDD and VSS are pins on the straps of the top mesh, horizontal on M8 and
 vertical on M9. Both layers have straps 1.6 um wide with 2.0 um between the
 VSS strap and the VDD strap of a pair, on a 10.8 um pitch, the first VSS strap
-centred 4.0 um from the core edge. In run r13's final DEF the strap centres
-are:
+centred 4.0 um from the core edge. The strap centres are:
 
 =====  =====  ======  ==================================  ==========================
 Layer  Net    Straps  Centres (um)                        Length (um)
@@ -378,13 +375,14 @@ M8     VDD    18      y 9.76 + 10.8 k, up to 193.36       x 4.432 to 154.976
 =====  =====  ======  ==================================  ==========================
 
 No strap reaches the die edge, so you connect from above. Sign-off's static
-drop analysis in run r13 placed an ideal 0.7 V source (or ground) on each of
-the 14 M9 straps of the net, with 117.5 mW taken from the workload run at TT
-in functional mode. Of that, 78.6 mW is in the 12 macros: the analysis gave
-each two-clock 64x64 macro 7.86 mW, each 64x256 6.65 mW and each 64x28
-3.85 mW, above the specification's estimates of 2.5, 4.0 and 1.2 mW. It found 2.83% (19.8 mV) on VDD and 2.32% (16.3 mV) on VSS, at a tag
-macro near the north edge, against the block's limit of 3% per rail. The
-macro powers are estimates, so the drop is too.
+drop analysis in run R placed an ideal 0.7 V source (or ground) on each of
+the 14 M9 straps of the net, with 117.6 mW taken from the workload run at TT
+in functional mode. Of that, 78.6 mW is in the 12 macros. The analysis gave
+each two-clock 64x64 macro 7.84 to 7.87 mW, each 64x256 6.65 mW and each 64x28
+3.85 mW, above the specification's estimates of 2.5, 4.0 and 1.2 mW. It found
+2.83% (19.8 mV) on VDD and 2.32% (16.3 mV) on VSS, at a tag macro near the
+north edge, against the block's limit of 3% per rail. The macro powers are
+estimates, so the drop is too.
 
 The 3% is the block's share, measured from its M9 straps. The drop of your
 bumps and grid down to those straps adds to it directly. Feed every M9 strap
@@ -447,21 +445,25 @@ tree's first flop half a cycle of hold margin. Reset synchronizers and
 synchronizer stages are off the
 chains. Each scan flip-flop has only its inverted output (QN) on the chain,
 so every flop inverts and a chain with an odd number of flops inverts as a
-whole. The chains in run r13, from its chain file and the project's scan
+whole. The chains in run R, from its chain file and the project's scan
 shift check:
 
-===============  ======================================  ============  =======  ==========
-Chain            Order from ``scan_in``                  Flops         Latches  Inverting
-===============  ======================================  ============  =======  ==========
-0                171 cfg, lockup latch, 1,499 dma        1,670         1        no
-1                1,057 dma, lockup latch, 614 core       1,671         1        yes
-2, 3, 5, 6, 7    core only                               1,671 each    0        yes
-4                core only                               1,670         0        no
-===============  ======================================  ============  =======  ==========
+=====  =================================  =====  =======  =========
+Chain  Order from ``scan_in``             Flops  Latches  Inverting
+=====  =================================  =====  =======  =========
+0      171 cfg, lockup latch, 1,534 dma   1,705  1        yes
+1      1,022 dma, lockup latch, 684 core  1,706  1        no
+2      core only                          1,705  0        yes
+3      core only                          1,706  0        no
+4      core only                          1,706  0        no
+5      core only                          1,705  0        yes
+6      core only                          1,706  0        no
+7      core only                          1,706  0        no
+=====  =================================  =====  =======  =========
 
-The 13,366 flops load in 1,671 shift cycles. If you join the chains of the
-two copies, a joined chain is as long as its parts together and inverts if
-an odd number of its flops do.
+The 13,645 flops load in 1,706 shift cycles. If you join the chains of the two
+copies, a joined chain is as long as its parts together and inverts if an odd
+number of its flops do.
 
 ``rsc_scan_chains.def`` holds a DEF ``SCANCHAINS`` section with one chain for
 each ``scan_in`` port (``chain0`` to ``chain7``). A chain starts with ``+ START PIN scan_in[n]``, lists
@@ -494,33 +496,45 @@ The reset pins do not disturb the shift, because no register on a chain has
 an asynchronous reset and a synchronous reset acts only through the
 functional input. The block is signed off in the functional and the shift
 mode only. No capture mode is constrained, so a capture pulse with
-``scan_en`` low and ``scan_mode`` high is outside what run r13 verified.
+``scan_en`` low and ``scan_mode`` high is outside what sign-off verified.
 
 Hold margin
 -----------
 
-The block's worst hold slack in release 1.1 (run r17) is +6.2 ps at the fast
-corner in both modes (sign-off), on the path from ``u_packer.out_entry[31]``
-into the write FIFO's register file on ``core_clk``. That path lies inside
-the block, so no margin at the boundary helps it. Its slack depends on the
-tree, the parasitics and the clock pessimism that your tool removes, and flat
-timing of a block inside its top can read hold worse than the block alone.
-Flat timing of two copies in run r17 reads +6.2 ps inside each block, the
-same as the block alone. In release 1.0 (run r13's layout) the same figure
-was +0.2 ps.
+Sign-off's worst hold slack of run R at the fast corner, by mode and by the
+part of the block that the path runs through:
 
-The boundary has more margin. Sign-off's worst hold on a port path in run
-r17 is +22.0 ps at SS and +14.8 ps at TT in the functional mode and +12.7 ps
-at SS in the shift mode (``scan_in[5]`` into a scan input). At the outputs,
-the smallest hold margin against the budget's zero minimum delay is +47.7 ps
-at FF in the functional mode and +22.8 ps in the shift mode, both on
-``cpl_data[86]``. Those figures count from the register that sign-off takes
-as the budget's reference, whose clock the early derate makes arrive about
-15 ps before the mean at FF. Counted from the mean itself, as ``make
-top-check`` counts them, the shift-mode outputs keep +4.25 ps at FF
-(``cpl_data[86]``, a register on the DMA clock's tree) in run r17; in
-development run r15 they missed by up to 6.6 ps. Keep your shift-mode
-capture registers' clocks no later than the block's mean arrival at FF.
+==========  ================  ================  ===========================================================================
+Mode        Paths             Worst hold at FF  Path
+==========  ================  ================  ===========================================================================
+functional  inside the block  +6.1 ps           ``u_cpl_fifo.g_entry[4].value[67]`` to ``u_cpl_fifo.g_entry[12].value[67]``
+functional  from inputs       +13.0 ps          ``scan_in[0]`` to ``u_regs.address[4]``
+functional  to outputs        +47.2 ps          ``u_wr_cdc.cpl_data[70]`` to ``cpl_data[70]``
+shift       inside the block  +6.1 ps           ``u_cpl_fifo.g_entry[4].value[67]`` to ``u_cpl_fifo.g_entry[12].value[67]``
+shift       from inputs       +8.2 ps           ``buf_addr[20]`` to ``u_buf_fifo.g_entry[1].value[8]``
+shift       to outputs        +23.0 ps          ``u_regs.reg_rdata[15]`` to ``reg_rdata[15]``
+==========  ================  ================  ===========================================================================
+
+No margin at the boundary helps a path inside the block. Its slack depends on
+the tree, the parasitics and the clock pessimism that your tool removes, and
+flat timing of a block inside its top can read hold worse than the block
+alone. Flat timing of two copies in ``make top-check`` reads -2.6 ps at FF in
+the functional mode inside a copy (two endpoints below zero, the worst at
+``u_cpl_fifo.r_data[91]`` of the first copy), against +6.1 ps for the block
+alone, so the two-copy check of run R fails. It also fails on the shift-mode
+setup of ``scan_in[7]``, where the models ask up to 6.3 ps more than flat
+timing (at SS, with more than 6.7 ns of slack). Every other port path of the
+models agrees with flat timing within 3 ps.
+
+The port figures count from the register that sign-off takes as each
+budget's reference, and the early derate makes that register's clock arrive
+16.2 ps before the mean scan clock arrival at FF. Counted from the mean
+itself, as ``make top-check`` counts them with the clock pins ideal, the
+shift-mode outputs keep +6.9 ps at FF (``reg_rdata[24]``) and the functional
+outputs +37.5 ps (``cpl_data[70]``). The ECO stage repairs the shift-mode
+outputs' hold against the mean as well as against the reference. Keep your
+shift-mode capture registers' clocks no later than the block's mean arrival at
+FF.
 
 Time both copies flat (``rsc.v`` with ``rsc.spef``) at the fast corner in
 both modes, with the block's derates, and check that the block's internal
@@ -547,9 +561,9 @@ only inside the stripes, and feed every M9 strap. Its views are built by
 name (``rsc4.lef``, ``rsc4_slow_max.lib``, ``rsc4_shift_fast_min.lib``,
 ``rsc4_func.sdc``, ``rsc4_scan_chains.def`` and so on). The cell inside
 every view is ``rsc``, the RTL's top module, as at three ways, so a top that
-uses both levels must rename one of them. The figures below are from
-development run D (run record r18), which was not built from a clean
-checkout, and were not judged by a release.
+uses both levels must rename one of them. The figures below that the
+layout decides are from run S (run record r21), which built ``rsc4`` from a
+clean checkout with ``make LEVEL=rsc4 signoff``.
 
 The die is 167.508 x 216.54 um, 3,102 sites by 802 rows, with the same
 2.16 um margin. Its width is 36 nm past a multiple of 48 nm and its height
@@ -557,7 +571,7 @@ The die is 167.508 x 216.54 um, 3,102 sites by 802 rows, with the same
 mirrored by MX on it. For pins on your tracks, an MY copy's origin moves to
 x 36 nm past a multiple of 48 nm and an MX copy's to y 12 nm past one.
 
-The pins keep their sides and layers, at these extents in run D's final DEF:
+The pins keep their sides and layers, at these extents:
 
 ==========================================================  =====  =====  =====  ====================================
 Group                                                       Side   Layer  Pins   Extent
@@ -572,19 +586,20 @@ to 162.405 um). On the south edge ``core_clk`` is at x 84.444 um,
 ``scan_clk`` at 85.020 um and ``cfg_clk`` at 89.244 um, and on the east edge
 ``dma_clk`` is at y 118.716 um (pin centres).
 
-The project's clock-tree check on run D's final database with its SPEF reads
+The project's clock-tree check on run S's final database with its SPEF reads
 at SS:
 
 =============  ===================  ========  ========  ========  ========
 Clock          Sinks                Mean      Min       Max       Skew
 =============  ===================  ========  ========  ========  ========
-``core_clk``   11,076 (14 macros)   281.6 ps  260.5 ps  335.3 ps  74.8 ps
-``dma_clk``    2,605 (6 macros)     208.5 ps  187.8 ps  226.6 ps  38.8 ps
-``cfg_clk``    186                  145.9 ps  141.2 ps  161.0 ps  19.8 ps
+``core_clk``   11,355 (14 macros)   257.7 ps  238.0 ps  289.1 ps  51.1 ps
+``dma_clk``    2,605 (6 macros)     215.5 ps  198.0 ps  231.8 ps  33.8 ps
+``cfg_clk``    186                  155.3 ps  144.9 ps  192.8 ps  47.9 ps
 =============  ===================  ========  ========  ========  ========
 
-The earliest ``core_clk`` sink is the write clock of a crossing macro, and the
-registers alone spread from 269.7 to 335.3 ps.
+The earliest ``core_clk`` sink is the write clock of a crossing macro, and
+the registers alone spread from 244.4 to 289.1 ps. The scan chains hold
+13,986 flops and load in 1,749 shift cycles.
 
 Eleven M7 stripes, 5 um wide on the 15 um pitch, span the full height at x
 7.160 + 15 k um (k = 0 to 10, the last 157.160 to 162.160 um), 55 um of the
@@ -594,13 +609,15 @@ and 9.76 + 10.8 k um (VDD, up to 160.96 um), from y 2.151 to 214.389 um; the
 M8 straps at y 6.16 + 10.8 k um (VSS, 20, up to 211.36 um) and 9.76 + 10.8 k
 um (VDD, 19, up to 204.16 um).
 
-Run D is not fit for integration yet: its functional setup at SS misses by
-46.4 ps (sign-off) on the paths from ``cpl_ready`` into the completion output
-registers, whose clock arrives 34 ps before the mean that the port budget
-counts from. Its worst hold, +5.5 ps at FF in both modes, is inside the block.
-Sign-off's static drop analysis read 2.76% on VDD and 2.33% on VSS, with
-128.6 mW from the workload run at TT; the worst point is a tag macro near the
-north edge, as at three ways.
+Run S is not fit for integration yet: its functional setup at SS misses by
+13.2 ps (sign-off, 59 endpoints) on the paths from ``wr_ready`` into the
+write crossing's slot address registers, where the ECO stage put a hold
+buffer for the shift mode on the port path. Its worst hold is +7.5 ps at FF
+in the functional mode and +6.0 ps at SS in the shift mode (the own hold
+check). Counted from the mean scan clock arrival, as ``make top-check``
+counts them, the shift-mode outputs keep +8.0 ps at FF (``reg_rdata[15]``),
+and the two-copy check passes, the models within 2.2 ps of flat timing.
+Sign-off's static drop analysis read 2.76% on VDD and 2.33% on VSS.
 
 The two-copy check places the second ``rsc4`` copy 226.800 um north of the
 first, both in R0, which leaves a 10.26 um channel. That pitch is 21 times
@@ -611,7 +628,15 @@ Limitations
 -----------
 
 You must accept the following. Each is stated in the specification, the
-design review or this note.
+design review or this note, except the first, which is a fault of the RTL
+that the views were built from.
+
+- Completion order. A close that the first write of an open has passed can
+  complete after a later completion of the same flow (a pass of that flow,
+  for example), where the specification's order of completions puts it
+  first. It needs evictions back to back with a frame of the evicted flow
+  right behind them, and ``make close-order-probe`` shows it. Do not rely on
+  a flow's close completing before that flow's later completions.
 
 - Views. The timing models' input checks hold one driver's slew (the
   budgets' ``BUFx2_ASAP7_75t_L``) and their output arcs were compared with

@@ -33,4 +33,7 @@ r19  4     final      +16.4 / +14.0   0 / 0           +8.1  0         0    36,27
 r20  3     ECO        +5.5 / +8.0     0 / 0           +5.6  0         0    32,414 (die)  run O: run N's routes through the ECO stage again; reference views
 r20  3     sign-off   +5.5 / +8.0     0 / 0           +5.6  0         0    32,414 (die)  mended RTL, run Q from a clean clone: PASS, rebuilt; two-copy fails
 r20  4     sign-off   +16.4 / +14.1   0 / 0           +5.1  0         0    36,272 (die)  rsc4 run E finished: FAIL only on rebuilt (run D's views) and record
+r21  3     ECO        +5.5 / +8.0     0 / 0           +6.0  0         0    32,414 (die)  run T: ECO of c0237e7 on run Q's routes; buf_addr mended, scan_in[7] left
+r21  3     sign-off   +11.6 / +11.8   0 / 0           +6.1  0         0    32,414 (die)  run R, RTL 321851d: FAIL only on rebuilt (old views); two-copy misses
+r21  4     sign-off   +13.8 / -13.2   0 / -291        +7.2  0         0    36,272 (die)  run S, RTL 321851d: FAIL on setup (shift hold buffer on wr_ready), rebuilt
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================

@@ -144,7 +144,9 @@ shift   FF      -13.3 ps (9)            -3.9 ps      -3.9 ps (18 endpoints)
 
 - Every worst difference is on ``buf_addr[49]``'s setup check, where the
   model asks 13 to 14 ps more than flat timing (272.3 against 258.4 ps at
-  SS): the model is the more pessimistic, and the view check, which
+  SS): the model is the more pessimistic (correction, r21: on setup the
+  model is the more optimistic, with the larger slack, and on hold the more
+  pessimistic), and the view check, which
   compares the model with the block's own database timing, passes within
   3 ps. The difference appears only in the pair; its cause was not
   looked for in this run.
