@@ -177,7 +177,7 @@ image: $(OUT)/4_place.odb
 	  -rd png=$(OUT)/reports/4_place.png >> $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 	@echo "image: $(OUT)/reports/4_place.png"
 
-# Sweep of closes that an open has passed, outside CI and sign-off, because it fails at rsc4
+# The sweep of closes that an open has passed, at any sweep seed and number of tries (the bench lists run two seeds)
 close-order-probe:
 	@scripts/close_order_probe.sh $(LEVEL)
 

@@ -82,7 +82,9 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=smallseg",
-      "+test=timeouts"
+      "+test=timeouts",
+      "+test=older_sweep +seed=2 +sweep_seed=2",
+      "+test=older_sweep +seed=32 +sweep_seed=32"
     ]
   },
   "spec": "doc/spec.rst",

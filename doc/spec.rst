@@ -540,11 +540,14 @@ Entries of one operation are issued in this order: its close entry, then the
 frame's writes. Where the close entry would wait behind other entries, the
 first write of an open may go ahead of the close of the buffer that it
 replaces in the same way, so that the close and not the first write takes the
-delay. A close entry for the buffer that is still being written (a
-timeout in the middle of that buffer's long last frame) waits for that
-buffer's last write and is issued with it. The close entry therefore follows every write of the buffer it
-closes, and a pass of a flow completes after that flow's close. Completions of
-different flows follow the order of their markers.
+delay. Such a close then waits for room in the stage, behind the writes of
+the open and of any frame after it, and a pass is taken only where no close
+is left waiting (see Losses). A close entry for the buffer that is still being
+written (a timeout in the middle of that buffer's long last frame) waits for
+that buffer's last write and is issued with it. The close entry therefore
+follows every write of the buffer it closes, and a pass of a flow completes
+after that flow's close. Completions of different flows follow the order of
+their markers.
 
 Completion format
 ~~~~~~~~~~~~~~~~~
@@ -574,7 +577,10 @@ those that are reserved but not yet pushed:
 - a free buffer for an open or a pass;
 - room in the elastic stage for its close entry, with one entry more where
   the frame opens a buffer in the way that it closes, because the open's first
-  write can then pass the close.
+  write can then pass the close;
+- for a pass, no close entry of an earlier operation still waiting once the
+  next operation arrives, because the pass completes with its last write and
+  that close may be its own flow's.
 
 If any of these is short, and only then, the frame is dropped whole and counted
 (``DROP_NOBUF`` when a buffer is missing, else ``DROP_NOROOM``), and no flow

@@ -23,7 +23,7 @@ if {$mode eq "func"} {
   set corners {slow typical fast}
   set tag func
   set spef $before_spef
-} elseif {$mode eq "check"} {
+} elseif {$mode in {check guard}} {
   read_db [stage_path 8_3_eco.odb]
   set sdc $::env(FLOW_SDC)
   set corners {slow typical fast}
@@ -71,6 +71,59 @@ read_built_sdc $sdc
 # run Q, and there 18 outputs that kept their margin in sign-off missed hold by up to 3.9 ps in the two-copy check.
 if {$mode eq "shift"} {
   set_output_delay -clock scan_clk -min [expr {-[mean_clock_arrival scan_clk]}] -add_delay [all_outputs]
+}
+
+# List the nets of the functional paths that a shift-mode hold repair must leave alone, from the functional pass's
+# routed wires at every corner: those on a path whose setup slack is below the ECO's setup margin plus a hold buffer's
+# delay. In run S a shift-mode hold buffer on the wr_ready port net took functional setup at SS from +11.9 ps to
+# -13.2 ps, since the shift mode's SDC does not time that path.
+set guard_slack 30
+set guard_file [stage_path reports/8_3_eco_func_guard_nets.txt]
+if {$mode eq "guard"} {
+  set ends [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $guard_slack]
+  set names [dict create]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net eq "NULL" || $net eq ""} continue
+        # The database's names, which escape a bus index, and no clock net
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [$db_net getSigType] ne "CLOCK"} {
+          dict set names [$db_net getName] 1
+        }
+      }
+    }
+  }
+  set fd [open $guard_file w]
+  puts $fd "# nets of the functional paths below $guard_slack ps of setup slack at any corner, [llength $ends] endpoints"
+  foreach name [lsort [dict keys $names]] {
+    puts $fd $name
+  }
+  close $fd
+  puts [format "ECO, guard: %d endpoints below %d ps of functional setup slack, %d nets listed in %s" \
+    [llength $ends] $guard_slack [dict size $names] $guard_file]
+  step "done"
+  exit
+}
+set guard_nets [dict create]
+if {$mode eq "shift"} {
+  set fd [open $guard_file]
+  foreach line [split [read $fd] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+      dict set guard_nets $line 1
+    }
+  }
+  close $fd
+  puts "ECO, $tag: [dict size $guard_nets] nets of functional paths near the setup margin are left alone"
+}
+proc guarded {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $::guard_nets [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Time the functional mode on the final wires and leave
@@ -221,7 +274,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses |
     set cell_lists [lmap path_end $ends {path_insts $path_end}]
     foreach insts $cell_lists {
       foreach inst [lreverse $insts] {
-        if {[on_clock_net $inst]} continue
+        if {[on_clock_net $inst] || [guarded $inst]} continue
         set twin [flavour_twin $inst 0]
         if {$twin eq "" || $twin eq "NULL"} continue
         set setup_before [sta::worst_slack_cmd max]
@@ -276,7 +329,26 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $slew_misses |
         if {$mode eq "func"} {
           repair_timing -hold -hold_margin [expr {$hold_margin + 1}] -setup_margin $setup_margin -verbose
         } else {
+          # The repair buffers no listed net. Where a miss is left, it runs again on every net, to a picosecond above
+          # zero, since a shift-mode hold miss fails sign-off whatever functional setup loses.
+          set guarded_nets {}
+          foreach name [dict keys $guard_nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isDoNotTouch]} {
+              $net setDoNotTouch 1
+              lappend guarded_nets $net
+            }
+          }
+          puts "ECO, $tag: [llength $guarded_nets] listed nets found and set dont_touch for the repair"
           repair_timing -hold -hold_margin [expr {$hold_margin + 1}] -verbose
+          foreach net $guarded_nets {
+            $net setDoNotTouch 0
+          }
+          if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+            puts [format "ECO, %s: hold %.1f ps with the listed nets left alone, repaired again on every net" \
+              $tag [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+            repair_timing -hold -hold_margin 1 -verbose
+          }
         }
       }
       report_stage_timing 8_3_eco_${tag}_repaired $corners 0
@@ -415,6 +487,8 @@ proc refresh_parasitics {tag} {
 # Repeat for hold in the shift mode, in a session of its own for each corner
 # A pass that inserts cells changes wires, so the corner is timed again on a fresh extraction.
 refresh_parasitics func
+step "functional paths that the shift mode leaves alone"
+eco_session guard "" [stage_path logs/8_3_eco_guard.log]
 foreach corner {slow typical fast} {
   set log [stage_path logs/8_3_eco_shift_$corner.log]
   step "shift mode at the $corner corner"

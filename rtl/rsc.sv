@@ -175,6 +175,7 @@ module rsc
   logic [4:0]  room_cpl;
   logic        room_close;
   logic        room_close_open;
+  logic        room_pass;
   logic        op_valid;
   op_t         op;
 
@@ -248,6 +249,7 @@ module rsc
     .room_cpl       (room_cpl),
     .room_close     (room_close),
     .room_close_open (room_close_open),
+    .room_pass      (room_pass),
     .op_valid       (op_valid),
     .op             (op),
     .ev_append      (ev_append),
@@ -270,6 +272,7 @@ module rsc
     .room_cpl      (room_cpl),
     .room_close    (room_close),
     .room_close_open (room_close_open),
+    .room_pass     (room_pass),
     .wf_push       (wf_push),
     .wf_entry      (wf_entry),
     .wf_free       (wf_free),

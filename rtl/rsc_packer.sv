@@ -18,6 +18,7 @@ module rsc_packer
   output logic [4:0]   room_cpl,
   output logic         room_close,
   output logic         room_close_open,
+  output logic         room_pass,
   output logic         wf_push,
   output logic [383:0] wf_entry,
   input  logic [6:0]   wf_free,
@@ -760,8 +761,10 @@ module rsc_packer
                            && (gen_idle_next || gen_other_next || close_older_next || (line_first[4] && open_behind_next));
 
   // A held close leaves by the next operation if it goes first next cycle,
-  // its frame starts next cycle, or nothing can hold it next cycle.
-  assign close_leaves = !close_valid_next || close_own_next || (line_first[4] && !open_behind_next) || close_free_next;
+  // its frame starts next cycle and it is not older (it then goes first), or
+  // nothing can hold it next cycle. An older close goes only on room.
+  assign close_leaves = !close_valid_next || close_own_next || (line_first[4] && !open_behind_next && !close_older_next)
+                        || close_free_next;
 
   // Decision that the next frame start binds, for a close that its open may hold
   assign pending_valid_next = !frame_start && (op_frame || pending_valid);
@@ -788,6 +791,7 @@ module rsc_packer
       room_cpl      <= '0;
       room_close    <= 1'b0;
       room_close_open <= 1'b0;
+      room_pass       <= 1'b0;
     end else begin
       reserve_write <= reserve_write_next;
       reserve_cpl   <= reserve_cpl_next;
@@ -805,6 +809,9 @@ module rsc_packer
       // it replaces, so it can take one entry more.
       room_close      <= close_leaves && {1'b0, occupancy_next} + 3'(close_valid_next) <= 3'd2;
       room_close_open <= close_leaves && {1'b0, occupancy_next} + 3'(close_valid_next) <= 3'd3;
+      // A pass completes at its last write, so it must not find a close still
+      // held: that close may be its own flow's eviction close.
+      room_pass       <= close_leaves;
     end
   end
 

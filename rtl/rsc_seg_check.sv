@@ -17,6 +17,7 @@ module rsc_seg_check
   input  logic [4:0]   room_cpl,
   input  logic         room_close,
   input  logic         room_close_open,
+  input  logic         room_pass,
   input  logic         buffer_ready,
   input  logic [51:0]  buffer_addr,
   output logic         issue,
@@ -122,7 +123,8 @@ module rsc_seg_check
   assign need_entries = {1'b0, want_close} + {1'b0, want_pass && chk_segment};
   assign short_room   = room_wr < {5'd0, need_entries}
                         || room_cpl < {3'd0, need_entries}
-                        || (want_close && !((chk_segment && !want_pass) ? room_close_open : room_close));
+                        || (want_close && !((chk_segment && !want_pass) ? room_close_open : room_close))
+                        || (want_pass && chk_segment && !room_pass);
 
   // Decision
   always_comb begin
