@@ -77,3 +77,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks {dma_clk cfg_clk}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {dma_clk cfg_clk}]
 set_false_path -hold -from [get_clocks {dma_clk cfg_clk}] -to [get_clocks core_clk]
+
+# Scan chain 0's hop from the cfg_clk tree into the dma_clk tree through a lockup latch, which the block bounds in
+# the functional mode and times in the shift mode; no path runs from dma_clk into cfg_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks dma_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dma_clk]
