@@ -83,7 +83,7 @@
       "+test=reset_min +seed=2",
       "+test=smallseg",
       "+test=timeouts",
-      "+test=older_sweep +seed=2 +sweep_seed=2",
+      "+test=older_sweep +seed=7 +sweep_seed=7",
       "+test=older_sweep +seed=32 +sweep_seed=32"
     ]
   },

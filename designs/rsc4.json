@@ -83,8 +83,8 @@
       "+test=reset_min +seed=2",
       "+test=smallseg",
       "+test=timeouts",
-      "+test=older_sweep +seed=2 +sweep_seed=2",
-      "+test=older_sweep +seed=32 +sweep_seed=32"
+      "+test=older_sweep +seed=30 +sweep_seed=30",
+      "+test=older_sweep +seed=38 +sweep_seed=38"
     ],
     "defines": {
       "RSC_FOUR_WAYS": "1"

@@ -70,7 +70,10 @@ short frames that each close a buffer of two or more segments and open a new
 one needs 4 entries every 3.19 cycles at line rate. The block takes the first
 4 frames of such a burst at every phase of the frame starts, and then drops
 and counts some of the rest (``DROP_NOROOM``). The specification's Write
-budget gives the figures.
+budget gives the figures. In such a burst an ineligible frame (a pass) is
+also dropped and counted there while the close of a buffer that an open
+replaced still waits behind the writes, since the pass would otherwise
+complete before that close.
 
 Completions (``dma_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4368,7 +4368,8 @@ module rsc_tb;
     bit short_lead = pick.range(0, 1);
     bit own_close = pick.range(0, 2) != 0;
     int g1_kind = pick.range(0, 4);
-    int g2_kind = pick.range(0, 4);
+    int g2_kind = pick.range(0, 5);
+    int lead_set = -1;
     int drops;
     x = any_resident(pick, first_set, sets, -1);
     if (x == null)
@@ -4403,6 +4404,7 @@ module rsc_tb;
       nf = new_flow(fid(tag_base + next_tag, s), pick.range(0, 1), pick.range(0, 2), pick.range(0, 1));
       next_tag++;
       flow_by_id[nf.id] = nf;
+      lead_set = s;
       burst.push_back(nf.seg_len(short_lead ? pick.range(200, 600) : pick_len(pick, pick.range(1, 3))));
       gaps.push_back(burst.size() == 1 ? 40 : 0);
     end
@@ -4462,9 +4464,18 @@ module rsc_tb;
         flow_by_id[nf.id] = nf;
         burst.push_back(nf.seg_len(pick_len(pick, pick.range(0, 3))));
       end
-      default: begin
+      4: begin
         if (p != null)
           burst.push_back(skipped(p, pick.range(60, 96)));
+      end
+      default: begin
+        // A pure ACK (a pass) of a flow of the last set evicted ahead, which may be the flow that
+        // the eviction closes, so that its pass can meet that flow's held close
+        if (lead_set >= 0) begin
+          rsc_flow v = resident(lead_set, pick.range(0, WAYS - 1));
+          if (v != null)
+            burst.push_back(v.pure_ack());
+        end
       end
     endcase
     if (burst.size() > gaps.size())
@@ -4497,6 +4508,12 @@ module rsc_tb;
     rsc_rand pick;
     void'($value$plusargs("tries=%d", tries));
     void'($value$plusargs("sweep_seed=%d", sweep_seed));
+    // The new flows' tags start at 3000h + 1000h x the sweep seed and must stay within the 18 tag bits
+    if (sweep_seed < 0 || sweep_seed > 60) begin
+      fail($sformatf("older closes: sweep seed %0d is outside 0 to 60, where the new flows' tags would wrap",
+                     sweep_seed));
+      return;
+    end
     pick = new(32'h5100 + sweep_seed);
     start_bench(0);
     reg_write(12'h004, 1);
@@ -4525,6 +4542,8 @@ module rsc_tb;
                        errors));
     end
     flush_flows("older closes");
+    if (next_tag >= 32'h1000)
+      fail($sformatf("older closes: %0d new flows, more than the 1000h tags that a sweep seed has", next_tag));
     note($sformatf("older closes: %0d evictions, %0d frames dropped for room", m.cnt[C_EVICTIONS] - evictions_before,
                    drops_total));
     if (m.cnt[C_EVICTIONS] - evictions_before < tries)
