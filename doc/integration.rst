@@ -102,9 +102,10 @@ Every ``scan_in`` port and ``scan_en`` has a setup and a hold arc, every
 the resets have the arcs of their shift-mode budgets. ``scan_mode`` is a
 static pin with no arcs, as the header of each shift file states, and
 ``rsc_shift.sdc`` holds it at 1 by ``set_case_analysis``. That SDC also holds
-``scan_en`` at 1, as sign-off does for the block's own timing, but the shift
-models are built with ``scan_en`` free. Its arcs give the requirement at the
-scan flops and clock gates when ``scan_en`` changes while ``scan_clk`` runs.
+``scan_en`` at 1, as sign-off does for the block's own timing, and the arcs of
+every port but ``scan_en`` are measured so. ``scan_en``'s own arcs are
+measured with it free. They give the requirement at the scan flops and clock
+gates when ``scan_en`` changes while ``scan_clk`` runs.
 At SS they ask for up to 2,079 ps of setup and 316 ps of hold, so the budget's
 0 ps minimum input delay would not meet them. They do not bind if you change
 ``scan_en`` only with the clocks stopped, as in the steps under Test. The

@@ -311,7 +311,8 @@ if mode == "shift":
 level = os.environ.get("FLOW_LEVEL", "rsc")
 HEADER = {
     "func": ["Functional mode: the functional constraints, scan_mode and scan_en held at 0."],
-    "shift": ["Scan shift mode: the shift constraints, scan_mode held at 1, scan_en timed against scan_clk.",
+    "shift": ["Scan shift mode: the shift constraints, scan_mode held at 1, every port but scan_en measured with",
+              "scan_en held at 1, and scan_en timed against scan_clk.",
               f"scan_mode is a static pin with no arcs, held at 1 by set_case_analysis in {level}_shift.sdc."],
 }
 for label, kind, path in (("max", "clock_to_output_max", max_path), ("min", "clock_to_output_min", min_path)):

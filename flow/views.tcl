@@ -416,11 +416,30 @@ switch $::env(VIEW_KIND) {
     read_built_sdc $copy
     source flow/port_timing.tcl
     set ports [get_ports *]
+    # In the shift mode every port but scan_en is measured with scan_en held at 1, as sign-off and a top time that
+    # mode, and scan_en itself with it free. The scan flop's SI setup arcs depend on SE: with it free, run R's
+    # scan_in[7], whose first flop takes a 60 ps SI slew at SS, read a setup 6.4 ps larger than with SE at 1.
+    proc measure_mode_ports {mode ports} {
+      if {$mode ne "shift"} {
+        return [measure_ports $ports]
+      }
+      set enable [get_ports scan_en]
+      set_case_analysis 1 $enable
+      set others {}
+      foreach port $ports {
+        if {[get_full_name $port] ne "scan_en"} {
+          lappend others $port
+        }
+      }
+      set figures [measure_ports $others]
+      unset_case_analysis $enable
+      return [dict merge $figures [measure_ports $enable]]
+    }
     step "measure the ports with the derates"
-    write_port_table [file join $checks port_timing_${mode}_$corner.tsv] [measure_ports $ports]
+    write_port_table [file join $checks port_timing_${mode}_$corner.tsv] [measure_mode_ports $mode $ports]
     step "measure the ports without the derates"
     unset_timing_derate
-    write_port_table [file join $checks port_timing_nominal_${mode}_$corner.tsv] [measure_ports $ports]
+    write_port_table [file join $checks port_timing_nominal_${mode}_$corner.tsv] [measure_mode_ports $mode $ports]
     write_port_cells [file join $checks port_cells_${mode}_$corner.tsv] $ports
     step "measure the port limits"
     write_port_limits [file join $checks port_limits_${mode}_$corner.tsv] $ports
