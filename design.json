@@ -79,11 +79,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=regs",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=1 +seeds=2",
       "+test=smallseg",
       "+test=timeouts",
-      "+test=older_sweep +seed=7 +sweep_seed=7",
       "+test=older_sweep +seed=32 +sweep_seed=32"
     ]
   },

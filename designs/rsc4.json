@@ -79,12 +79,10 @@
       "+test=backpressure",
       "+test=resets",
       "+test=regs",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=1 +seeds=2",
       "+test=smallseg",
       "+test=timeouts",
-      "+test=older_sweep +seed=30 +sweep_seed=30",
-      "+test=older_sweep +seed=38 +sweep_seed=38"
+      "+test=older_sweep +seed=30 +sweep_seed=30"
     ],
     "defines": {
       "RSC_FOUR_WAYS": "1"

@@ -81,9 +81,10 @@ later, by a second reading of the plan and while writing the specification.
        only while both sides are in crossing reset, and each side leaves only
        after both pointers are zero. Hold flags stretch short pulses over the
        exchange.
-     - Bench runs ``test=reset_min,seed=1`` and ``test=reset_min,seed=2`` (CI,
-       ``make signoff``): each reset alone and all together at the minimum
-       length, swept over the cycles of a transfer between clocks. Sign-off
+     - Bench run ``test=reset_min,seed=1,seeds=2`` (CI, ``make signoff``):
+       the trials of seeds 1 and 2 in turn, each reset alone and all
+       together at the minimum length, swept over the cycles of a transfer
+       between clocks. Sign-off
        check ``crossings`` (``make signoff``): the synchronizers of the reset
        exchange.
    * - R6
@@ -418,3 +419,19 @@ later, by a second reading of the plan and while writing the specification.
        did not finish one.
      - None: equivalent by the reading above, not by a proof.
      - Sign-off check ``mutants`` (CI for both levels, ``make signoff``).
+   * - R31
+     - medium
+     - Control-draw mutant 104 at level ``rsc`` (``rsc_packer``,
+       ``!close_older_next`` stuck at 1 in the logic of ``close_leaves``)
+       survives the three-way bench. With it the room prediction again takes
+       a close that the first write of an open has passed as leaving when a
+       frame that opens nothing in its way starts in the next cycle, so a
+       pass can be taken while that close still waits, and complete before
+       it. It is not equivalent: at ``rsc4`` bench run
+       ``test=older_sweep,seed=30,sweep_seed=30`` kills it with a completion
+       out of per-flow order, the failure of the RTL before the mend. No
+       sweep seed from 1 to 60 reaches it at ``rsc``.
+     - Open: a run that reaches the case at three ways is still to be
+       written.
+     - Sign-off check ``mutants`` (CI, ``make signoff``) lists it as a
+       survivor within the control draw's bar.

@@ -3645,20 +3645,25 @@ module rsc_tb;
   task automatic test_reset_min();
     string kinds[4] = '{"core", "dma", "cfg", "all"};
     string triggers[3] = '{"host write", "completion", "free buffer"};
+    int seeds = 1;
+    // +seeds=N runs the 24 trials of each trial seed from +seed to +seed + N - 1 in turn, so that one run
+    // covers several seeds' orders of reset kinds, triggers and delays; each seed's trials take tags of their own
+    void'($value$plusargs("seeds=%d", seeds));
     start_bench(1);
     reg_write(12'h004, 1);
     note("phase: isolated open");
     send_isolated(raw_frame(fid(12'h200, 0), 100));
-    for (int k = 0; k < 24; k++) begin
-      int kind = (k + seed) % 4;
-      int trig = (k / 4 + seed) % 3;
-      real delay = ((k * 5 + seed * 3) % 12) * DMA_PERIOD + rng.range(0, 999) / 1000.0;
+    for (int k = 0; k < 24 * seeds; k++) begin
+      int trial_seed = seed + k / 24;
+      int kind = (k % 24 + trial_seed) % 4;
+      int trig = ((k % 24) / 4 + trial_seed) % 3;
+      real delay = (((k % 24) * 5 + trial_seed * 3) % 12) * DMA_PERIOD + rng.range(0, 999) / 1000.0;
       bit core = kind == 0 || kind == 3;
       bit dma = kind == 1 || kind == 3;
       bit cfg = kind == 2 || kind == 3;
       note($sformatf("phase: trial %0d, %s reset at minimum length, %0.3f ns after a %s", k, kinds[kind], delay,
                      triggers[trig]));
-      background(12'h210 + 16 * k, 30);
+      background(12'h210 + 16 * (k % 24) + 32'h1000 * (k / 24), 30);
       #(80.0);
       wait_transfer(trig);
       #(delay);
@@ -3678,7 +3683,7 @@ module rsc_tb;
           fail($sformatf("CTRL write after a cfg reset acknowledged %0.1f ns after the release", reg_ack_rise -
                          cfg_release));
       end
-      check_traffic(12'h400 + 16 * k, $sformatf("trial %0d", k));
+      check_traffic(12'h400 + 16 * (k % 24) + 32'h1000 * (k / 24), $sformatf("trial %0d", k));
       resync($sformatf("trial %0d", k));
     end
     if (counters_exact) begin
