@@ -421,17 +421,18 @@ later, by a second reading of the plan and while writing the specification.
      - Sign-off check ``mutants`` (CI for both levels, ``make signoff``).
    * - R31
      - medium
-     - Control-draw mutant 104 at level ``rsc`` (``rsc_packer``,
-       ``!close_older_next`` stuck at 1 in the logic of ``close_leaves``)
-       survives the three-way bench. With it the room prediction again takes
-       a close that the first write of an open has passed as leaving when a
-       frame that opens nothing in its way starts in the next cycle, so a
-       pass can be taken while that close still waits, and complete before
-       it. It is not equivalent: at ``rsc4`` bench run
-       ``test=older_sweep,seed=30,sweep_seed=30`` kills it with a completion
-       out of per-flow order, the failure of the RTL before the mend. No
-       sweep seed from 1 to 60 reaches it at ``rsc``.
-     - Open: a run that reaches the case at three ways is still to be
-       written.
-     - Sign-off check ``mutants`` (CI, ``make signoff``) lists it as a
-       survivor within the control draw's bar.
+     - Control-draw mutant 104 (``rsc_packer``, ``!close_older_next`` stuck
+       at 1 in the logic of ``close_leaves``) survived the three-way bench.
+       With it the room prediction again takes a close that the first write
+       of an open has passed as leaving when a frame that opens nothing in
+       its way starts in the next cycle, so a pass can be taken while that
+       close still waits, and complete before it. The case needs a two-beat
+       frame right behind the evictions and the pass of the evicted flow
+       right behind that, which the random tries of the close-order sweep
+       reached at ``rsc4`` (seed 30) but at no seed from 1 to 60 at ``rsc``.
+     - Made: the sweep ends with 200 focused tries of that order, back to
+       back, the pass taking the flow that the model names as the last
+       eviction's victim. The mutant then fails at both levels with a
+       completion out of per-flow order, as the RTL before the mend does.
+     - Bench run ``test=older_sweep`` (CI, ``make signoff``); sign-off
+       check ``mutants`` kills the mutant at both levels.

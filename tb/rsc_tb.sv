@@ -4324,6 +4324,19 @@ module rsc_tb;
     return flow_by_id[m.way_rec[s][w].flow_id];
   endfunction
 
+  // Whether the model knows the pseudo-LRU victim of a full set
+  function automatic bit victim_known(int s);
+    bit [2:0] b = m.plru[s];
+    bit [2:0] k = m.plru_known[s];
+    for (int w = 0; w < WAYS; w++) begin
+      if (!m.valid[s][w])
+        return 0;
+    end
+    if (WAYS == 3)
+      return k[0] && (b[0] == 0 || k[1]);
+    return k[0] && (b[0] == 0 ? k[1] : k[2]);
+  endfunction
+
   function automatic rsc_flow any_resident(rsc_rand pick, int first_set, int sets, int avoid);
     for (int n = 0; n < 4 * sets; n++) begin
       int s = first_set + pick.range(0, sets - 1);
@@ -4361,8 +4374,11 @@ module rsc_tb;
   // One try: evictions that fill the elastic stage, then flow X's append and X's segment out of
   // order, whose close the open's first write passes, then a short frame G1 and a frame G2 that
   // opens and closes, each behind 0 to 4 idle cycles
+  // A focused try takes two to five evictions ahead, no frame of X, a two-beat append of the plain
+  // flow as G1 and a pure ACK of the last eviction's victim as G2, all back to back, so that the pass
+  // is decided while the victim's close may still wait for room.
   task automatic older_try(rsc_rand pick, int first_set, int sets, int plain_set, int unsigned tag_base,
-                           ref int next_tag, ref int drops_total);
+                           ref int next_tag, ref int drops_total, input bit focus = 0);
     rsc_frame burst[$];
     int gaps[$];
     rsc_flow x;
@@ -4375,7 +4391,14 @@ module rsc_tb;
     int g1_kind = pick.range(0, 4);
     int g2_kind = pick.range(0, 5);
     int lead_set = -1;
+    rsc_flow lead_victim;
     int drops;
+    if (focus) begin
+      lead = pick.range(2, 5);
+      own_close = 0;
+      g1_kind = 0;
+      g2_kind = 5;
+    end
     x = any_resident(pick, first_set, sets, -1);
     if (x == null)
       return;
@@ -4410,6 +4433,7 @@ module rsc_tb;
       next_tag++;
       flow_by_id[nf.id] = nf;
       lead_set = s;
+      lead_victim = victim_known(s) ? resident(s, m.victim(s)) : null;
       burst.push_back(nf.seg_len(short_lead ? pick.range(200, 600) : pick_len(pick, pick.range(1, 3))));
       gaps.push_back(burst.size() == 1 ? 40 : 0);
     end
@@ -4444,7 +4468,7 @@ module rsc_tb;
       end
     endcase
     if (burst.size() > gaps.size())
-      gaps.push_back(pick.range(0, 1) == 0 ? 0 : pick.range(1, 4));
+      gaps.push_back(focus || pick.range(0, 1) == 0 ? 0 : pick.range(1, 4));
 
     // G2, a frame that opens and closes
     case (g2_kind)
@@ -4477,17 +4501,17 @@ module rsc_tb;
         // A pure ACK (a pass) of a flow of the last set evicted ahead, which may be the flow that
         // the eviction closes, so that its pass can meet that flow's held close
         if (lead_set >= 0) begin
-          rsc_flow v = resident(lead_set, pick.range(0, WAYS - 1));
+          rsc_flow v = focus && lead_victim != null ? lead_victim : resident(lead_set, pick.range(0, WAYS - 1));
           if (v != null)
             burst.push_back(v.pure_ack());
         end
       end
     endcase
     if (burst.size() > gaps.size())
-      gaps.push_back(pick.range(0, 1) == 0 ? 0 : pick.range(1, 4));
+      gaps.push_back(focus || pick.range(0, 1) == 0 ? 0 : pick.range(1, 4));
 
     // Add a third frame that opens and closes in one try of three
-    if (pick.range(0, 2) == 0) begin
+    if (!focus && pick.range(0, 2) == 0) begin
       rsc_flow other = any_resident(pick, first_set, sets, -1);
       if (other != null) begin
         burst.push_back(skipped(other, pick_len(pick, pick.range(0, 3))));
@@ -4502,6 +4526,7 @@ module rsc_tb;
   // may carry the error flag
   task automatic older_sweep();
     int tries = 300;
+    int focus_tries = 200;
     int sweep_seed = 1;
     int next_tag = 0;
     int drops_total = 0;
@@ -4512,6 +4537,7 @@ module rsc_tb;
     longint evictions_before;
     rsc_rand pick;
     void'($value$plusargs("tries=%d", tries));
+    void'($value$plusargs("focus_tries=%d", focus_tries));
     void'($value$plusargs("sweep_seed=%d", sweep_seed));
     // The new flows' tags start at 3000h + 1000h x the sweep seed and must stay within the 18 tag bits
     if (sweep_seed < 0 || sweep_seed > 60) begin
@@ -4545,6 +4571,13 @@ module rsc_tb;
       if (t % 50 == 49)
         note($sformatf("older closes: %0d tries, %0d frames dropped for room, %0d errors so far", t + 1, drops_total,
                        errors));
+    end
+    note($sformatf("phase: focused older closes, %0d tries", focus_tries));
+    for (int t = 0; t < focus_tries; t++) begin
+      older_try(pick, first_set, sets, plain_set, 32'h3000 + 32'h1000 * sweep_seed, next_tag, drops_total, 1);
+      if (t % 50 == 49)
+        note($sformatf("focused older closes: %0d tries, %0d frames dropped for room, %0d errors so far", t + 1,
+                       drops_total, errors));
     end
     flush_flows("older closes");
     if (next_tag >= 32'h1000)
