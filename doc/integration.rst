@@ -7,7 +7,7 @@ resets, MAC stream, host fabric port, register port and scan chains, and the
 two copies share nothing. This note gives what you provide around a copy in
 the NIC top. Ports, protocols and the host's duties are in the interface
 specification. The views of ``rsc`` committed under ``views/`` come from
-run R (run record r21). Every figure below that the placed and routed layout
+run U (run record r22). Every figure below that the placed and routed layout
 decides is read from that run's reports, views or final database, and the
 others follow from the block's constraints and its floorplan.
 
@@ -71,8 +71,8 @@ as follows:
 - The clock-to-output arcs are nominal and indexed by the total load on the
   pin's net, the pin's own capacitance included. With 5 fF outside the pin
   they give the block's latest arrival in the ``_max`` file and its earliest
-  in the ``_min`` file. In run R the two differ by 18 ps on a typical output
-  at SS and by up to 26 ps (``wr_valid``). They come from the same path, but
+  in the ``_min`` file. In run U the two differ by 19 ps on a typical output
+  at SS and by up to 26 ps (``reg_rdata[29]``). They come from the same path, but
   the earliest arrival takes the fastest transition at every stage. Your own
   early and late cell derates apply to these arcs (a global
   ``set_timing_derate -cell_delay`` does), and with the block's 0.95 and 1.05
@@ -85,7 +85,7 @@ as follows:
   every input at every corner. An output's limit is the ``max_capacitance``
   of its driving cell less the wire and pin capacitance already on its net
   inside the block, so it is what is left for your load outside the pin. In
-  run R it ranges from 90.3 to 91.9 fF at every corner. ``make views`` fails
+  run U it ranges from 90.1 to 91.9 fF at every corner. ``make views`` fails
   if any output has less than the budget's 5 fF left.
 
 The functional models (``rsc_CORNER_max.lib`` and ``rsc_CORNER_min.lib``)
@@ -106,7 +106,7 @@ static pin with no arcs, as the header of each shift file states, and
 every port but ``scan_en`` are measured so. ``scan_en``'s own arcs are
 measured with it free. They give the requirement at the scan flops and clock
 gates when ``scan_en`` changes while ``scan_clk`` runs.
-At SS they ask for up to 2,079 ps of setup and 316 ps of hold, so the budget's
+At SS they ask for up to 2,023 ps of setup and 317 ps of hold, so the budget's
 0 ps minimum input delay would not meet them. They do not bind if you change
 ``scan_en`` only with the clocks stopped, as in the steps under Test. The
 functional clock pins have no arcs in the shift models, because the clock
@@ -175,41 +175,44 @@ Clock          Source                  Period       Setup uncertainty  Hold unce
 
 The insertion delay that each tree adds at the slow corner, from the clock
 pin to the clock pins of its registers and macros, was measured by the
-project's clock-tree check on run R's final database with its SPEF:
+project's clock-tree check on run U's final database with its SPEF:
 
 ============  ==================  ========  ========  ========  =======
 Clock         Sinks               Mean      Min       Max       Skew
 ============  ==================  ========  ========  ========  =======
-``core_clk``  11,011 (12 macros)  300.5 ps  285.3 ps  334.9 ps  49.6 ps
-``dma_clk``   2,605 (6 macros)    205.4 ps  193.3 ps  238.2 ps  44.9 ps
-``cfg_clk``   186                 142.8 ps  138.8 ps  150.0 ps  11.2 ps
+``core_clk``  11,012 (12 macros)  286.4 ps  259.4 ps  345.2 ps  85.8 ps
+``dma_clk``   2,605 (6 macros)    210.0 ps  195.9 ps  240.0 ps  44.1 ps
+``cfg_clk``   186                 140.6 ps  127.1 ps  145.2 ps  18.1 ps
 ============  ==================  ========  ========  ========  =======
 
-The latest ``core_clk`` sink is the write clock of a crossing macro, and the
-registers alone reach 329.6 ps. ``scan_clk`` drives all three trees through
-the muxes. Over its 13,784 register clock pins, sign-off's shift-mode timing
-of run R reads 339.0 ps mean, 184.5 ps min and 371.8 ps max at SS (187.3 ps
-spread), and spreads of 151.9 ps at TT and 135.1 ps at FF. The shift mode's
+The latest ``core_clk`` sink is the write clock of a crossing macro
+(``u_wr_cdc.g_macro[0]``), whose pin the tree stage hung on a leaf 67.5 um
+away, so the domain's skew of 85.8 ps is past the specification's 80 ps;
+the registers alone reach 322.4 ps, 63.0 ps of skew. ``scan_clk`` drives all
+three trees through the muxes. Over its 13,785 register clock pins,
+sign-off's shift-mode timing of run U reads 364.6 ps mean, 166.0 ps min and
+412.3 ps max at SS (246.4 ps spread), and spreads of 194.2 ps at TT and
+165.9 ps at FF. The shift mode's
 budgets allow for this with 30% of a 10 ns period.
 
 The port budgets count from the mean clock arrival at the block's
-registers, macros left out, which sign-off measured in run R at each
+registers, macros left out, which sign-off measured in run U at each
 corner. The last column is the port register whose clock arrives furthest
 from that mean:
 
 ============  ==============  ========  ========  ========  ==================
 Clock         Port registers  SS        TT        FF        Furthest from mean
 ============  ==============  ========  ========  ========  ==================
-``core_clk``  341             300.5 ps  236.5 ps  202.8 ps  12.9 ps (SS)
-``dma_clk``   2,523           205.3 ps  158.4 ps  133.2 ps  24.2 ps (SS)
-``cfg_clk``   63              142.8 ps  110.4 ps  93.2 ps   4.4 ps (SS)
-``scan_clk``  2,927           339.0 ps  262.6 ps  221.5 ps  151.2 ps (SS)
+``core_clk``  341             286.3 ps  224.4 ps  191.5 ps  25.5 ps (SS)
+``dma_clk``   2,522           210.0 ps  163.1 ps  138.3 ps  30.0 ps (SS)
+``cfg_clk``   64              140.6 ps  109.9 ps  94.3 ps   6.5 ps (FF)
+``scan_clk``  2,927           364.6 ps  275.6 ps  227.8 ps  186.8 ps (SS)
 ============  ==============  ========  ========  ========  ==================
 
 Sign-off times the block with the budgets' ``BUFx2_ASAP7_75t_L`` on the clock
 ports as well as on the data inputs. The timing models and ``make top-check``
-take the clock pins as ideal, and from an ideal pin each mean is 2.3 ps
-(``scan_clk`` at FF) to 12.1 ps (``dma_clk`` at SS) lower than in the table.
+take the clock pins as ideal, and from an ideal pin each mean is 3.0 ps
+(``scan_clk`` at FF) to 12.2 ps (``dma_clk`` at SS) lower than in the table.
 
 The spread of the port registers about the mean is timed inside the block,
 so you do not count it. What you hold is the offset of your register's clock
@@ -262,8 +265,8 @@ from the fourth ``cfg_clk`` cycle but acknowledges none until its crossing
 exchange with the core domain has completed, which the table gives. Inside the
 block each reset pin is bounded at 1,000 ps to its synchronizer and has no
 hold check. The timing models turn that bound into a setup arc against the
-reset's own clock (at SS in run R, ``core_rst_n`` -262.4 ps,
-``dma_rst_n`` -83.7 ps, ``cfg_rst_n`` -115.7 ps), which any reset that settles
+reset's own clock (at SS in run U, ``core_rst_n`` -239.9 ps,
+``dma_rst_n`` -140.2 ps, ``cfg_rst_n`` -109.6 ps), which any reset that settles
 within a cycle meets. If your reset is asynchronous to the block's clock,
 declare the path false at the top instead, since the block's synchronizer
 takes the release. After ``core_rst_n`` the block ignores the MAC stream until
@@ -376,12 +379,12 @@ M8     VDD    18      y 9.76 + 10.8 k, up to 193.36       x 4.432 to 154.976
 =====  =====  ======  ==================================  ==========================
 
 No strap reaches the die edge, so you connect from above. Sign-off's static
-drop analysis in run R placed an ideal 0.7 V source (or ground) on each of
-the 14 M9 straps of the net, with 117.6 mW taken from the workload run at TT
-in functional mode. Of that, 78.6 mW is in the 12 macros. The analysis gave
+drop analysis in run U placed an ideal 0.7 V source (or ground) on each of
+the 14 M9 straps of the net, with 117.9 mW taken from the workload run at TT
+in functional mode. Of that, 78.7 mW is in the 12 macros. The analysis gave
 each two-clock 64x64 macro 7.84 to 7.87 mW, each 64x256 6.65 mW and each 64x28
 3.85 mW, above the specification's estimates of 2.5, 4.0 and 1.2 mW. It found
-2.83% (19.8 mV) on VDD and 2.32% (16.3 mV) on VSS, at a tag macro near the
+2.84% (19.9 mV) on VDD and 2.33% (16.3 mV) on VSS, at a tag macro near the
 north edge, against the block's limit of 3% per rail. The macro powers are
 estimates, so the drop is too.
 
@@ -446,7 +449,7 @@ tree's first flop half a cycle of hold margin. Reset synchronizers and
 synchronizer stages are off the
 chains. Each scan flip-flop has only its inverted output (QN) on the chain,
 so every flop inverts and a chain with an odd number of flops inverts as a
-whole. The chains in run R, from its chain file and the project's scan
+whole. The chains in run U, from its chain file and the project's scan
 shift check:
 
 =====  =================================  =====  =======  =========
@@ -454,15 +457,15 @@ Chain  Order from ``scan_in``             Flops  Latches  Inverting
 =====  =================================  =====  =======  =========
 0      171 cfg, lockup latch, 1,534 dma   1,705  1        yes
 1      1,022 dma, lockup latch, 684 core  1,706  1        no
-2      core only                          1,705  0        yes
+2      core only                          1,706  0        no
 3      core only                          1,706  0        no
-4      core only                          1,706  0        no
-5      core only                          1,705  0        yes
+4      core only                          1,705  0        yes
+5      core only                          1,706  0        no
 6      core only                          1,706  0        no
 7      core only                          1,706  0        no
 =====  =================================  =====  =======  =========
 
-The 13,645 flops load in 1,706 shift cycles. If you join the chains of the two
+The 13,646 flops load in 1,706 shift cycles. If you join the chains of the two
 copies, a joined chain is as long as its parts together and inverts if an odd
 number of its flops do.
 
@@ -502,37 +505,36 @@ mode only. No capture mode is constrained, so a capture pulse with
 Hold margin
 -----------
 
-Sign-off's worst hold slack of run R at the fast corner, by mode and by the
+Sign-off's worst hold slack of run U at the fast corner, by mode and by the
 part of the block that the path runs through:
 
 ==========  ================  ================  ===========================================================================
 Mode        Paths             Worst hold at FF  Path
 ==========  ================  ================  ===========================================================================
-functional  inside the block  +6.1 ps           ``u_cpl_fifo.g_entry[4].value[67]`` to ``u_cpl_fifo.g_entry[12].value[67]``
-functional  from inputs       +13.0 ps          ``scan_in[0]`` to ``u_regs.address[4]``
-functional  to outputs        +47.2 ps          ``u_wr_cdc.cpl_data[70]`` to ``cpl_data[70]``
-shift       inside the block  +6.1 ps           ``u_cpl_fifo.g_entry[4].value[67]`` to ``u_cpl_fifo.g_entry[12].value[67]``
-shift       from inputs       +8.2 ps           ``buf_addr[20]`` to ``u_buf_fifo.g_entry[1].value[8]``
-shift       to outputs        +23.0 ps          ``u_regs.reg_rdata[15]`` to ``reg_rdata[15]``
+functional  inside the block  +6.5 ps           ``u_cpl_fifo.g_entry[5].value[102]`` to ``u_cpl_fifo.g_entry[9].value[102]``
+functional  from inputs       +7.1 ps           ``scan_in[1]`` to ``u_wr_cdc.entry[325]``
+functional  to outputs        +45.5 ps          ``u_wr_cdc.cpl_data[34]`` to ``cpl_data[34]``
+shift       inside the block  +6.5 ps           ``u_cpl_fifo.g_entry[5].value[102]`` to ``u_cpl_fifo.g_entry[9].value[102]``
+shift       from inputs       +11.4 ps          ``scan_in[3]`` to ``u_ctx.plru_q[3][1]``
+shift       to outputs        +22.2 ps          ``u_regs.reg_rdata[17]`` to ``reg_rdata[17]``
 ==========  ================  ================  ===========================================================================
 
 No margin at the boundary helps a path inside the block. Its slack depends on
 the tree, the parasitics and the clock pessimism that your tool removes, and
 flat timing of a block inside its top can read hold worse than the block
-alone. Flat timing of two copies in ``make top-check`` reads -2.6 ps at FF in
-the functional mode inside a copy (two endpoints below zero, the worst at
-``u_cpl_fifo.r_data[91]`` of the first copy), against +6.1 ps for the block
-alone, so the two-copy check of run R fails. It also fails on the shift-mode
-setup of ``scan_in[7]``, where the models ask up to 6.3 ps more than flat
-timing (at SS, with more than 6.7 ns of slack). Every other port path of the
-models agrees with flat timing within 3 ps.
+alone. Flat timing of two copies in ``make top-check`` reads +6.5 ps at FF in
+the functional mode inside a copy, the block's own figure, with scan chain
+0's hop from the ``cfg_clk`` tree into the ``dma_clk`` tree bounded and
+without a hold check, as the block's SDC has it. Every port path of the
+models agrees with flat timing within 1.8 ps in both modes at every corner
+(run U).
 
 The port figures count from the register that sign-off takes as each
 budget's reference, and the early derate makes that register's clock arrive
-16.2 ps before the mean scan clock arrival at FF. Counted from the mean
+16.4 ps before the mean scan clock arrival at FF. Counted from the mean
 itself, as ``make top-check`` counts them with the clock pins ideal, the
-shift-mode outputs keep +6.9 ps at FF (``reg_rdata[24]``) and the functional
-outputs +37.5 ps (``cpl_data[70]``). The ECO stage repairs the shift-mode
+shift-mode outputs keep +5.8 ps at FF (``reg_rdata[17]``) and the functional
+outputs +35.7 ps (``cpl_data[34]``). The ECO stage repairs the shift-mode
 outputs' hold against the mean as well as against the reference. Keep your
 shift-mode capture registers' clocks no later than the block's mean arrival at
 FF.
@@ -563,7 +565,7 @@ name (``rsc4.lef``, ``rsc4_slow_max.lib``, ``rsc4_shift_fast_min.lib``,
 ``rsc4_func.sdc``, ``rsc4_scan_chains.def`` and so on). The cell inside
 every view is ``rsc``, the RTL's top module, as at three ways, so a top that
 uses both levels must rename one of them. The figures below that the
-layout decides are from run S (run record r21), which built ``rsc4`` from a
+layout decides are from run V (run record r22), which built ``rsc4`` from a
 clean checkout with ``make LEVEL=rsc4 signoff``.
 
 The die is 167.508 x 216.54 um, 3,102 sites by 802 rows, with the same
@@ -587,20 +589,20 @@ to 162.405 um). On the south edge ``core_clk`` is at x 84.444 um,
 ``scan_clk`` at 85.020 um and ``cfg_clk`` at 89.244 um, and on the east edge
 ``dma_clk`` is at y 118.716 um (pin centres).
 
-The project's clock-tree check on run S's final database with its SPEF reads
+The project's clock-tree check on run V's final database with its SPEF reads
 at SS:
 
 =============  ===================  ========  ========  ========  ========
 Clock          Sinks                Mean      Min       Max       Skew
 =============  ===================  ========  ========  ========  ========
-``core_clk``   11,355 (14 macros)   257.7 ps  238.0 ps  289.1 ps  51.1 ps
-``dma_clk``    2,605 (6 macros)     215.5 ps  198.0 ps  231.8 ps  33.8 ps
-``cfg_clk``    186                  155.3 ps  144.9 ps  192.8 ps  47.9 ps
+``core_clk``   11,356 (14 macros)   289.6 ps  268.8 ps  327.3 ps  58.5 ps
+``dma_clk``    2,605 (6 macros)     215.7 ps  203.2 ps  258.6 ps  55.3 ps
+``cfg_clk``    186                  150.7 ps  141.6 ps  174.6 ps  33.0 ps
 =============  ===================  ========  ========  ========  ========
 
 The earliest ``core_clk`` sink is the write clock of a crossing macro, and
-the registers alone spread from 244.4 to 289.1 ps. The scan chains hold
-13,986 flops and load in 1,749 shift cycles.
+the registers alone spread from 277.9 to 327.3 ps. The scan chains hold
+13,987 flops and load in 1,749 shift cycles.
 
 Eleven M7 stripes, 5 um wide on the 15 um pitch, span the full height at x
 7.160 + 15 k um (k = 0 to 10, the last 157.160 to 162.160 um), 55 um of the
@@ -610,15 +612,13 @@ and 9.76 + 10.8 k um (VDD, up to 160.96 um), from y 2.151 to 214.389 um; the
 M8 straps at y 6.16 + 10.8 k um (VSS, 20, up to 211.36 um) and 9.76 + 10.8 k
 um (VDD, 19, up to 204.16 um).
 
-Run S is not fit for integration yet: its functional setup at SS misses by
-13.2 ps (sign-off, 59 endpoints) on the paths from ``wr_ready`` into the
-write crossing's slot address registers, where the ECO stage put a hold
-buffer for the shift mode on the port path. Its worst hold is +7.5 ps at FF
-in the functional mode and +6.0 ps at SS in the shift mode (the own hold
-check). Counted from the mean scan clock arrival, as ``make top-check``
-counts them, the shift-mode outputs keep +8.0 ps at FF (``reg_rdata[15]``),
-and the two-copy check passes, the models within 2.2 ps of flat timing.
-Sign-off's static drop analysis read 2.76% on VDD and 2.33% on VSS.
+In run V sign-off's functional setup at SS is +12.0 ps (``wr_ready`` into
+the write crossing's slot data registers) and its worst hold +5.6 ps at FF
+in both modes, inside the block at a state macro's write data. Counted from
+the mean scan clock arrival, as ``make top-check`` counts them, the
+shift-mode outputs keep +8.2 ps at FF (``reg_rdata[4]``), and the two-copy
+check passes, the models within 1.4 ps of flat timing. Sign-off's static
+drop analysis read 2.76% on VDD and 2.33% on VSS.
 
 The two-copy check places the second ``rsc4`` copy 226.800 um north of the
 first, both in R0, which leaves a 10.26 um channel. That pitch is 21 times
@@ -629,15 +629,7 @@ Limitations
 -----------
 
 You must accept the following. Each is stated in the specification, the
-design review or this note, except the first, which is a fault of the RTL
-that the views were built from.
-
-- Completion order. A close that the first write of an open has passed can
-  complete after a later completion of the same flow (a pass of that flow,
-  for example), where the specification's order of completions puts it
-  first. It needs evictions back to back with a frame of the evicted flow
-  right behind them, and ``make close-order-probe`` shows it. Do not rely on
-  a flow's close completing before that flow's later completions.
+design review or this note.
 
 - Views. The timing models' input checks hold one driver's slew (the
   budgets' ``BUFx2_ASAP7_75t_L``) and their output arcs were compared with
