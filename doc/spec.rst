@@ -866,11 +866,12 @@ is moved to the centre of the registers it drives before the trees are
 built. Placement had left the completion FIFO's gates in the south-east
 corner, below words that span the core's height, and the tree builder then
 delayed every ungated core register by seven buffers to match them (run
-record r18). At four ways each macro clock pin also gets a buffer of its own,
-driven from above the nearest leaf (two levels up in the core tree, one in
-the dma tree), since a macro pin of 25 fF on a leaf made that leaf and the
-macro the latest sinks of the domain. A register more than 40 um from its
-leaf's buffer gets a buffer beside it, driven from one level above the leaf. Insertion delay is at
+record r18). At both levels each macro clock pin gets a buffer of its own,
+driven from above the nearest free leaf (two levels up in the core tree, one
+in the dma tree), since a macro pin of 25 fF on a leaf made that leaf and the
+macro the latest sinks of the domain, and a macro hung on a distant leaf
+arrived later still. A register more than 40 um from its leaf's buffer gets
+a buffer beside it, driven from one level above the leaf. Insertion delay is at
 most 350 ps on ``core_clk`` and ``dma_clk``, and skew at most 80 ps in each
 domain, at the slow corner. An LVT tree is estimated at 370 to 400 ps, so the
 clock muxes, gates and tree buffers are SLVT, and clock wires are estimated at

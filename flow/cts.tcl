@@ -136,8 +136,9 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# Hang each macro clock pin on the nearest leaf of its own ungated register tree, one macro to a leaf
-# Two macros on one leaf left ten register clock pins at 68 ps of slew at TT after routing (run record r10).
+# Hang each macro clock pin on a buffer of its own, above the nearest free leaf of its own ungated register tree, one
+# macro to a leaf. Two macros on one leaf left ten register clock pins at 68 ps of slew at TT after routing (run
+# record r10).
 proc leaf_nets {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -182,15 +183,12 @@ foreach entry $macro_clocks {
     error "no $domain leaf for [[$iterm getInst] getName]"
   }
   set macro_leaf([$best getName]) 1
-  if {$level eq "rsc"} {
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
-    continue
-  }
 
   # Give the macro a buffer of its own, above the leaf's buffer
   # At four ways a two-clock macro's 25 fF write clock on a leaf slowed that leaf to 58 ps of slew, and the macro and the
-  # leaf's registers arrived 60 to 70 ps after the domain's mean, past the 80 ps skew limit. A buffer takes about 70 ps
+  # leaf's registers arrived 60 to 70 ps after the domain's mean, past the 80 ps skew limit (run record r18). At three
+  # ways, hung on the nearest free leaf itself, a crossing macro's write clock found its leaf 67.5 um away and arrived
+  # 59 ps after the mean, 85.8 ps of skew after routing (run record r22). A buffer takes about 70 ps
   # into a macro's pin at SS, a leaf about 30 ps into its registers, so in the core tree the macro's buffer hangs on
   # the net that drives the leaf buffer's driver. The dma tree's upper levels are shorter, and there one level above
   # the leaf matched its registers' arrivals (run record r18).
@@ -220,34 +218,32 @@ foreach entry $macro_clocks {
 # At four ways the tree builder put a lone dma synchronizer 81 um from its leaf's buffer, and its clock pin reached
 # 72.8 ps of slew at TT after routing, past the 60 ps limit. Its buffer hangs one level up, so that the buffer's own
 # delay does not make it the domain's latest sink (run record r18).
-if {$level ne "rsc"} {
-  set sink_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-  set far_limit [dbu 40.0]
-  set sink_buffers 0
-  foreach leaf [leaf_nets] {
-    lassign $leaf net leaf_domain x y
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] sx sy
-      if {abs($sx - $x) + abs($sy - $y) <= $far_limit} continue
-      set name clkbuf_far_[incr sink_buffers]
-      set buffer [odb::dbInst_create $block $sink_buffer $name]
-      $buffer setLocation $sx $sy
-      $buffer setPlacementStatus PLACED
-      $iterm disconnect
-      [$buffer findITerm A] connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-      set far_net [odb::dbNet_create $block ${name}_net]
-      $far_net setSigType CLOCK
-      [$buffer findITerm Y] connect $far_net
-      $iterm connect $far_net
-      puts [format "%s on %s beside %s, %.1f um from %s" $name [$net getName] [$inst getName] \
-        [um [expr {abs($sx - $x) + abs($sy - $y)}]] [[[$net getFirstOutput] getInst] getName]]
-    }
+set sink_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set far_limit [dbu 40.0]
+set sink_buffers 0
+foreach leaf [leaf_nets] {
+  lassign $leaf net leaf_domain x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] sx sy
+    if {abs($sx - $x) + abs($sy - $y) <= $far_limit} continue
+    set name clkbuf_far_[incr sink_buffers]
+    set buffer [odb::dbInst_create $block $sink_buffer $name]
+    $buffer setLocation $sx $sy
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm Y] connect $far_net
+    $iterm connect $far_net
+    puts [format "%s on %s beside %s, %.1f um from %s" $name [$net getName] [$inst getName] \
+      [um [expr {abs($sx - $x) + abs($sy - $y)}]] [[[$net getFirstOutput] getInst] getName]]
   }
-  puts "far clock sinks buffered: $sink_buffers"
 }
+puts "far clock sinks buffered: $sink_buffers"
 
 # Repair the slew of the leaves that took a macro clock pin
 estimate_parasitics -placement
