@@ -2,19 +2,19 @@ name,figure,value
 rsc,bench_cycles,21579
 rsc,bench_r24_burst_frames,5
 rsc,bench_rx_gbps,239.99
-rsc,cell_area_um2,11545.3
+rsc,cell_area_um2,11429.5
 rsc,core_area_um2,30864.8
 rsc,die_area_um2,32414.5
 rsc,excepted_endpoints,682
 rsc,exceptions,18
-rsc,hold_slack_ns,0.006488
+rsc,hold_slack_ns,0.006255
 rsc,max_delays_ns,1
 rsc,period_ns,1.0667
-rsc,power_mw,117.895
-rsc,setup_slack_ns,0.0047
+rsc,power_mw,117.811
+rsc,setup_slack_ns,0.00152
 rsc,synth_cells,67003
 rsc,timed_endpoints,58168
-rsc,wire_length_um,587334
+rsc,wire_length_um,581082
 rsc4,bench_cycles,21579
 rsc4,bench_r24_burst_frames,5
 rsc4,bench_rx_gbps,239.99
