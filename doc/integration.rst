@@ -7,7 +7,7 @@ resets, MAC stream, host fabric port, register port and scan chains, and the
 two copies share nothing. This note gives what you provide around a copy in
 the NIC top. Ports, protocols and the host's duties are in the interface
 specification. The views of ``rsc`` committed under ``views/`` come from
-run U (run record r22). Every figure below that the placed and routed layout
+run X (run record r23). Every figure below that the placed and routed layout
 decides is read from that run's reports, views or final database, and the
 others follow from the block's constraints and its floorplan.
 
@@ -71,8 +71,8 @@ as follows:
 - The clock-to-output arcs are nominal and indexed by the total load on the
   pin's net, the pin's own capacitance included. With 5 fF outside the pin
   they give the block's latest arrival in the ``_max`` file and its earliest
-  in the ``_min`` file. In run U the two differ by 19 ps on a typical output
-  at SS and by up to 26 ps (``reg_rdata[29]``). They come from the same path, but
+  in the ``_min`` file. In run X the two differ by 19 ps on a typical output
+  at SS and by up to 25 ps (``reg_rdata[15]``). They come from the same path, but
   the earliest arrival takes the fastest transition at every stage. Your own
   early and late cell derates apply to these arcs (a global
   ``set_timing_derate -cell_delay`` does), and with the block's 0.95 and 1.05
@@ -85,7 +85,7 @@ as follows:
   every input at every corner. An output's limit is the ``max_capacitance``
   of its driving cell less the wire and pin capacitance already on its net
   inside the block, so it is what is left for your load outside the pin. In
-  run U it ranges from 90.1 to 91.9 fF at every corner. ``make views`` fails
+  run X it ranges from 90.1 to 91.9 fF at every corner. ``make views`` fails
   if any output has less than the budget's 5 fF left.
 
 The functional models (``rsc_CORNER_max.lib`` and ``rsc_CORNER_min.lib``)
@@ -175,44 +175,42 @@ Clock          Source                  Period       Setup uncertainty  Hold unce
 
 The insertion delay that each tree adds at the slow corner, from the clock
 pin to the clock pins of its registers and macros, was measured by the
-project's clock-tree check on run U's final database with its SPEF:
+project's clock-tree check on run X's final database with its SPEF:
 
 ============  ==================  ========  ========  ========  =======
 Clock         Sinks               Mean      Min       Max       Skew
 ============  ==================  ========  ========  ========  =======
-``core_clk``  11,012 (12 macros)  286.4 ps  259.4 ps  345.2 ps  85.8 ps
-``dma_clk``   2,605 (6 macros)    210.0 ps  195.9 ps  240.0 ps  44.1 ps
-``cfg_clk``   186                 140.6 ps  127.1 ps  145.2 ps  18.1 ps
+``core_clk``  11,012 (12 macros)  285.2 ps  260.2 ps  312.7 ps  52.5 ps
+``dma_clk``   2,605 (6 macros)    208.3 ps  193.2 ps  224.4 ps  31.2 ps
+``cfg_clk``   186                 141.3 ps  128.7 ps  145.9 ps  17.2 ps
 ============  ==================  ========  ========  ========  =======
 
-The latest ``core_clk`` sink is the write clock of a crossing macro
-(``u_wr_cdc.g_macro[0]``), whose pin the tree stage hung on a leaf 67.5 um
-away, so the domain's skew of 85.8 ps is past the specification's 80 ps;
-the registers alone reach 322.4 ps, 63.0 ps of skew. ``scan_clk`` drives all
+Each macro clock pin has a buffer of its own in the tree, and the latest
+sinks of every domain are registers. ``scan_clk`` drives all
 three trees through the muxes. Over its 13,785 register clock pins,
-sign-off's shift-mode timing of run U reads 364.6 ps mean, 166.0 ps min and
-412.3 ps max at SS (246.4 ps spread), and spreads of 194.2 ps at TT and
-165.9 ps at FF. The shift mode's
+sign-off's shift-mode timing of run X reads 350.7 ps mean, 166.3 ps min and
+389.9 ps max at SS (223.6 ps spread), and spreads of 179.5 ps at TT and
+154.9 ps at FF. The shift mode's
 budgets allow for this with 30% of a 10 ns period.
 
 The port budgets count from the mean clock arrival at the block's
-registers, macros left out, which sign-off measured in run U at each
+registers, macros left out, which sign-off measured in run X at each
 corner. The last column is the port register whose clock arrives furthest
 from that mean:
 
 ============  ==============  ========  ========  ========  ==================
 Clock         Port registers  SS        TT        FF        Furthest from mean
 ============  ==============  ========  ========  ========  ==================
-``core_clk``  341             286.3 ps  224.4 ps  191.5 ps  25.5 ps (SS)
-``dma_clk``   2,522           210.0 ps  163.1 ps  138.3 ps  30.0 ps (SS)
-``cfg_clk``   64              140.6 ps  109.9 ps  94.3 ps   6.5 ps (FF)
-``scan_clk``  2,927           364.6 ps  275.6 ps  227.8 ps  186.8 ps (SS)
+``core_clk``  341             285.2 ps  223.2 ps  190.3 ps  20.2 ps (SS)
+``dma_clk``   2,522           208.3 ps  162.0 ps  137.5 ps  16.1 ps (SS)
+``cfg_clk``   64              141.3 ps  110.4 ps  94.7 ps   6.2 ps (FF)
+``scan_clk``  2,927           350.7 ps  271.0 ps  226.6 ps  174.4 ps (SS)
 ============  ==============  ========  ========  ========  ==================
 
 Sign-off times the block with the budgets' ``BUFx2_ASAP7_75t_L`` on the clock
 ports as well as on the data inputs. The timing models and ``make top-check``
-take the clock pins as ideal, and from an ideal pin each mean is 3.0 ps
-(``scan_clk`` at FF) to 12.2 ps (``dma_clk`` at SS) lower than in the table.
+take the clock pins as ideal, and from an ideal pin each mean is 2.8 ps
+(``scan_clk`` at FF) to 11.9 ps (``dma_clk`` at SS) lower than in the table.
 
 The spread of the port registers about the mean is timed inside the block,
 so you do not count it. What you hold is the offset of your register's clock
@@ -265,8 +263,8 @@ from the fourth ``cfg_clk`` cycle but acknowledges none until its crossing
 exchange with the core domain has completed, which the table gives. Inside the
 block each reset pin is bounded at 1,000 ps to its synchronizer and has no
 hold check. The timing models turn that bound into a setup arc against the
-reset's own clock (at SS in run U, ``core_rst_n`` -239.9 ps,
-``dma_rst_n`` -140.2 ps, ``cfg_rst_n`` -109.6 ps), which any reset that settles
+reset's own clock (at SS in run X, ``core_rst_n`` -238.5 ps,
+``dma_rst_n`` -132.9 ps, ``cfg_rst_n`` -108.6 ps), which any reset that settles
 within a cycle meets. If your reset is asynchronous to the block's clock,
 declare the path false at the top instead, since the block's synchronizer
 takes the release. After ``core_rst_n`` the block ignores the MAC stream until
@@ -379,12 +377,12 @@ M8     VDD    18      y 9.76 + 10.8 k, up to 193.36       x 4.432 to 154.976
 =====  =====  ======  ==================================  ==========================
 
 No strap reaches the die edge, so you connect from above. Sign-off's static
-drop analysis in run U placed an ideal 0.7 V source (or ground) on each of
-the 14 M9 straps of the net, with 117.9 mW taken from the workload run at TT
+drop analysis in run X placed an ideal 0.7 V source (or ground) on each of
+the 14 M9 straps of the net, with 117.8 mW taken from the workload run at TT
 in functional mode. Of that, 78.7 mW is in the 12 macros. The analysis gave
 each two-clock 64x64 macro 7.84 to 7.87 mW, each 64x256 6.65 mW and each 64x28
 3.85 mW, above the specification's estimates of 2.5, 4.0 and 1.2 mW. It found
-2.84% (19.9 mV) on VDD and 2.33% (16.3 mV) on VSS, at a tag macro near the
+2.85% (20.0 mV) on VDD and 2.33% (16.3 mV) on VSS, at a tag macro near the
 north edge, against the block's limit of 3% per rail. The macro powers are
 estimates, so the drop is too.
 
@@ -449,7 +447,7 @@ tree's first flop half a cycle of hold margin. Reset synchronizers and
 synchronizer stages are off the
 chains. Each scan flip-flop has only its inverted output (QN) on the chain,
 so every flop inverts and a chain with an odd number of flops inverts as a
-whole. The chains in run U, from its chain file and the project's scan
+whole. The chains in run X, from its chain file and the project's scan
 shift check:
 
 =====  =================================  =====  =======  =========
@@ -505,36 +503,36 @@ mode only. No capture mode is constrained, so a capture pulse with
 Hold margin
 -----------
 
-Sign-off's worst hold slack of run U at the fast corner, by mode and by the
+Sign-off's worst hold slack of run X at the fast corner, by mode and by the
 part of the block that the path runs through:
 
 ==========  ================  ================  ===========================================================================
 Mode        Paths             Worst hold at FF  Path
 ==========  ================  ================  ===========================================================================
-functional  inside the block  +6.5 ps           ``u_cpl_fifo.g_entry[5].value[102]`` to ``u_cpl_fifo.g_entry[9].value[102]``
-functional  from inputs       +7.1 ps           ``scan_in[1]`` to ``u_wr_cdc.entry[325]``
-functional  to outputs        +45.5 ps          ``u_wr_cdc.cpl_data[34]`` to ``cpl_data[34]``
-shift       inside the block  +6.5 ps           ``u_cpl_fifo.g_entry[5].value[102]`` to ``u_cpl_fifo.g_entry[9].value[102]``
-shift       from inputs       +11.4 ps          ``scan_in[3]`` to ``u_ctx.plru_q[3][1]``
-shift       to outputs        +22.2 ps          ``u_regs.reg_rdata[17]`` to ``reg_rdata[17]``
+functional  inside the block  +6.3 ps           ``u_cpl_fifo.g_entry[12].value[113]`` to ``u_cpl_fifo.g_entry[9].value[119]``
+functional  from inputs       +7.3 ps           ``scan_in[1]`` to ``u_wr_cdc.entry[325]``
+functional  to outputs        +45.9 ps          ``u_wr_cdc.cpl_data[34]`` to ``cpl_data[34]``
+shift       inside the block  +6.3 ps           ``u_cpl_fifo.g_entry[12].value[113]`` to ``u_cpl_fifo.g_entry[9].value[119]``
+shift       from inputs       +12.5 ps          ``scan_in[5]`` to ``u_rx_parse.header[126]``
+shift       to outputs        +23.3 ps          ``u_regs.reg_rdata[9]`` to ``reg_rdata[9]``
 ==========  ================  ================  ===========================================================================
 
 No margin at the boundary helps a path inside the block. Its slack depends on
 the tree, the parasitics and the clock pessimism that your tool removes, and
 flat timing of a block inside its top can read hold worse than the block
-alone. Flat timing of two copies in ``make top-check`` reads +6.5 ps at FF in
+alone. Flat timing of two copies in ``make top-check`` reads +6.3 ps at FF in
 the functional mode inside a copy, the block's own figure, with scan chain
 0's hop from the ``cfg_clk`` tree into the ``dma_clk`` tree bounded and
 without a hold check, as the block's SDC has it. Every port path of the
 models agrees with flat timing within 1.8 ps in both modes at every corner
-(run U).
+(run X).
 
 The port figures count from the register that sign-off takes as each
 budget's reference, and the early derate makes that register's clock arrive
-16.4 ps before the mean scan clock arrival at FF. Counted from the mean
+16.0 ps before the mean scan clock arrival at FF. Counted from the mean
 itself, as ``make top-check`` counts them with the clock pins ideal, the
-shift-mode outputs keep +5.8 ps at FF (``reg_rdata[17]``) and the functional
-outputs +35.7 ps (``cpl_data[34]``). The ECO stage repairs the shift-mode
+shift-mode outputs keep +7.2 ps at FF (``reg_rdata[9]``) and the functional
+outputs +36.0 ps (``cpl_data[34]``). The ECO stage repairs the shift-mode
 outputs' hold against the mean as well as against the reference. Keep your
 shift-mode capture registers' clocks no later than the block's mean arrival at
 FF.
@@ -566,7 +564,9 @@ name (``rsc4.lef``, ``rsc4_slow_max.lib``, ``rsc4_shift_fast_min.lib``,
 every view is ``rsc``, the RTL's top module, as at three ways, so a top that
 uses both levels must rename one of them. The figures below that the
 layout decides are from run V (run record r22), which built ``rsc4`` from a
-clean checkout with ``make LEVEL=rsc4 signoff``.
+clean checkout with ``make LEVEL=rsc4 signoff``. Run W (run record r23)
+built the same layout again, byte for byte, from a clean checkout with these
+views committed, and its sign-off passed.
 
 The die is 167.508 x 216.54 um, 3,102 sites by 802 rows, with the same
 2.16 um margin. Its width is 36 nm past a multiple of 48 nm and its height

@@ -38,4 +38,6 @@ r21  3     sign-off   +11.6 / +11.8   0 / 0           +6.1  0         0    32,41
 r21  4     sign-off   +13.8 / -13.2   0 / -291        +7.2  0         0    36,272 (die)  run S, RTL 321851d: FAIL on setup (shift hold buffer on wr_ready), rebuilt
 r22  3     sign-off   +11.4 / +4.7    0 / 0           +6.5  0         0    32,414 (die)  run U, RTL c99ee4d: FAIL on rtl (passed alone), rebuilt; skew 86 ps
 r22  4     sign-off   +15.4 / +12.0   0 / 0           +5.6  0         0    36,272 (die)  run V, RTL c99ee4d: FAIL on rebuilt (old views), a stale pending row
+r23  3     sign-off   +16.4 / +1.5    0 / 0           +6.3  0         0    32,414 (die)  run X, macro clocks on buffers: FAIL on rebuilt only
+r23  4     sign-off   +15.4 / +12.0   0 / 0           +5.6  0         0    36,272 (die)  run W, clean checkout: SIGNOFF PASS, run V rebuilt
 ===  ====  =========  ==============  ==============  ====  ========  ===  ============  ====================================================
