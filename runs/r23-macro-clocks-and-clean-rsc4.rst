@@ -45,7 +45,11 @@ cfg_clk    143 / 146 / 14 ps         143 / 146 / 14 ps
 
 (mean and max insertion, skew). No register was far enough from its leaf to
 get a far buffer. The same check on run V's tree stage reads core_clk
-292 / 336 / 63 ps, and 58 ps after routing.
+292 / 336 / 63 ps, and 58 ps after routing. Run on run V's stitched
+database at ``rsc4``, at the Makefile's 8 threads, the changed stage wrote a
+database equal byte for byte to run V's ``6_cts.odb``, and no later stage's
+script has changed since 014fe6d, so at ``rsc4`` the later stages start from
+the same database as in runs V and W.
 
 Run X
 -----
